@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by
+working concrete cases through it and recomputing its budgets. Each finding
+has the failing case, its severity, the fix taken into the specification (or
+the reason for none) and the test or run that covers it. A finding counts as
+closed only when its test or run passes. The status column says what has been
+run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 30 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A root and a child share lane k. The child's return queue fills and its link credit reaches zero; the root's lane cannot take the child's partials because its return head is a final word waiting for credit from the child. The two chips deadlock under ordinary load.
+     - serious
+     - Up and down classes kept apart end to end: ready and credit bits per class, a queue per class in the link adapter, the router and the bank, a credit pool per class on each forward interface, a final-word path in each lane, and a completion reserves its return slot before its descriptor read.
+     - Message model at two chips, and its merged-class variant that must deadlock; bench run ``nonroot`` against a link partner whose buffers fill
+     - see *Status*
+   * - R2
+     - Two clusters have heads for lane 0 and one of them has an entry for idle lane 5 behind its head. Heads-only arbitration grants about 5.25 words a cycle with random lanes.
+     - serious
+     - Each queue offers its oldest entry for each lane, matched by a separable allocator; the target is stated for eight clusters on eight different lanes, the random-lane rate is measured and stated.
+     - Bench run ``workload`` (figure ``contributions_per_cycle``, goal 8.0); bench run ``random_lanes`` (figure ``random_lane_rate``)
+     - see *Status*
+   * - R3
+     - Keeper group, expected count 1: step S drives a bit to 1 and its last-value write is still buffered when step S+1 reads the descriptor and gets the old value.
+     - serious
+     - A descriptor read compares with the resolver stages and the descriptor write buffer and takes the youngest last value.
+     - Lane pipeline model; bench run ``keeper``
+     - see *Status*
+   * - R4
+     - Expected count 1 on one descriptor SRAM needs a read and a write for every completion, halving the lane's rate.
+     - serious
+     - The last value is written only for keeper groups, only when it changes, and only in cycles when that SRAM is not read; the lane stalls only when the write buffer is full; the worst-case rate (one completion every two cycles) is stated.
+     - Bench run ``keeper`` (rate on one SRAM)
+     - see *Status*
+   * - R5
+     - A non-root chip counts a group when its own count reaches zero and pulses ``step_done``; its clusters send step S+1, which the root drops because its round is still at step S.
+     - serious
+     - A non-root group counts when its final word is queued; the step rule is an integration requirement.
+     - Message model at two chips; bench run ``nonroot``; bench run ``errors`` (a contribution that breaks the step rule is dropped and counted)
+     - see *Status*
+   * - R6
+     - An APB access is under way when ``presetn`` pulses; the next access takes the old acknowledge and is never executed.
+     - serious
+     - Four-phase handshake; the core latches a command at the request edge; the APB side raises a new request only when the synchronized acknowledge is low.
+     - Bench run ``apb_reset``
+     - see *Status*
+   * - R7
+     - ``rst_n`` reaches the port logic as a synchronous reset while the registered ready is still 1; a contribution offered in that cycle is lost.
+     - moderate
+     - Ready and ``out_valid`` are gated by the asynchronously asserted reset from the synchronizer.
+     - Bench run ``core_reset``
+     - see *Status*
+   * - R8
+     - A loader descriptor write lands between a completion's descriptor read and its write-back, which rewrites the whole word with the old mask.
+     - moderate
+     - Loader operations enter the lane pipeline and pass the same compare and bypass; a descriptor write cancels older write-backs of its entry.
+     - Lane pipeline model; bench run ``loader``
+     - see *Status*
+   * - R9
+     - Twelve upright SRAMs along one bank edge need 218 um a lane against a bank of 110 to 123 um.
+     - serious
+     - Upright SRAM columns at the bank's outer edge, pins facing the lane logic, pin-escape gaps, wires over the front columns on M5 and M6.
+     - Bank floorplan and placement runs; the project's floorplan check (orientation, keep-outs)
+     - see *Status*
+   * - R10
+     - A square router in the centre column leaves two top regions of about 99 x 80 um, a fifth of the die.
+     - serious
+     - The router is taller than wide, and the top's own logic fills the rest of the centre column.
+     - Top floorplan run; the project's channel width measurement
+     - see *Status*
+   * - R11
+     - Cores sized from the placed netlist put the router at 59 to 68% once scan, tree, repair and hold buffers are added.
+     - moderate
+     - Cores are sized for the routed area, 16% above the placed cell area.
+     - Utilization measured by the project's floorplan check at placement and after routing
+     - see *Status*
+   * - R12
+     - A base layout repaired only to 0.980 ns leaves paths that fail at 0.943 ns, beyond the ECO's 4% budget.
+     - moderate
+     - The base layout is repaired against 0.943 ns and signed off at 0.980 ns.
+     - ECO round records (WNS, TNS, instances changed per round)
+     - open until the ECO
+   * - R13
+     - A lane credit returns five cycles after the grant that used it; fewer than five entries at a lane input run the lane below one word a cycle.
+     - moderate
+     - Every credit loop is buffered for its round trip: six entries a class at each lane input.
+     - Bench run ``workload`` at full rate
+     - see *Status*
+
+Status
+------
+
+The status of each covering run is kept in the run records under ``runs/``
+and in the README's table of results.

@@ -1,0 +1,454 @@
+Pyroxene-NRX specification
+==========================
+
+Pyroxene-NRX is the net resolution exchange of the emulation compute chip.
+Nets that have several drivers (tristate buses, wired-AND and wired-OR nets)
+are packed 24 to a group, and a chip has 4,096 groups. Eight emulation
+processor clusters and the chip-link layer send contributions for these
+groups. The exchange merges the contributions of each group, resolves the
+group once every expected driver has contributed, and returns the resolved
+word to every reader of the group. Many chips form a system, and the groups
+are combined over the chips by a tree reduction, as in the collective
+operations subnet of the Angara interconnect (the paper's section 2).
+
+The block is implemented in ASAP7. It closes at 1.02 GHz (0.980 ns) and is
+taken to 1.06 GHz (0.943 ns) by a timing ECO that changes no logic, so every
+stage is designed for 0.943 ns at the slow corner.
+
+Ports, words and registers as seen from outside are given in the interface
+description (*Pyroxene-NRX interface*). This document gives the function,
+the structure, the clocking and the floorplan.
+
+Levels
+------
+
+================  ==============  =============  ===================
+Level             Module          Sign-off name  Placed
+================  ==============  =============  ===================
+Bank partition    ``nrx_bank``    ``bank``       4 times, one master
+Router partition  ``nrx_router``  ``router``     once
+Top               ``nrx_top``     ``top``        once
+================  ==============  =============  ===================
+
+The top holds the four bank placements (``u_bank0`` to ``u_bank3``), the
+router (``u_router``) and its own logic: the APB slave, the four-phase
+crossing, the core register file, the descriptor loader, the step-completion
+counters, the link adapter, the reset synchronizers and the joining of scan
+chains.
+
+Groups and lanes
+----------------
+
+A group number ``g`` (12 bits) selects lane ``g[2:0]`` of the eight bank
+lanes, which is bank ``g[2:1]``, lane ``g[0]``, and entry ``g[11:3]`` of that
+lane (512 entries a lane). A step's schedule that spreads consecutive group
+numbers over the clusters therefore spreads them evenly over the banks.
+
+Merging and resolution
+----------------------
+
+Each entry has a partial, kept in the partial SRAMs, and a descriptor, kept in
+the descriptor SRAMs.
+
+Partial word (64 bits, bits 63 to 59 are zero):
+
+=====  =============  ==========================================
+Bits   Field          Meaning
+=====  =============  ==========================================
+23:0   ``seen0``      OR of the drive-0 bits of the round so far
+47:24  ``seen1``      OR of the drive-1 bits of the round so far
+51:48  ``remaining``  contributions still expected in this round
+55:52  ``expected``   copy of the descriptor's expected count
+57:56  ``step``       step tag of the round in progress
+58     ``root``       copy of the descriptor's root flag
+=====  =============  ==========================================
+
+The copies of the expected count and of the root flag let a round start,
+finish and restart without a descriptor read, and let a completion know its
+traffic class, and so reserve its return-queue slot, before the descriptor is
+read. The loader writes both copies together with the descriptor.
+
+A round is idle when ``remaining`` equals ``expected``. A contribution
+``(d0, d1, s)`` to entry ``e`` is handled as follows:
+
+1. If ``expected`` is 0 the group is unconfigured. The contribution is dropped
+   and counted as an unconfigured drop.
+2. If the round is idle, the round takes step ``s``.
+3. If the round is in progress and ``s`` differs from ``step``, the
+   contribution is dropped and counted as a step drop. The partial is
+   unchanged.
+4. Otherwise ``seen0 |= d0``, ``seen1 |= d1`` and ``remaining`` is
+   decremented.
+5. When ``remaining`` reaches 0 the group completes. The partial is written
+   back with ``seen0`` and ``seen1`` cleared and ``remaining`` reloaded from
+   ``expected``, and the completion carries ``seen0``, ``seen1`` and the step
+   to the resolver.
+
+Descriptor word (64 bits, bits 63 to 40 are zero):
+
+=====  ============  ================================================
+Bits   Field         Meaning
+=====  ============  ================================================
+3:0    ``expected``  drivers of the group on this chip, 0 disables it
+4      ``root``      this chip is the root of the group's tree
+13:5   ``mask``      readers: bits 0 to 7 clusters 0 to 7, bit 8 link
+15:14  ``type``      net type (table below)
+39:16  ``last``      last resolved value, used by keeper groups
+=====  ============  ================================================
+
+On a root chip a completion is resolved bit by bit, with ``s0`` and ``s1`` the
+seen bits:
+
+====  =====================  ===============================  ===========
+Code  Net type               Value                            Conflict
+====  =====================  ===============================  ===========
+0     tristate with keeper   ``s1`` if driven, else ``last``  ``s0 & s1``
+1     tristate with pull-up  ``s1`` if driven, else 1         ``s0 & s1``
+2     wired-AND              ``!s0``                          0
+3     wired-OR               ``s1``                           0
+====  =====================  ===============================  ===========
+
+A bit is driven when ``s0 | s1``. For a keeper group whose resolved value
+differs from ``last``, the new value is written back into the descriptor.
+The resolved word (final flag set) is queued for every reader in ``mask``.
+Bit 8 sends it down the link to the child chips.
+
+On a non-root chip a completion is not resolved. Its partial goes up the link
+(class up) in contribution format, with ``seen0`` and ``seen1`` as the drive
+bits. The final word for the group later arrives on ``link_in_data`` (class
+down) from the parent. It is looked up in the descriptor and queued for every
+reader in ``mask``, unchanged.
+
+A child chip's partial arriving on the link (class up) is one contribution,
+so the parent's expected count counts each child chip once.
+
+Steps and completion counting
+-----------------------------
+
+A group counts for its step's completion when its resolved word is queued on a
+root chip, and when its final word is queued on a non-root chip. A non-root
+chip never counts a group when its own count reaches zero, because the root
+may still be in that round (design review R5). The top counts completions
+for each of the four step tags. When the count for tag ``s`` reaches
+``STEP_GROUPS`` it pulses ``step_done`` for one cycle with ``step_tag = s``
+and clears that count. If two tags reach their counts in one cycle they are
+pulsed in consecutive cycles, lower tag first.
+
+A final word that arrives for a group whose descriptor has ``expected`` 0 or
+``root`` 1 is dropped and counted as an unexpected final word.
+
+Integration rule: no port may send a contribution for step ``s+1`` of a group
+before ``step_done`` for step ``s`` has been seen at the top. A contribution
+that breaks the rule is dropped as a step drop if the group's round for step
+``s`` is still in progress.
+
+Traffic classes
+---------------
+
+The link carries two classes, up (partials towards the root, final flag
+clear) and down (final words towards the leaves, final flag set). They are
+kept apart end to end, because a shared class deadlocks two chips under
+ordinary load (design review R1): the child's full return queue waits for
+link credit, which waits for the parent, whose lane waits for the child.
+Each class has its own ready bit on ``link_in``, its own credit bit on
+``link_out``, its own ingress queue in the router, its own credit pool on each
+forward interface, its own lane input buffer in the bank, its own return
+queue in the bank and its own return buffer in the router. A final word takes
+its own path in the lane, which skips the partial SRAMs and the merge. Down
+traffic therefore never waits for up traffic, and no cycle of waits can form
+between chips.
+
+Integration rules: the chip-link layer must keep the two classes apart in
+its own buffers, and must return a ``link_out_credit`` pulse for each word
+that it consumes. Clusters must return ``clusterN_out_credit`` pulses
+without waiting for their own contributions to be accepted.
+
+Data flow and pipeline
+----------------------
+
+Router, forward side
+~~~~~~~~~~~~~~~~~~~~
+
+Each cluster port has one ingress queue, and the link port has one for each
+class, ten queues of ``INGRESS_DEPTH`` entries (4 as built, 3 to 5 allowed).
+A queue offers its oldest entry for each lane, not only its head, so that a
+head waiting on a busy lane does not hold back the entries behind it
+(design review R2). Entries for one lane leave in order, so the order of a
+port's contributions to one group is kept.
+
+A separable allocator matches queues to lanes once a cycle. Each lane
+arbiter picks one of the queues that offer it an entry, round robin, among
+those whose class has a credit for that lane. Each queue arbiter then picks
+one of the lanes that picked it, round robin. The granted entry leaves its
+queue, and the next cycle the forward crossbar moves it to the lane's output
+register.
+
+Every crossing between partitions is registered on both sides and credit
+based. Each forward interface has a credit pool for each class, with as many
+credits as the bank's lane input buffer for that class has entries.
+
+Bank lane
+~~~~~~~~~
+
+Each lane has two input buffers of ``LANE_DEPTH`` entries (6), one for
+contributions (class up) and one for final words (class down). A credit is
+returned when an entry leaves its buffer. The credit loop, from the grant
+that uses a credit to the grant that can use it again, is five cycles, so six
+entries keep a lane at one word a cycle (design review R13).
+
+The contribution path is a read-merge-write pipeline on the lane's four
+partial SRAMs (``fakeregfile_128x64``, 1R1W), selected by ``entry[1:0]`` and
+addressed by ``entry[8:2]``. Only one SRAM is read a cycle. The merge is one
+cycle: the op in the merge stage compares its entry with every op between the
+SRAM read and the SRAM write (the three write-stage registers ``W1``, ``W2``
+and ``W3``), takes the youngest copy of the partial, merges, decrements and
+tests for zero. ``W1`` drives the SRAM write port, so a partial is written two
+cycles after the merge, and ``W3`` covers a read sampled at the same edge as a
+write. The comparisons are made a cycle early, against the registers that will
+hold those ops, so that the merge stage only selects.
+
+A completion goes on to the descriptor stage, which reads one of the lane's
+two descriptor SRAMs (``fakeram_256x64``, 1RW), selected by ``entry[0]`` and
+addressed by ``entry[8:1]``. The final-word path, the loader's descriptor
+operations and the completions share that stage. Priority is completions,
+then loader operations, then final words. A completion enters the stage only
+with a free slot reserved in the return queue of its class, and an op that
+cannot enter holds the merge stage, which stalls the lane.
+
+The resolver forms the resolved word and the new last value. A keeper group
+whose value changed queues a descriptor write in the lane's descriptor write
+buffer (``DESC_WB_DEPTH`` entries, 2), which writes in a cycle when that SRAM
+is not read. A descriptor read compares its entry with the resolver stages
+and the write buffer, and takes the youngest last value (design review R3).
+The lane stalls only when the write buffer is full.
+
+Worst case: keeper groups with an expected count of 1 whose value changes at
+every completion, all on one descriptor SRAM, need a read and a write on that
+SRAM for each completion. The lane then runs at one completion every two
+cycles (design review R4). Completions spread over both descriptor SRAMs, or
+whose value does not change, run at one a cycle.
+
+Each lane has a return queue for each class (``RETURN_DEPTH`` entries, 4).
+Root completions and final words go to the down queue, non-root completions
+to the up queue. The queue's head drives the lane's return interface when the
+router has given a credit for that class.
+
+Loader operations
+~~~~~~~~~~~~~~~~~
+
+Descriptor and partial writes and reads from the loader enter the lane
+pipeline as operations, ahead of the input buffers, and pass the same compare
+and bypass as contributions (design review R8). A partial write replaces the
+partial in the merge stage. A descriptor write enters the descriptor write
+buffer, replaces any buffered write to the same entry, and cancels the
+write-back of any completion of that entry still in the resolver. A read
+returns the youngest copy. Ops that meet on one entry take effect in the
+order in which they enter the lane pipeline.
+
+Router, return side
+~~~~~~~~~~~~~~~~~~~
+
+Each lane's return interface has a router buffer of ``RETURN_BUFFER_DEPTH``
+entries (2) for each class, with credits to the bank. Each output port has a
+round-robin arbiter over the lanes whose head word addresses it and whose
+class has a credit at that output. A lane's head word is sent to every
+output that grants it in the same cycle, and those bits are cleared from its
+mask. The word leaves the buffer when its mask is empty. Up words address the
+link alone. The link output arbitrates over both classes of all eight lanes,
+and keeps one credit counter for each class.
+
+The return credit loop is four cycles and the router buffer has two entries
+a class, so a lane returns at most one word every two cycles in each class.
+That bounds a lane to 0.5 completions a cycle for groups with an expected
+count of 1 or 2. The throughput target, with groups of eight drivers, needs
+0.125 a lane.
+
+Latency
+~~~~~~~
+
+Latency is counted in rising clock edges, from the edge that samples the
+accepting handshake of a group's last contribution at the top's pins to the
+edge that first samples ``out_valid`` high with the resolved word at a
+reader's port. Without contention, on a root chip, it is 13 for cluster
+readers and 14 for the link, against a limit of 16:
+
+====  =======================================================  =========
+Edge  Register written                                         Partition
+====  =======================================================  =========
+0     ingress queue entry                                      router
+1     forward grant                                            router
+2     lane output register (forward crossbar)                  router
+3     lane input buffer                                        bank
+4     partial SRAM read address                                bank
+5     partial read data                                        bank
+6     merge result and zero test                               bank
+7     descriptor SRAM read address                             bank
+8     descriptor read data                                     bank
+9     resolved word in the return queue                        bank
+10    router return buffer                                     router
+11    return grant                                             router
+12    output port register (return crossbar)                   router
+13    ``clusterN_out_valid`` sampled high                      top pins
+14    ``link_out_valid`` sampled high, after the link adapter  top pins
+====  =======================================================  =========
+
+Throughput
+~~~~~~~~~~
+
+With the eight clusters addressing eight different lanes in every cycle, the
+exchange accepts eight contributions a cycle, the throughput target. With
+lanes drawn at random, two clusters often want one lane, and the rate falls;
+the testbench measures it in its random-lane run and the figure is given in
+the section *Measured figures*.
+
+Reset
+-----
+
+The core reset ``rst_n`` and the APB reset ``presetn`` are asynchronous,
+active low, and each is synchronized in its own domain (assertion
+asynchronous, release after two edges).
+
+A core reset alone clears every pipeline, queue, credit counter and core
+register, and then sweeps every partial and every descriptor to zero, which
+is the unconfigured state. The sweep takes 256 cycles. No port accepts a
+transfer while the core is in reset or sweeping: the ready outputs and the
+``out_valid`` outputs are gated by the synchronizer's asynchronously asserted
+reset, so that they fall as the reset asserts and not one cycle later (design
+review R7), and the ready outputs stay low until every bank has finished its
+sweep. Descriptors must be loaded again after a core reset. APB accesses to
+core registers during a core reset complete at once with ``apb_pslverr``;
+the ID and APB status registers stay readable.
+
+An APB reset alone leaves core traffic running and the core registers as
+they are. A command already latched by the core completes, and the first APB
+access after the reset waits until the crossing is idle (design review R6).
+
+Clock domain crossing
+---------------------
+
+APB accesses to core registers cross from ``pclk`` to ``clk`` by a four-phase
+request and acknowledge. The APB side holds the address, write data and
+direction in registers, then raises the request. The core latches the command
+at the synchronized rising edge of the request, executes it, holds the read
+data in a register and raises the acknowledge. The APB side samples the read
+data at the synchronized rising edge of the acknowledge, completes the access
+and lowers the request; the core then lowers the acknowledge. The APB side
+raises a new request only when the synchronized acknowledge is low, so an
+acknowledge that belongs to a command from before an APB reset can never
+complete a later access. Every signal that crosses is either a two-flop
+synchronizer (``nrx_sync``) or held stable while the synchronized control
+that qualifies it is asserted. The core's reset state is synchronized into
+``pclk`` for ``apb_pslverr`` and the APB status register.
+
+Test
+----
+
+Every flip-flop except the synchronizer stages is a scan flop. ASAP7 scan flops
+have no reset, so every reset in the RTL is synchronous, except in the reset
+synchronizers. There are nine chains at the top. Chains 0 to 7 each run
+through a segment of the top's own ``clk`` flops, one router chain and two
+bank chains; chain 8 holds the ``pclk`` flops alone. No chain mixes ``clk``
+and ``pclk`` flops. In scan shift ``scan_en`` is 1 and every clock runs at
+100 MHz. Clock gates are integrated clock gate cells behind the wrapper
+``nrx_clkgate``, with their test enable tied to ``scan_en``.
+
+Clocks and modes
+----------------
+
+========  ======================  =========  =========================
+Clock     ``func``                ``shift``  Uncertainty (hold, setup)
+========  ======================  =========  =========================
+``clk``   0.980 ns, 0.943 ns ECO  10 ns      8 ps, 25 ps
+``pclk``  10 ns                   10 ns      8 ps, 25 ps
+========  ======================  =========  =========================
+
+``clk`` and ``pclk`` are asynchronous. Setup is timed at SS (0.63 V, 100 C)
+with maximum RC, hold at SS and FF with minimum RC at FF, and power and IR
+drop at TT. On-chip variation is 5% early and late on cells and nets, and 10%
+on the SRAMs, whose views are typical only. Figures that rest on the SRAM
+views are estimates.
+
+Port budgets of the top are the specification's: cluster ports 40% of the
+period for input and output delay, link ports 50%, step and status outputs
+45%, and APB ports 50% of the ``pclk`` period. Budgets count from the mean
+clock arrival at the registers.
+
+Partition budgets follow from the boundary registers. Every partition input
+and output is a register or passes only the reset gate. A register-to-register
+crossing between partitions is split as 30% of the period in the sending
+partition (clock to output and output buffer), 40% in the top's wire and 30%
+in the receiving partition (input buffer and setup). The partitions are
+therefore constrained with 70% input and output delays on their lane,
+configuration and event ports. The router's cluster and link ports carry the
+top's budget plus 15% for the top's wire from the die edge: 55% on cluster
+ports and 65% on link ports, which reach the router through the link
+adapter's register and so count 50% of the adapter's budget plus the wire.
+
+Memories
+--------
+
+===========  ======================  ===============  ========  ========
+Use          Macro                   Size             Per lane  Per bank
+===========  ======================  ===============  ========  ========
+Partials     ``fakeregfile_128x64``  8.36 x 33.6 um   4         8
+Descriptors  ``fakeram_256x64``      16.72 x 42.0 um  2         4
+===========  ======================  ===============  ========  ========
+
+Every SRAM is instantiated through a wrapper (``nrx_pram``, ``nrx_dram``) and
+has a behavioural model with the LEF's pin names. The SRAMs' clock-to-output
+is 218 ps, so each SRAM output is registered before any logic. All their pins
+are on the left edge on M4. A partial SRAM read and write of one address at
+the same edge is not relied on: the merge's bypass covers it.
+
+Floorplan
+---------
+
+The die is a rectangle of about 3:2, tiled by the partitions with channels of
+at most 10 um. The banks stand in two columns as one master: bank 0
+north-west (R0) over bank 2 south-west (MX), bank 1 north-east (MY) over bank
+3 south-east (R180), each with its lane and configuration pins on the edge
+that faces the centre. The router stands in the centre column, taller than
+wide (design review R10). The rest of the centre column, above and below the
+router, holds the top's own logic. A horizontal channel between banks 0 and 2
+opens on the west edge and carries the APB, step, status, scan, clock and
+reset pins; the one between banks 1 and 3 opens on the east edge, carries the
+link pins and holds the link adapter. Clusters 0 to 3 have their pins on the
+north edge over the centre column and the two vertical channels, clusters 4
+to 7 on the south edge.
+
+Inside a bank the twelve SRAMs stand upright (R0 or MY) in columns along the
+bank's outer edge, mirrored so that their pins face the lane logic, with a
+pin-escape gap between columns (design review R9). The lane logic sits
+between the SRAMs and the router-facing edge. Partitions route on M1 to M6
+with their supply pins on M6, the top on M1 to M7; M8 and M9 carry power.
+
+Cores are sized for the routed area, about 16% above the placed netlist's
+cell area, because the clock tree, repair and hold buffers grow it (design
+review R11): the bank at 56% and the router at 54% utilization of that routed
+area. The outline figures below are the plan's first sizes; they are replaced
+by the figures of the first synthesis in the section *Measured figures*.
+
+======  ========================================================
+Item    Plan
+======  ========================================================
+Bank    about 134 x 106 um (2,900 um2 of cells routed, 5,056 um2
+        of SRAM)
+Router  about 45 x 145 um (3,500 um2 of cells routed)
+Die     about 333 x 222 um
+======  ========================================================
+
+Power
+-----
+
+Partitions have M1 rails and M5 and M6 straps, with their supply pins on M6.
+SRAM power pins on M4 are reached by M5 straps across each macro. The top adds
+M8 and M9 straps over the whole die, joined to the partitions' M6 straps. The
+3% IR-drop limit is shared: 2% at the top and 1% in each partition, since
+their drops add. For IR analysis a 128x64 SRAM draws 1.5 mW and a 256x64 SRAM
+2.5 mW.
+
+Measured figures
+----------------
+
+Figures are entered here from the runs that made them, each named by its run
+record under ``runs/``.
