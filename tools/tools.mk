@@ -6,6 +6,8 @@ EQUIV_WALL_S ?= 3600
 
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
+PNR ?= laypnr
+SIMULATOR ?= poppy
 
 SYNTH_LEVELS := bank router top
 
