@@ -1,0 +1,20 @@
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
+set lef_dir $platform_dir/lef
+
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef [concat [glob $lef_dir/fakeregfile_128x64.lef $lef_dir/fakeram_256x64.lef] $::env(PICTURE_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# cells, macros and the top straps; the thin grid layers would hide the cells
+# Cells under a pixel in height are left out of the picture, so it is drawn
+# at 0.25 um a pixel.
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_FILE)

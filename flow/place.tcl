@@ -1,0 +1,87 @@
+set skip_netlist 1
+source [file join [file dirname [info script]] setup.tcl]
+read_db [expr {[info exists ::env(FLOW_FLOORPLAN)] ? $::env(FLOW_FLOORPLAN) : "$out_dir/floorplan.odb"}]
+source $flow_dir/timing.tcl
+
+# placement settings
+# Cells are spread to 0.62 so that the tree, repair and hold buffers
+# (design review R11) still find room near their loads.
+set place_density 0.62
+set report_file $out_dir/place_report.txt
+set start [clock seconds]
+
+proc report_stage {stage} {
+  upvar report_file report_file start start
+  set wns [worst_slack -max -corner ss]
+  set tns [total_negative_slack -max -corner ss]
+  set line [format "%-22s wns_ss_ps %8.1f  tns_ss_ps %10.1f  elapsed_s %d" $stage $wns $tns \
+    [expr {[clock seconds] - $start}]]
+  puts $line
+  set channel [open $report_file a]
+  puts $channel $line
+  close $channel
+}
+file delete $report_file
+
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+report_stage global_placement
+
+# Repair buffers land on the Steiner trees, some over macros and
+# partitions, where legalizing alone moved them tens of microns and cost
+# the top some 190 ps. An incremental timed placement spreads them first.
+repair_design
+global_placement -incremental -timing_driven -density $place_density
+
+# Chains are stitched by location once the cells have their places, so
+# that scan wires do not pull the placement, and repaired before legalizing.
+source $flow_dir/scan_stitch.tcl
+repair_design
+detailed_placement
+estimate_parasitics -placement
+report_stage legalized
+
+# figures
+set channel [open $report_file a]
+puts $channel "clock period [get_property [get_clocks clk] period] ps"
+close $channel
+report_design_area >> $report_file
+report_cell_usage >> $report_file
+report_checks -corner ss -path_delay max -group_path_count 10 -format end >> $report_file
+report_checks -corner ss -path_delay max -group_path_count 5 -fields {fanout cap slew} >> $report_file
+check_placement
+
+# summary: slack by stage, then cells and area as placed
+set cells 0
+set cell_area 0.0
+set taps 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[string match TAPCELL* [$master getName]]} {
+    incr taps
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + [master_area $master]}]
+}
+set channel [open $out_dir/place_summary.txt w]
+puts $channel [exec grep -E "wns_ss_ps|clock period" $report_file]
+puts $channel [format "cells %d (%.1f um2), taps %d, macros %.1f um2" $cells $cell_area $taps [macro_area]]
+puts $channel [exec grep -E "^Design area" $report_file]
+close $channel
+
+# Timing views of a partition for the top's placement. Written from one
+# session with both corners loaded, the fast view carries slow clock-to-output
+# times, so it serves the top's setup estimates and not its hold.
+if {$level ne "top"} {
+  foreach corner {ss ff} {
+    write_timing_model -corner $corner $out_dir/$::env(FLOW_TOP)_$corner.lib
+  }
+}
+
+write_db $out_dir/place.odb
+write_def $out_dir/place.def
+write_verilog $out_dir/place.v

@@ -1,0 +1,54 @@
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# outline
+# Two bank columns with the router and the top's own logic between them.
+# 8.64 um is the least common step of rows and of the M4 and M6 tracks, and
+# it keeps every channel under the 10 um limit.
+set channel 8.64
+set bank_master [$db findMaster nrx_bank]
+set router_master [$db findMaster nrx_router]
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+set router_width [expr {double([$router_master getWidth]) / $dbu}]
+set router_height [expr {double([$router_master getHeight]) / $dbu}]
+set die_width [expr {2 * $bank_width + 2 * $channel + $router_width}]
+set die_height [expr {2 * $bank_height + $channel}]
+set centre_x [expr {$bank_width + $channel}]
+set east_x [expr {$centre_x + $router_width + $channel}]
+set router_y [expr {($die_height - $router_height) / 2}]
+puts [format "top sizing: die %.2f x %.2f um (%.2f:1), banks %.2f x %.2f, router %.2f x %.2f, logic strips %.2f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $bank_width $bank_height \
+  $router_width $router_height $router_y]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7
+
+# partitions
+# Bank 0 is the master as placed; the others are its mirror images, so
+# that every bank's lane and configuration pins face the router.
+set north_y [expr {$bank_height + $channel}]
+foreach {name x y orient} [list \
+    u_bank0 0 $north_y R0 \
+    u_bank1 $east_x $north_y MY \
+    u_bank2 0 0 MX \
+    u_bank3 $east_x 0 R180 \
+    u_router $centre_x $router_y R0] {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Rows in the vertical channels are too short to take a tap, so they are
+# left out, and a blockage keeps the placer out too: those channels carry
+# wires alone. A row's width is kept between the partitions and the rails,
+# which would lie on their edges.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 0.54 -halo_width_y 0.27 -row_min_width 14
+foreach x [list $bank_width [expr {$centre_x + $router_width}]] {
+  foreach {low high} [list $router_y $bank_height $north_y [expr {$router_y + $router_height}]] {
+    create_blockage -region [list $x $low [expr {$x + $channel}] $high]
+  }
+}

@@ -1,0 +1,92 @@
+# layout stages of each level: floorplan (outline, macros, taps, scan flops,
+# power grid, pins), then placement; a stage runs again only when the hash
+# of its inputs changes
+
+LAYOUT_LEVELS := bank router top
+LAYOUT_THREADS ?= 4
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+PICTURE_TOOL ?= openroad
+PYTHON ?= /usr/bin/python3
+PNR ?= $(error PNR is not set: tools/tools.mk names the layout tool)
+
+bank_TOP := nrx_bank
+router_TOP := nrx_router
+top_TOP := nrx_top
+top_BLOCKS := bank router
+
+LAYOUT_COMMON := flow/setup.tcl flow/query.tcl flow/timing.tcl
+
+# content of the inputs, rewritten only when it changes
+define hash_stamp
+	@mkdir -p $(@D)
+	@cat $^ | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define layout_environment
+FLOW_LEVEL=$(1) FLOW_TOP=$($(1)_TOP) FLOW_NETLIST=$($(1)_NETLIST) FLOW_SDC=$($(1)_SDC) \
+FLOW_THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+FLOW_BLOCK_LEFS="$(foreach block,$($(1)_BLOCKS),build/$(block)/layout/$($(block)_TOP).lef)" \
+FLOW_BLOCK_LIBS_SS="$(foreach block,$($(1)_BLOCKS),build/$(block)/layout/$($(block)_TOP)_ss.lib)" \
+FLOW_BLOCK_LIBS_FF="$(foreach block,$($(1)_BLOCKS),build/$(block)/layout/$($(block)_TOP)_ff.lib)"
+endef
+
+define layout_level
+$(1)_NETLIST ?= build/$(1)/synth/synth.v
+$(1)_SDC ?= constraints/$(1).sdc
+$(1)_LAYOUT := build/$(1)/layout
+
+$$($(1)_LAYOUT)/floorplan.hash: $$($(1)_NETLIST) $$($(1)_SDC) $(LAYOUT_COMMON) flow/floorplan.tcl \
+    flow/$(1)_floorplan.tcl flow/$(1)_pins.tcl flow/scan_swap.tcl flow/pdn.tcl \
+    $(foreach block,$($(1)_BLOCKS),build/$(block)/layout/floorplan.hash)
+	$$(hash_stamp)
+
+$$($(1)_LAYOUT)/floorplan.odb: $$($(1)_LAYOUT)/floorplan.hash
+	$$(call layout_environment,$(1)) FLOW_OUT=$$(@D) \
+	  $$(PNR) -exit flow/floorplan.tcl > $$(@D)/floorplan.log 2>&1 || (tail -20 $$(@D)/floorplan.log; exit 1)
+
+$$($(1)_LAYOUT)/place.hash: $$($(1)_LAYOUT)/floorplan.hash $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl \
+    $(foreach block,$($(1)_BLOCKS),build/$(block)/layout/place.hash)
+	$$(hash_stamp)
+
+$$($(1)_LAYOUT)/place.odb: $$($(1)_LAYOUT)/place.hash $$($(1)_LAYOUT)/floorplan.odb \
+    $(foreach block,$($(1)_BLOCKS),build/$(block)/layout/place.odb)
+	$$(call layout_environment,$(1)) FLOW_OUT=$$(@D) \
+	  $$(PNR) -exit flow/place.tcl > $$(@D)/place.log 2>&1 || (tail -20 $$(@D)/place.log; exit 1)
+	@cat $$(@D)/place_summary.txt
+
+# the same placement against the clock of the timing ECO
+$$($(1)_LAYOUT)_943/place.hash: $$($(1)_LAYOUT)/place.hash
+	$$(hash_stamp)
+
+$$($(1)_LAYOUT)_943/place.odb: $$($(1)_LAYOUT)_943/place.hash $$($(1)_LAYOUT)/floorplan.odb
+	$$(call layout_environment,$(1)) FLOW_OUT=$$(@D) FLOW_FLOORPLAN=$$($(1)_LAYOUT)/floorplan.odb \
+	  FLOW_PERIOD_PS=943 $$(PNR) -exit flow/place.tcl > $$(@D)/place.log 2>&1 || (tail -20 $$(@D)/place.log; exit 1)
+	@cat $$(@D)/place_summary.txt
+
+doc/images/$(1)_place.png: $$($(1)_LAYOUT)/place.odb flow/pictures.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$($(1)_LAYOUT)/place.def PICTURE_FILE=$$@ PICTURE_RESOLUTION=0.25 \
+	  PICTURE_LEFS="$(foreach block,$($(1)_BLOCKS),build/$(block)/layout/$($(block)_TOP).lef)" \
+	  $$(PICTURE_TOOL) -exit flow/pictures.tcl > $$($(1)_LAYOUT)/picture.log 2>&1 || (tail -20 $$($(1)_LAYOUT)/picture.log; exit 1)
+
+.PHONY: $(1)-floorplan $(1)-place $(1)-place-943 $(1)-picture
+$(1)-floorplan: $$($(1)_LAYOUT)/floorplan.odb
+$(1)-place: $$($(1)_LAYOUT)/place.odb
+$(1)-place-943: $$($(1)_LAYOUT)_943/place.odb
+$(1)-picture: doc/images/$(1)_place.png
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
+
+.PHONY: layout pictures floorplan-check layout-check
+layout: $(foreach level,$(LAYOUT_LEVELS),$(level)-place)
+pictures: $(foreach level,$(LAYOUT_LEVELS),$(level)-picture)
+
+# CI places the bank and holds it to the floorplan and scan targets
+floorplan-check: build/bank/layout/place.odb
+	$(PYTHON) scripts/check_floorplan.py --level bank --layout build/bank/layout --flow flow
+
+layout-check: $(foreach level,$(LAYOUT_LEVELS),build/$(level)/layout/place.odb)
+	$(foreach level,$(LAYOUT_LEVELS),$(PYTHON) scripts/check_floorplan.py --level $(level) \
+	  --layout build/$(level)/layout --flow flow \
+	  $(foreach block,$($(level)_BLOCKS),--lef build/$(block)/layout/$($(block)_TOP).lef) &&) true
