@@ -227,6 +227,7 @@ module nrx_bank #(
   assign unused_inputs = ^{scan_in, cfg_wdata[63:59]};
 
   // reset gate: the rise of rst_n has two cycles to reach the gated outputs
-  assert property (@(posedge clk) $rose(rst_n) |-> {cfg_ready_q, cfg_rvalid_q, ret0_valid_q, ret1_valid_q, done0_valid_q, done1_valid_q, err0_valid_q, err1_valid_q} == '0 ##1 {cfg_ready_q, cfg_rvalid_q, ret0_valid_q, ret1_valid_q, done0_valid_q, done1_valid_q, err0_valid_q, err1_valid_q} == '0);
+  assert property (@(posedge clk) $rose(rst_n) |-> {cfg_ready_q, cfg_rvalid_q, ret0_valid_q, ret1_valid_q, done0_valid_q, done1_valid_q, err0_valid_q, err1_valid_q} == '0);
+  assert property (@(posedge clk) $rose(rst_n) |=> {cfg_ready_q, cfg_rvalid_q, ret0_valid_q, ret1_valid_q, done0_valid_q, done1_valid_q, err0_valid_q, err1_valid_q} == '0);
 
 endmodule

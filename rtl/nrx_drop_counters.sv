@@ -51,26 +51,38 @@ module nrx_drop_counters (
 
   // saturating counts
   // Drops that reach this stage in the cycle of a clearing write are counted after the clear.
-  logic [2:0][16:0] sum;
+  // The tally is added to the low four bits alone, and their carry takes the upper twelve bits from
+  // a register that holds them plus one, so no carry runs past bit 4.
+  logic [2:0][4:0]  low_sum;
+  logic [2:0][11:0] upper_more;
+  logic [2:0]       upper_full;
 
   always_comb begin
     for (int d = 0; d < 3; d++) begin
-      sum[d] = {1'b0, drop_count[d]} + {13'h0, tally[d]};
+      low_sum[d] = {1'b0, drop_count[d][3:0]} + {1'b0, tally[d]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_count <= '0;
+      upper_more <= {3{12'h001}};
+      upper_full <= '0;
       irq_status <= '0;
     end else begin
       for (int d = 0; d < 3; d++) begin
         if (drop_clear[d]) begin
           drop_count[d] <= {12'h0, tally[d]};
-        end else if (sum[d][16]) begin
-          drop_count[d] <= 16'hFFFF;
+          upper_more[d] <= 12'h001;
+          upper_full[d] <= 1'b0;
+        end else if (low_sum[d][4] && upper_full[d]) begin
+          drop_count[d][3:0] <= 4'hF;
+        end else if (low_sum[d][4]) begin
+          drop_count[d] <= {upper_more[d], low_sum[d][3:0]};
+          upper_more[d] <= upper_more[d] + 12'd1;
+          upper_full[d] <= upper_more[d] == 12'hFFF;
         end else begin
-          drop_count[d] <= sum[d][15:0];
+          drop_count[d][3:0] <= low_sum[d][3:0];
         end
         irq_status[d] <= irq_status[d] & !irq_clear[d] | (tally[d] != 4'h0);
       end

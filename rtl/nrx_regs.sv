@@ -19,8 +19,7 @@ module nrx_regs (
 
   output logic             groups_write,
   input  logic [12:0]      step_groups,
-  output logic [1:0]       count_tag,
-  input  logic [12:0]      step_count,
+  input  logic [3:0][12:0] step_count,
 
   input  logic [2:0][15:0] drop_count,
   output logic [2:0]       drop_clear,
@@ -49,52 +48,75 @@ module nrx_regs (
   localparam logic [4:0] IRQ_ENABLE = 5'd21;
   localparam logic [4:0] CORE_STATUS = 5'd22;
 
-  logic write;
+  // write decode
+  // The index and data are held from the edge before the access, so each decode is registered and
+  // an access strobe is one gate from registers.
+  logic       write_group;
+  logic       write_data_lo;
+  logic       write_data_hi;
+  logic       write_command;
+  logic       write_step_groups;
+  logic [2:0] write_drop;
+  logic       write_irq_status;
+  logic       write_irq_enable;
 
-  assign write = access_valid & access_write;
+  always_ff @(posedge clk) begin
+    write_group <= access_write & (access_index == GROUP);
+    write_data_lo <= access_write & (access_index == DATA_LO);
+    write_data_hi <= access_write & (access_index == DATA_HI);
+    write_command <= access_write & (access_index == CMD) & (access_wdata[1:0] != 2'd0);
+    write_step_groups <= access_write & (access_index == STEP_GROUPS);
+    write_drop[0] <= access_write & (access_index == DROP_STEP);
+    write_drop[1] <= access_write & (access_index == DROP_UNCONF);
+    write_drop[2] <= access_write & (access_index == DROP_FINAL);
+    write_irq_status <= access_write & (access_index == IRQ_STATUS);
+    write_irq_enable <= access_write & (access_index == IRQ_ENABLE);
+  end
 
   // loader start
   assign load_command = access_wdata[1:0];
-  assign load_start = write & (access_index == CMD) & (load_command != 2'd0);
-  assign access_done = access_valid & !load_start | load_done;
+  assign load_start = access_valid & write_command;
+  assign access_done = access_valid & !write_command | load_done;
 
   // strobes to the counters
-  assign groups_write = write & (access_index == STEP_GROUPS);
-  assign count_tag = access_index[1:0];
-  assign drop_clear[0] = write & (access_index == DROP_STEP);
-  assign drop_clear[1] = write & (access_index == DROP_UNCONF);
-  assign drop_clear[2] = write & (access_index == DROP_FINAL);
-  assign irq_clear = (write & (access_index == IRQ_STATUS)) ? access_wdata[2:0] : 3'b000;
+  assign groups_write = access_valid & write_step_groups;
+  assign drop_clear = {3{access_valid}} & write_drop;
+  assign irq_clear = {3{access_valid & write_irq_status}} & access_wdata[2:0];
 
   // configuration registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group <= '0;
       irq_enable <= '0;
-    end else if (write) begin
-      if (access_index == GROUP) begin
+    end else if (access_valid) begin
+      if (write_group) begin
         group <= access_wdata[11:0];
       end
-      if (access_index == IRQ_ENABLE) begin
+      if (write_irq_enable) begin
         irq_enable <= access_wdata[2:0];
       end
     end
   end
 
   // loader data word
+  logic clear_q;
   logic data_lo_clk;
   logic data_hi_clk;
 
+  always_ff @(posedge clk) begin
+    clear_q <= !rst_n;
+  end
+
   nrx_clkgate u_data_lo_gate (
     .clk(clk),
-    .enable(!rst_n | write & (access_index == DATA_LO)),
+    .enable(clear_q | access_valid & write_data_lo),
     .scan_en(scan_en),
     .gated_clk(data_lo_clk)
   );
 
   nrx_clkgate u_data_hi_gate (
     .clk(clk),
-    .enable(!rst_n | write & (access_index == DATA_HI)),
+    .enable(clear_q | access_valid & write_data_hi),
     .scan_en(scan_en),
     .gated_clk(data_hi_clk)
   );
@@ -103,11 +125,11 @@ module nrx_regs (
   logic [31:0] data_hi;
 
   always_ff @(posedge data_lo_clk) begin
-    data_lo <= rst_n ? access_wdata : 32'h0;
+    data_lo <= clear_q ? 32'h0 : access_wdata;
   end
 
   always_ff @(posedge data_hi_clk) begin
-    data_hi <= rst_n ? access_wdata : 32'h0;
+    data_hi <= clear_q ? 32'h0 : access_wdata;
   end
 
   assign data = {data_hi, data_lo};
@@ -121,7 +143,10 @@ module nrx_regs (
       RDATA_LO: access_rdata = load_result[31:0];
       RDATA_HI: access_rdata = load_result[63:32];
       STEP_GROUPS: access_rdata = {19'h0, step_groups};
-      STEP_COUNT0, STEP_COUNT1, STEP_COUNT2, STEP_COUNT3: access_rdata = {19'h0, step_count};
+      STEP_COUNT0: access_rdata = {19'h0, step_count[0]};
+      STEP_COUNT1: access_rdata = {19'h0, step_count[1]};
+      STEP_COUNT2: access_rdata = {19'h0, step_count[2]};
+      STEP_COUNT3: access_rdata = {19'h0, step_count[3]};
       DROP_STEP: access_rdata = {16'h0, drop_count[0]};
       DROP_UNCONF: access_rdata = {16'h0, drop_count[1]};
       DROP_FINAL: access_rdata = {16'h0, drop_count[2]};

@@ -465,6 +465,7 @@ module nrx_router #(
   assign scan_out = '0;
 
   // reset gate: the rise of rst_n has two cycles to reach the gated outputs
-  assert property (@(posedge clk) $rose(rst_n) |-> {queue_ready, fwd_valid, cluster_valid, link_valid} == '0 ##1 {queue_ready, fwd_valid, cluster_valid, link_valid} == '0);
+  assert property (@(posedge clk) $rose(rst_n) |-> {queue_ready, fwd_valid, cluster_valid, link_valid} == '0);
+  assert property (@(posedge clk) $rose(rst_n) |=> {queue_ready, fwd_valid, cluster_valid, link_valid} == '0);
 
 endmodule

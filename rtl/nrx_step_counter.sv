@@ -7,8 +7,7 @@ module nrx_step_counter (
   input  logic            groups_write,
   input  logic [12:0]     groups_wdata,
   output logic [12:0]     step_groups,
-  input  logic [1:0]      count_tag,
-  output logic [12:0]     step_count,
+  output logic [3:0][12:0] step_count,
   output logic            step_done,
   output logic [1:0]      step_tag
 );
@@ -61,8 +60,6 @@ module nrx_step_counter (
   logic [3:0]       reach;
   logic             enabled;
 
-  assign enabled = step_groups != 13'h0;
-
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       reach[s] = enabled & (tally[s] != 4'h0) & (left[s][12:4] == 9'h0) & (left[s][3:0] <= tally[s]);
@@ -74,9 +71,11 @@ module nrx_step_counter (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_groups <= '0;
+      enabled <= 1'b0;
       left <= '0;
     end else if (groups_write) begin
       step_groups <= groups_wdata;
+      enabled <= groups_wdata != 13'h0;
       for (int s = 0; s < 4; s++) begin
         left[s] <= groups_wdata;
       end
@@ -87,9 +86,21 @@ module nrx_step_counter (
     end
   end
 
-  // count of the tag selected for reading
+  // counts for reading
+  // The count is formed in two steps of a cycle each, split at bit 7, so that a read selects
+  // registers only and no borrow runs through all 13 bits in one cycle.
+  logic [3:0][7:0] count_low;
+  logic [3:0][5:0] count_left_upper;
+  logic [5:0]      count_groups_upper;
+
   always_ff @(posedge clk) begin
-    step_count <= step_groups - left[count_tag];
+    count_groups_upper <= step_groups[12:7];
+    for (int s = 0; s < 4; s++) begin
+      count_low[s] <= {1'b0, step_groups[6:0]} - {1'b0, left[s][6:0]};
+      count_left_upper[s] <= left[s][12:7];
+      step_count[s][6:0] <= count_low[s][6:0];
+      step_count[s][12:7] <= count_groups_upper - count_left_upper[s] - {5'h0, count_low[s][7]};
+    end
   end
 
   // pulses, lowest tag first

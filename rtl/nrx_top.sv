@@ -118,9 +118,9 @@ module nrx_top (
   logic [3:0]       sweep_done;
   logic [3:0]       cfg_valid;
   logic [3:0]       cfg_ready;
-  logic             cfg_write;
-  logic [10:0]      cfg_addr;
-  logic [63:0]      cfg_wdata;
+  logic [3:0]       cfg_write;
+  logic [3:0][10:0] cfg_addr;
+  logic [3:0][63:0] cfg_wdata;
   logic [3:0]       cfg_rvalid;
   logic [3:0][63:0] cfg_rdata;
 
@@ -287,9 +287,9 @@ module nrx_top (
     .ret1_credit(ret_credit[1]),
     .cfg_valid(cfg_valid[0]),
     .cfg_ready(cfg_ready[0]),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
+    .cfg_write(cfg_write[0]),
+    .cfg_addr(cfg_addr[0]),
+    .cfg_wdata(cfg_wdata[0]),
     .cfg_rvalid(cfg_rvalid[0]),
     .cfg_rdata(cfg_rdata[0]),
     .done0_valid(done_valid[0]),
@@ -325,9 +325,9 @@ module nrx_top (
     .ret1_credit(ret_credit[3]),
     .cfg_valid(cfg_valid[1]),
     .cfg_ready(cfg_ready[1]),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
+    .cfg_write(cfg_write[1]),
+    .cfg_addr(cfg_addr[1]),
+    .cfg_wdata(cfg_wdata[1]),
     .cfg_rvalid(cfg_rvalid[1]),
     .cfg_rdata(cfg_rdata[1]),
     .done0_valid(done_valid[2]),
@@ -363,9 +363,9 @@ module nrx_top (
     .ret1_credit(ret_credit[5]),
     .cfg_valid(cfg_valid[2]),
     .cfg_ready(cfg_ready[2]),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
+    .cfg_write(cfg_write[2]),
+    .cfg_addr(cfg_addr[2]),
+    .cfg_wdata(cfg_wdata[2]),
     .cfg_rvalid(cfg_rvalid[2]),
     .cfg_rdata(cfg_rdata[2]),
     .done0_valid(done_valid[4]),
@@ -401,9 +401,9 @@ module nrx_top (
     .ret1_credit(ret_credit[7]),
     .cfg_valid(cfg_valid[3]),
     .cfg_ready(cfg_ready[3]),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
+    .cfg_write(cfg_write[3]),
+    .cfg_addr(cfg_addr[3]),
+    .cfg_wdata(cfg_wdata[3]),
     .cfg_rvalid(cfg_rvalid[3]),
     .cfg_rdata(cfg_rdata[3]),
     .done0_valid(done_valid[6]),
@@ -513,8 +513,7 @@ module nrx_top (
   logic [63:0]      data;
   logic             groups_write;
   logic [12:0]      step_groups;
-  logic [1:0]       count_tag;
-  logic [12:0]      step_count;
+  logic [3:0][12:0] step_count;
   logic [2:0][15:0] drop_count;
   logic [2:0]       drop_clear;
   logic [2:0]       irq_status;
@@ -539,7 +538,6 @@ module nrx_top (
     .data(data),
     .groups_write(groups_write),
     .step_groups(step_groups),
-    .count_tag(count_tag),
     .step_count(step_count),
     .drop_count(drop_count),
     .drop_clear(drop_clear),
@@ -576,7 +574,6 @@ module nrx_top (
     .groups_write(groups_write),
     .groups_wdata(access_wdata[12:0]),
     .step_groups(step_groups),
-    .count_tag(count_tag),
     .step_count(step_count),
     .step_done(step_done),
     .step_tag(step_tag)
