@@ -226,8 +226,8 @@ Port                  Dir  Function
 Credits start full at reset. The router starts with ``LANE_DEPTH`` (6)
 forward credits of each class for each lane, and the bank pulses
 ``fwdK_credit[c]`` each time an entry of class ``c`` leaves its lane input
-buffer. The bank starts with ``RETURN_BUFFER_DEPTH`` (2) return credits of
-each class for each lane, and the router pulses ``retK_credit[c]`` each time
+buffer. The bank starts with 2 return credits of class up and 3 of class
+down for each lane, and the router pulses ``retK_credit[c]`` each time
 an entry of class ``c`` leaves its return buffer. The ready outputs are 0 while
 ``rst_n`` or ``port_enable`` is 0; ``out_valid`` outputs are 0 while
 ``rst_n`` is 0.
@@ -272,4 +272,13 @@ contribution sees the written word.
 
 Every output of both partitions comes from a register, apart from the ready
 and valid outputs, which also pass an AND with ``rst_n``. Every input goes to
-a register, apart from ``rst_n``.
+a register, apart from ``rst_n`` and the router's cluster and link inputs,
+whose valid and lane bits pass the ingress queue's lane decode (about ten
+gates) before its rank registers; those ports have 45% and 35% of the period
+inside the router.
+
+Bits that the partitions drive as constants: the router's ``fwdK_data[2:0]``
+(the lane number), bit 63 of every output word, and bit 62 of cluster output
+words. The router ignores ``retK_data[2:0]``, ``clusterN_in_data[63:62]`` and
+``link_in_data[63]``; the bank ignores ``fwdK_data[63]`` and
+``fwdK_data[0]``.

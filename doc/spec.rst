@@ -80,9 +80,12 @@ A round is idle when ``remaining`` equals ``expected``. A contribution
 4. Otherwise ``seen0 |= d0``, ``seen1 |= d1`` and ``remaining`` is
    decremented.
 5. When ``remaining`` reaches 0 the group completes. The partial is written
-   back with ``seen0`` and ``seen1`` cleared and ``remaining`` reloaded from
-   ``expected``, and the completion carries ``seen0``, ``seen1`` and the step
-   to the resolver.
+   back with ``seen0`` and ``seen1`` cleared, ``remaining`` reloaded from
+   ``expected`` and ``step`` kept, and the completion carries ``seen0``,
+   ``seen1`` and the step to the resolver.
+
+A group with an expected count of 1 completes on every contribution, so it
+never has a step drop.
 
 Descriptor word (64 bits, bits 63 to 40 are zero):
 
@@ -113,11 +116,12 @@ differs from ``last``, the new value is written back into the descriptor.
 The resolved word (final flag set) is queued for every reader in ``mask``.
 Bit 8 sends it down the link to the child chips.
 
-On a non-root chip a completion is not resolved. Its partial goes up the link
-(class up) in contribution format, with ``seen0`` and ``seen1`` as the drive
-bits. The final word for the group later arrives on ``link_in_data`` (class
-down) from the parent. It is looked up in the descriptor and queued for every
-reader in ``mask``, unchanged.
+On a non-root chip a completion is not resolved and reads no descriptor. Its
+partial goes up the link (class up) in contribution format, with ``seen0``
+and ``seen1`` as the drive bits. The final word for the group later arrives
+on ``link_in_data`` (class down) from the parent. It is looked up in the
+descriptor and queued for every reader in ``mask``, unchanged; a non-root
+chip writes no last value back.
 
 A child chip's partial arriving on the link (class up) is one contribution,
 so the parent's expected count counts each child chip once.
@@ -126,13 +130,20 @@ Steps and completion counting
 -----------------------------
 
 A group counts for its step's completion when its resolved word is queued on a
-root chip, and when its final word is queued on a non-root chip. A non-root
+root chip, and when its final word is queued on a non-root chip, under the
+final word's own step tag. A word queued with an empty reader mask counts
+too. A non-root
 chip never counts a group when its own count reaches zero, because the root
 may still be in that round (design review R5). The top counts completions
 for each of the four step tags. When the count for tag ``s`` reaches
 ``STEP_GROUPS`` it pulses ``step_done`` for one cycle with ``step_tag = s``
-and clears that count. If two tags reach their counts in one cycle they are
-pulsed in consecutive cycles, lower tag first.
+and starts that tag's count again; completions beyond ``STEP_GROUPS`` in the
+same cycle count towards the next pulse. If two tags reach their counts in
+one cycle they are pulsed in consecutive cycles, lower tag first. A write of
+``STEP_GROUPS`` starts all four counts again. With ``STEP_GROUPS`` at 0 no
+pulse is given and the counts wrap at 8,192. With fewer than eight groups a
+step, a second pulse of one tag in one cycle is lost, so a step must have at
+least eight groups when several lanes complete it at once.
 
 A final word that arrives for a group whose descriptor has ``expected`` 0 or
 ``root`` 1 is dropped and counted as an unexpected final word.
@@ -205,33 +216,53 @@ and ``W3``), takes the youngest copy of the partial, merges, decrements and
 tests for zero. ``W1`` drives the SRAM write port, so a partial is written two
 cycles after the merge, and ``W3`` covers a read sampled at the same edge as a
 write. The comparisons are made a cycle early, against the registers that will
-hold those ops, so that the merge stage only selects.
+hold those ops, so that the merge stage only selects. The lane carries the
+group's bank bits ``g[2:1]`` from the incoming word, because one master
+serves all four bank placements; the lane bit is its own number.
+
+When the op in ``W1`` cannot enter the descriptor stage, the whole merge
+pipeline holds (issue, read, read data, ``W1`` to ``W3``). ``W1`` writes the
+same value again and the read stage reads its own entry again at each held
+edge, so the bypass stays valid without adjustment. The hold comes only from
+registers (``W1``, the return reservations and the write buffer's fill), so it
+is known early in the cycle.
 
 A completion goes on to the descriptor stage, which reads one of the lane's
 two descriptor SRAMs (``fakeram_256x64``, 1RW), selected by ``entry[0]`` and
 addressed by ``entry[8:1]``. The final-word path, the loader's descriptor
-operations and the completions share that stage. Priority is completions,
-then loader operations, then final words. A completion enters the stage only
-with a free slot reserved in the return queue of its class, and an op that
-cannot enter holds the merge stage, which stalls the lane.
+operations and the ops leaving the merge stage share that stage. Priority is
+the merge stage's op (a root completion, a non-root completion, or a drop),
+then loader operations, then final words. Non-root completions and drops pass
+the stage without an SRAM read, so that a lane gives at most one event a
+cycle. Every op that will queue a word reserves a slot in the return queue
+of its class as it enters the stage (one counter a class, which must stay
+below ``RETURN_DEPTH``); an op that cannot enter holds the merge stage, which
+stalls the lane. No op that reads a descriptor enters while the write buffer
+is full, so both descriptor SRAMs are idle at that edge, at least one write
+drains, and the resolver's write always finds room.
 
 The resolver forms the resolved word and the new last value. A keeper group
 whose value changed queues a descriptor write in the lane's descriptor write
 buffer (``DESC_WB_DEPTH`` entries, 2), which writes in a cycle when that SRAM
 is not read. A descriptor read compares its entry with the resolver stages
-and the write buffer, and takes the youngest last value (design review R3).
-The lane stalls only when the write buffer is full.
+and the write buffer, and takes the youngest descriptor word, so the
+youngest last value (design review R3). The whole word is bypassed because
+the buffer also holds loader writes. The lane stalls only when the write
+buffer is full.
 
 Worst case: keeper groups with an expected count of 1 whose value changes at
 every completion, all on one descriptor SRAM, need a read and a write on that
 SRAM for each completion. The lane then runs at one completion every two
 cycles (design review R4). Completions spread over both descriptor SRAMs, or
-whose value does not change, run at one a cycle.
+whose value does not change, are limited by the return path instead, to 0.6
+a cycle (see *Router, return side*).
 
 Each lane has a return queue for each class (``RETURN_DEPTH`` entries, 4).
 Root completions and final words go to the down queue, non-root completions
 to the up queue. The queue's head drives the lane's return interface when the
-router has given a credit for that class.
+router has given a credit for that class; a word whose queue is empty and
+whose class has a credit goes straight to the output register at edge 9.
+When both classes have a word and a credit, the lane alternates between them.
 
 Loader operations
 ~~~~~~~~~~~~~~~~~
@@ -241,27 +272,41 @@ pipeline as operations, ahead of the input buffers, and pass the same compare
 and bypass as contributions (design review R8). A partial write replaces the
 partial in the merge stage. A descriptor write enters the descriptor write
 buffer, replaces any buffered write to the same entry, and cancels the
-write-back of any completion of that entry still in the resolver. A read
+write-back of any completion of that entry still in the resolver: the
+buffer is written in pipeline order, so an older completion's write is
+replaced and a younger one takes the loaded word by the bypass. A read
 returns the youngest copy. Ops that meet on one entry take effect in the
-order in which they enter the lane pipeline.
+order in which they enter the lane pipeline. A lane takes one loader
+operation at a time; partial operations are answered four edges after the
+transfer and descriptor operations six.
 
 Router, return side
 ~~~~~~~~~~~~~~~~~~~
 
-Each lane's return interface has a router buffer of ``RETURN_BUFFER_DEPTH``
-entries (2) for each class, with credits to the bank. Each output port has a
+Each lane's return interface has a router buffer for each class, with
+credits to the bank: ``RETURN_UP_DEPTH`` (2) entries for up words and
+``RETURN_DOWN_DEPTH`` (3) for down words. Each output port has a
 round-robin arbiter over the lanes whose head word addresses it and whose
 class has a credit at that output. A lane's head word is sent to every
 output that grants it in the same cycle, and those bits are cleared from its
 mask. The word leaves the buffer when its mask is empty. Up words address the
-link alone. The link output arbitrates over both classes of all eight lanes,
-and keeps one credit counter for each class.
+link alone, whatever their mask. A down word with an empty mask leaves at
+once and returns its credit. The link output arbitrates over both classes of
+all eight lanes in one round robin over sixteen requests (up lanes 0 to 7,
+then down lanes 0 to 7), and keeps one credit counter for each class. A lane
+arbiter's pointer moves only when its grant is taken by the queue; queue and
+output arbiters move on every grant. The router does not carry the group's
+lane bits ``g[2:0]``: a lane's forward words carry its number in those bits,
+and output words get them back from the lane that sent them.
 
-The return credit loop is four cycles and the router buffer has two entries
-a class, so a lane returns at most one word every two cycles in each class.
-That bounds a lane to 0.5 completions a cycle for groups with an expected
-count of 1 or 2. The throughput target, with groups of eight drivers, needs
-0.125 a lane.
+The return credit loop is five cycles, from the edge at which the bank sends
+a word to the first edge at which it can send another on the credit that the
+word's departure from the router returns. A lane therefore returns at most
+three down words every five cycles (0.6 a cycle) and two up words every five
+cycles. That bounds a lane to 0.6 completions a cycle for root groups with an
+expected count of 1, and 0.4 for non-root ones, whose partials share the one
+link output in any case. The throughput target, with groups of eight
+drivers, needs 0.125 a lane.
 
 Latency
 ~~~~~~~
@@ -315,13 +360,26 @@ transfer while the core is in reset or sweeping: the ready outputs and the
 ``out_valid`` outputs are gated by the synchronizer's asynchronously asserted
 reset, so that they fall as the reset asserts and not one cycle later (design
 review R7), and the ready outputs stay low until every bank has finished its
-sweep. Descriptors must be loaded again after a core reset. APB accesses to
-core registers during a core reset complete at once with ``apb_pslverr``;
-the ID and APB status registers stay readable.
+sweep. The sweep ends 258 cycles after the synchronized reset releases (two
+edges of the bank's local reset pipeline and 256 of sweep), and the ready
+outputs rise two edges after that. Descriptors must be loaded again after a
+core reset. APB accesses to core registers during a core reset complete at
+once with ``apb_pslverr``, and so do those in the few ``pclk`` cycles after
+it that the reset state takes to cross; the ID and APB status registers stay
+readable.
+
+Each partition releases its logic through a short pipeline of its own from
+the top's synchronized reset (one stage in the router, two in each bank).
+The link pins are gated by a reset synchronizer of their own in the link
+adapter, beside the pins, so that the gate does not wait for a wire across
+the die. Both synchronizers must be kept apart by synthesis.
 
 An APB reset alone leaves core traffic running and the core registers as
 they are. A command already latched by the core completes, and the first APB
 access after the reset waits until the crossing is idle (design review R6).
+The APB slave leaves reset two ``pclk`` edges after ``presetn`` rises, so an
+access whose setup phase falls in the first cycle after the release is taken
+from ``apb_psel`` alone and completes with one wait state.
 
 Clock domain crossing
 ---------------------
@@ -333,9 +391,18 @@ at the synchronized rising edge of the request, executes it, holds the read
 data in a register and raises the acknowledge. The APB side samples the read
 data at the synchronized rising edge of the acknowledge, completes the access
 and lowers the request; the core then lowers the acknowledge. The APB side
-raises a new request only when the synchronized acknowledge is low, so an
+raises a new request only when the synchronized acknowledge and the
+synchronized core busy flag are both low. The core sets busy when it latches
+a command and clears it when the acknowledge falls. The acknowledge alone is
+not enough: if ``presetn`` pulses after the core has latched a command but
+before it raises the acknowledge, the next request would see the acknowledge
+low, rise, and take the old command's acknowledge. With busy, an
 acknowledge that belongs to a command from before an APB reset can never
-complete a later access. Every signal that crosses is either a two-flop
+complete a later access. After its own reset the core side reports itself in
+reset until it has seen the request low, and the APB side ends an access
+that is waiting then with ``apb_pslverr``. The crossing relies on ``clk``
+being much faster than ``pclk`` (94 times here), so that a request held for
+one ``pclk`` cycle spans at least two ``clk`` edges. Every signal that crosses is either a two-flop
 synchronizer (``nrx_sync``) or held stable while the synchronized control
 that qualifies it is asserted. The core's reset state is synchronized into
 ``pclk`` for ``apb_pslverr`` and the APB status register.

@@ -2,7 +2,8 @@ module nrx_bank #(
   parameter int LANE_DEPTH = 6,
   parameter int RETURN_DEPTH = 4,
   parameter int DESC_WB_DEPTH = 2,
-  parameter int RETURN_BUFFER_DEPTH = 2
+  parameter int RETURN_UP_CREDITS = 2,
+  parameter int RETURN_DOWN_CREDITS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -151,7 +152,8 @@ module nrx_bank #(
     .LANE_DEPTH(LANE_DEPTH),
     .RETURN_DEPTH(RETURN_DEPTH),
     .DESC_WB_DEPTH(DESC_WB_DEPTH),
-    .RETURN_BUFFER_DEPTH(RETURN_BUFFER_DEPTH)
+    .RETURN_UP_CREDITS(RETURN_UP_CREDITS),
+    .RETURN_DOWN_CREDITS(RETURN_DOWN_CREDITS)
   ) u_lane0 (
     .clk(clk),
     .reset_in(reset_early),
@@ -184,7 +186,8 @@ module nrx_bank #(
     .LANE_DEPTH(LANE_DEPTH),
     .RETURN_DEPTH(RETURN_DEPTH),
     .DESC_WB_DEPTH(DESC_WB_DEPTH),
-    .RETURN_BUFFER_DEPTH(RETURN_BUFFER_DEPTH)
+    .RETURN_UP_CREDITS(RETURN_UP_CREDITS),
+    .RETURN_DOWN_CREDITS(RETURN_DOWN_CREDITS)
   ) u_lane1 (
     .clk(clk),
     .reset_in(reset_early),

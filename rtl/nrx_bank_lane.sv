@@ -3,7 +3,8 @@ module nrx_bank_lane #(
   parameter int   LANE_DEPTH = 6,
   parameter int   RETURN_DEPTH = 4,
   parameter int   DESC_WB_DEPTH = 2,
-  parameter int   RETURN_BUFFER_DEPTH = 2
+  parameter int   RETURN_UP_CREDITS = 2,
+  parameter int   RETURN_DOWN_CREDITS = 3
 ) (
   input  logic        clk,
   input  logic        reset_in,
@@ -186,7 +187,8 @@ module nrx_bank_lane #(
   nrx_lane_return #(
     .LANE(LANE),
     .RETURN_DEPTH(RETURN_DEPTH),
-    .RETURN_BUFFER_DEPTH(RETURN_BUFFER_DEPTH)
+    .RETURN_UP_CREDITS(RETURN_UP_CREDITS),
+    .RETURN_DOWN_CREDITS(RETURN_DOWN_CREDITS)
   ) u_return (
     .clk(clk),
     .reset(reset),

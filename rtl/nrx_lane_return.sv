@@ -1,7 +1,8 @@
 module nrx_lane_return #(
   parameter logic LANE = 1'b0,
   parameter int   RETURN_DEPTH = 4,
-  parameter int   RETURN_BUFFER_DEPTH = 2
+  parameter int   RETURN_UP_CREDITS = 2,
+  parameter int   RETURN_DOWN_CREDITS = 3
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -22,7 +23,7 @@ module nrx_lane_return #(
 );
 
   localparam int RW = $clog2(RETURN_DEPTH + 1);
-  localparam int CW = $clog2(RETURN_BUFFER_DEPTH + 1);
+  localparam int CW = $clog2((RETURN_DOWN_CREDITS > RETURN_UP_CREDITS ? RETURN_DOWN_CREDITS : RETURN_UP_CREDITS) + 1);
   localparam logic [8:0] LINK_MASK = 9'h100;
 
   logic [1:0]    credit_pulse;
@@ -81,8 +82,8 @@ module nrx_lane_return #(
   always_ff @(posedge clk) begin
     if (reset) begin
       credit_pulse <= '0;
-      up_credit <= CW'(RETURN_BUFFER_DEPTH);
-      down_credit <= CW'(RETURN_BUFFER_DEPTH);
+      up_credit <= CW'(RETURN_UP_CREDITS);
+      down_credit <= CW'(RETURN_DOWN_CREDITS);
       up_reserved <= '0;
       down_reserved <= '0;
       prefer_up <= 1'b0;

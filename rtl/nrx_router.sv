@@ -1,7 +1,8 @@
 module nrx_router #(
   parameter int INGRESS_DEPTH       = 5,
   parameter int LANE_DEPTH          = 6,
-  parameter int RETURN_BUFFER_DEPTH = 2,
+  parameter int RETURN_UP_DEPTH     = 2,
+  parameter int RETURN_DOWN_DEPTH   = 3,
   parameter int CLUSTER_CREDITS     = 6,
   parameter int LINK_CREDITS        = 8
 ) (
@@ -321,7 +322,7 @@ module nrx_router #(
 
   for (genvar k = 0; k < 8; k++) begin : gen_return
     nrx_router_ret_buffer #(
-      .DEPTH(RETURN_BUFFER_DEPTH),
+      .DEPTH(RETURN_UP_DEPTH),
       .MASK_WIDTH(1)
     ) u_buffer_up (
       .clk(clk),
@@ -337,7 +338,7 @@ module nrx_router #(
     );
 
     nrx_router_ret_buffer #(
-      .DEPTH(RETURN_BUFFER_DEPTH),
+      .DEPTH(RETURN_DOWN_DEPTH),
       .MASK_WIDTH(9)
     ) u_buffer_down (
       .clk(clk),
