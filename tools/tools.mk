@@ -80,3 +80,20 @@ endef
 
 comma := ,
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call level_rules,$(level))))
+
+# The placed bank, with its stitched scan outputs left out of both sides and
+# scan_en held at 0, against the RTL: the last netlist of the landing flow.
+$(BUILD_DIR)/bank/equiv_place/passed: $(BUILD_DIR)/bank/layout/place.odb scripts/strip_ports.py tools/equiv.sh
+	rm -f $@
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/strip_ports.py $(BUILD_DIR)/bank/layout/place.v $(@D)/place_noscan.v --top nrx_bank --port scan_out
+	@GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/equiv.sh $(@D) nrx_bank $(@D)/place_noscan.v $(BUILD_DIR)/bank/synth/stages \
+	    "$(synth_libs)" "" $(TOOL_THREADS) $(EQUIV_WALL_S) --remove-port scan_out $(call design_files,bank) \
+	    || { tail -30 $(@D)/eqcheck.log; exit 1; }
+	@grep -h Verdict $(@D)/eqcheck.log | cut -c1-160
+	@tail -1 $(@D)/eqcheck.log
+	touch $@
+
+.PHONY: equiv-bank-place
+equiv-bank-place: $(BUILD_DIR)/bank/equiv_place/passed
+
