@@ -55,6 +55,8 @@ $$($(1)_LAYOUT)/place.odb: $$($(1)_LAYOUT)/place.hash $$($(1)_LAYOUT)/floorplan.
 	  $$(PNR) -exit flow/place.tcl > $$(@D)/place.log 2>&1 || (tail -20 $$(@D)/place.log; exit 1)
 	@cat $$(@D)/place_summary.txt
 
+$$($(1)_LAYOUT)/place.def $$($(1)_LAYOUT)/place.v: $$($(1)_LAYOUT)/place.odb ;
+
 # the same placement against the clock of the timing ECO
 $$($(1)_LAYOUT)_943/place.hash: $$($(1)_LAYOUT)/place.hash
 	$$(hash_stamp)
@@ -69,7 +71,16 @@ doc/images/$(1)_place.png: $$($(1)_LAYOUT)/place.odb flow/pictures.tcl
 	  PICTURE_LEFS="$(foreach block,$($(1)_BLOCKS),build/$(block)/layout/$($(block)_TOP).lef)" \
 	  $$(PICTURE_TOOL) -exit flow/pictures.tcl > $$($(1)_LAYOUT)/picture.log 2>&1 || (tail -20 $$($(1)_LAYOUT)/picture.log; exit 1)
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-place-943 $(1)-picture
+# landing checks on the placed database; a constraint that matches nothing
+# shows as a 'not found' warning in the log
+$(1)_GATE_SDC ?= $$($(1)_SDC)
+$(1)-gate: $$($(1)_LAYOUT)/place.odb flow/gate_checks.tcl
+	$$(call layout_environment,$(1)) FLOW_OUT=$$($(1)_LAYOUT) FLOW_SDC=$$($(1)_GATE_SDC) \
+	  $$(PNR) -exit flow/gate_checks.tcl > $$($(1)_LAYOUT)/gate.log 2>&1 || (tail -20 $$($(1)_LAYOUT)/gate.log; exit 1)
+	@if grep -i "not found" $$($(1)_LAYOUT)/gate.log; then echo "FAIL constraints that match nothing"; exit 1; fi
+	@tail -1 $$($(1)_LAYOUT)/gate.log
+
+.PHONY: $(1)-floorplan $(1)-place $(1)-place-943 $(1)-picture $(1)-gate
 $(1)-floorplan: $$($(1)_LAYOUT)/floorplan.odb
 $(1)-place: $$($(1)_LAYOUT)/place.odb
 $(1)-place-943: $$($(1)_LAYOUT)_943/place.odb
@@ -90,3 +101,13 @@ layout-check: $(foreach level,$(LAYOUT_LEVELS),build/$(level)/layout/place.odb)
 	$(foreach level,$(LAYOUT_LEVELS),$(PYTHON) scripts/check_floorplan.py --level $(level) \
 	  --layout build/$(level)/layout --flow flow \
 	  $(foreach block,$($(level)_BLOCKS),--lef build/$(block)/layout/$($(block)_TOP).lef) &&) true
+
+# the landing checks seen to fail: a clock on a missing port leaves every
+# endpoint unconstrained, and a false path from a missing port matches nothing
+.PHONY: gate-check-faults
+gate-check-faults: build/bank/layout/place.odb
+	@for sdc in tests/cases/bank_no_clock.sdc tests/cases/bank_unmatched.sdc; do \
+	  if $(MAKE) --no-print-directory bank-gate bank_GATE_SDC=$$sdc > build/bank/layout/gate_fault.log 2>&1; then \
+	    echo "FAIL gate check passed with $$sdc"; exit 1; \
+	  else echo "gate check fails as it should with $$sdc"; fi; \
+	done
