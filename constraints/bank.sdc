@@ -36,7 +36,7 @@ set_timing_derate -late 1.10 -cell_delay $srams
 
 # scan enable
 if {$mode eq "func"} {
-    # scan_en is held low in function mode, so the scan inputs of the flops and the test pins of
+    # scan_en is held low in function mode, so the scan enables of the flops and the test pins of
     # the clock gates are timed in the shift mode alone
     set_case_analysis 0 [get_ports scan_en]
 }
@@ -44,6 +44,7 @@ if {$mode eq "func"} {
 # port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+set_max_transition 80 [all_outputs]
 
 # port budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl

@@ -31,7 +31,7 @@ set_timing_derate -late 1.05 -net_delay
 
 # scan enable
 if {$mode eq "func"} {
-    # scan_en is held low in function mode, so the scan inputs of the flops and the test pins of
+    # scan_en is held low in function mode, so the scan enables of the flops and the test pins of
     # the clock gates are timed in the shift mode alone
     set_case_analysis 0 [get_ports scan_en]
 }
@@ -39,6 +39,7 @@ if {$mode eq "func"} {
 # port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+set_max_transition 80 [all_outputs]
 
 # port budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
@@ -60,8 +61,10 @@ proc budget {share patterns} {
 }
 
 # cluster and link ports: the top's budget and its wire from the die edge
-budget 0.55 {cluster*}
-budget 0.65 {link_*}
+# in shift mode the 70% of every other port
+set function [expr {$mode eq "func"}]
+budget [expr {$function ? 0.55 : 0.70}] {cluster*}
+budget [expr {$function ? 0.65 : 0.70}] {link_*}
 
 # lanes, control and scan: 30% of the period is left in each partition
 budget 0.70 {fwd* ret* port_enable}

@@ -40,14 +40,26 @@ if {[llength $srams]} {
 
 # scan enable
 if {$mode eq "func"} {
-    # scan_en is held low in function mode, so the scan inputs of the flops and the test pins of
+    # scan_en is held low in function mode, so the scan enables of the flops and the test pins of
     # the clock gates are timed in the shift mode alone
     set_case_analysis 0 [get_ports scan_en]
+}
+
+# tied router outputs
+# The router ties the lane numbers of its forward words, the final flag of its cluster words and the
+# reserved bit. Its timing view has no arc to those pins, so their values are given here.
+set_case_analysis 0 [get_pins {u_router/fwd*_data[63] u_router/cluster*_out_data[63] u_router/link_out_data[63]}]
+set_case_analysis 1 [get_pins {u_router/cluster*_out_data[62]}]
+foreach lane {0 1 2 3 4 5 6 7} {
+    foreach bit {0 1 2} {
+        set_case_analysis [expr {($lane >> $bit) & 1}] [get_pins "u_router/fwd${lane}_data\[$bit\]"]
+    }
 }
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+set_max_transition 80 [all_outputs]
 
 # port budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
@@ -89,6 +101,16 @@ budget clk 0.50 {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] sca
 budget pclk 0.50 {scan_in[8] scan_out[8]}
 budget pclk 0.50 {scan_en} -add_delay
 
+# The scan flops' library times SI for setup whatever scan_en holds, and in function mode no chain is
+# captured, so setup along the chains is cut there and timed in shift mode. Hold stays timed in both.
+if {$mode eq "func"} {
+    set chain_inputs [get_pins -quiet {*/SI u_router/scan_in* u_bank*/scan_in*}]
+    if {[llength $chain_inputs]} {
+        set_false_path -setup -to $chain_inputs
+    }
+    set_false_path -setup -to [get_ports scan_out*]
+}
+
 # clock domain crossing
 # clk and pclk are asynchronous. Every signal that crosses enters a two-flop synchronizer or is
 # held stable while a synchronized control qualifies it, so only its delay is bounded, to one
@@ -100,7 +122,24 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # resets
 # rst_n and presetn are asynchronous and reach only the reset synchronizers, which assert at
-# once and release after two edges, so each has a bound of half its clock's period and no hold check.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {round(0.5 * $period)}]
+# once and release after two edges, so each has a bound and no hold check. rst_n crosses the die
+# to the link pins' own synchronizer and has a whole period, since the two may release a cycle
+# apart in any case. presetn has half of its period.
+# The assertion goes on through the synchronizers' clear to the gated outputs. The timer does not
+# trace a clear arc, and that part of the path is the wire that the release below times.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
 set_max_delay -ignore_clock_latency -from [get_ports presetn] [expr {round(0.5 * $apb_period)}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# core reset release through the partitions
+# Their ready and valid outputs pass an AND with rst_n, and the registers behind it stay cleared for
+# two edges after rst_n rises, so the release has two cycles through those outputs.
+set reset_pins [get_pins -quiet {u_router/rst_n u_bank*/rst_n}]
+set gated_pins [get_pins -quiet {u_router/cluster*_in_ready u_router/cluster*_out_valid u_router/link_in_ready*
+    u_router/link_out_valid u_router/fwd*_valid u_bank*/cfg_ready u_bank*/cfg_rvalid u_bank*/ret*_valid
+    u_bank*/done*_valid u_bank*/err*_valid}]
+if {[llength $reset_pins] && [llength $gated_pins]} {
+    set_multicycle_path -setup 2 -through $reset_pins -through $gated_pins
+    # the hold check of that release stays at the launching edge
+    set_multicycle_path -hold 1 -through $reset_pins -through $gated_pins
+}
