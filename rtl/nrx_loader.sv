@@ -151,20 +151,27 @@ module nrx_loader (
 
   // read result
   // The clear is a register of its own, so that the result gate's enable does not hang on the
-  // reset's spread across the die.
+  // reset's spread across the die. The banks' answers are picked in pairs a cycle ahead, since the
+  // two pairs lie on opposite sides of the router; the held answers are stable by then.
   logic        clear_q;
   logic        result_clk;
-  logic [63:0] picked;
+  logic        pair_clk;
+  logic [63:0] pair_q [2];
 
   always_ff @(posedge clk) begin
     clear_q <= !rst_n;
   end
 
-  always_comb begin
-    picked = 64'h0;
-    for (int b = 0; b < 4; b++) begin
-      picked = picked | (rdata_q[b] & {64{select_q[b]}});
-    end
+  nrx_clkgate u_pair_gate (
+    .clk(clk),
+    .enable(|(rvalid_q & select_q)),
+    .scan_en(scan_en),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_q[0] <= (rdata_q[0] & {64{select_q[0]}}) | (rdata_q[1] & {64{select_q[1]}});
+    pair_q[1] <= (rdata_q[2] & {64{select_q[2]}}) | (rdata_q[3] & {64{select_q[3]}});
   end
 
   nrx_clkgate u_result_gate (
@@ -175,7 +182,7 @@ module nrx_loader (
   );
 
   always_ff @(posedge result_clk) begin
-    result <= clear_q ? 64'h0 : picked;
+    result <= clear_q ? 64'h0 : pair_q[0] | pair_q[1];
   end
 
 endmodule
