@@ -37,6 +37,12 @@ global_placement -incremental -timing_driven -density $place_density
 # that scan wires do not pull the placement, and repaired before legalizing.
 source $flow_dir/scan_stitch.tcl
 repair_design
+
+# scan_en is held by case analysis in function mode, which hides its tree
+# from repair; its slew and fanout are repaired with the hold lifted
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 report_stage legalized

@@ -144,6 +144,44 @@ proc stitch {block chain insts} {
   }
 }
 
+# Buffers and ties that drove the scan outputs or the partitions' scan
+# inputs before stitching drive nothing now; left in, a tie's net keeps the
+# name of the port bit it drove and reads as a second driver.
+proc remove_dead_drivers {block} {
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV|HB|TIE)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set loads 0
+      set outputs {}
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        lappend outputs $net
+        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      }
+      if {$loads == 0} {
+        odb::dbInst_destroy $inst
+        foreach net $outputs {
+          odb::dbNet_destroy $net
+        }
+        incr removed
+        set changed 1
+      }
+    }
+  }
+  return $removed
+}
+
 set ordered [snake_order $clk_flops]
 set per_chain [expr {int(ceil(double([llength $ordered]) / $clk_chains))}]
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
@@ -152,4 +190,5 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
 if {[dict size $pclk_flops]} {
   stitch $block [expr {$chain_count - 1}] [dict values $pclk_flops]
 }
-puts "scan stitch: [llength $clk_flops] clk flops in $clk_chains chains of up to $per_chain, [dict size $pclk_flops] pclk flops in one"
+set dead [remove_dead_drivers $block]
+puts "scan stitch: $dead dead drivers removed, [llength $clk_flops] clk flops in $clk_chains chains of up to $per_chain, [dict size $pclk_flops] pclk flops in one"
