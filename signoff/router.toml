@@ -6,6 +6,15 @@ synth = "build/router/synth/synth.v"
 def = "build/router/layout/final.def"
 gds = "build/router/layout/final.gds"
 
+# the bench runs the router where it stands, beside the banks' SRAMs
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/sram/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/sram/fakeram_256x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/router.sdc"]
