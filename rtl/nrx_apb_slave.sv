@@ -105,6 +105,9 @@ module nrx_apb_slave (
       apb_prdata <= '0;
       case (state)
         IDLE: begin
+          // the request is cleared here too, so that one left high or unknown without an APB reset
+          // cannot hold the core side in reset
+          request <= 1'b0;
           if (start) begin
             if (is_id) begin
               apb_pready <= 1'b1;
