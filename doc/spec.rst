@@ -250,6 +250,27 @@ youngest last value (design review R3). The whole word is bypassed because
 the buffer also holds loader writes. The lane stalls only when the write
 buffer is full.
 
+The lane model (see *Pyroxene-NRX protocol models*) fixed the remaining
+rules of the lane, which the RTL follows:
+
+- During a hold, ``W1``, ``W2`` and ``W3`` hold too and ``W1`` repeats its
+  SRAM write, because the op held in the merge stage still needs their
+  copies of the partial.
+- A partial read sampled at the same edge as a write to its address returns
+  the old word, and the merge takes ``W3``'s copy instead.
+- The write buffer counts as full when its entries plus the writes that the
+  descriptor read and resolver stages may still make reach
+  ``DESC_WB_DEPTH``. Neither a completion, nor a loader descriptor write that
+  does not replace a buffered one, nor a final word enters the descriptor
+  stage while it is full.
+- A descriptor read takes the youngest word as it leaves the read stage: the
+  resolver's write-back of that cycle, else the youngest buffered write to
+  that entry, else the SRAM word. At one edge the resolver's write-back enters
+  the buffer before a loader descriptor write, which then replaces it.
+- The write buffer writes its oldest entry in any cycle in which that
+  entry's SRAM is not read; a write-back is appended, not merged with an
+  older one.
+
 Worst case: keeper groups with an expected count of 1 whose value changes at
 every completion, all on one descriptor SRAM, need a read and a write on that
 SRAM for each completion. The lane then runs at one completion every two
