@@ -251,7 +251,7 @@ the buffer also holds loader writes. The lane stalls only when the write
 buffer is full.
 
 The lane model (see *Pyroxene-NRX protocol models*) fixed the remaining
-rules of the lane, which the RTL follows:
+rules of the lane:
 
 - During a hold, ``W1``, ``W2`` and ``W3`` hold too and ``W1`` repeats its
   SRAM write, because the op held in the merge stage still needs their
@@ -270,6 +270,13 @@ rules of the lane, which the RTL follows:
 - The write buffer writes its oldest entry in any cycle in which that
   entry's SRAM is not read; a write-back is appended, not merged with an
   older one.
+
+The RTL keeps the first two rules as stated. For the third it admits no op
+that reads a descriptor while the buffer itself is full, which leaves both
+SRAMs idle at that edge so that a write drains; that this also leaves room
+for the writes still in the descriptor stages rests on the testbench runs
+``keeper`` and ``loader``, not on the model, which checks the rule as stated
+above.
 
 Worst case: keeper groups with an expected count of 1 whose value changes at
 every completion, all on one descriptor SRAM, need a read and a write on that
