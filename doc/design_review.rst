@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started, by
-working concrete cases through it and recomputing its budgets. Each finding
+working concrete cases through it and recomputing its budgets; R14 and R15
+came later, from the implementation and the testbench. Each finding
 has the failing case, its severity, the fix taken into the specification (or
 the reason for none) and the test or run that covers it. A finding counts as
 closed only when its test or run passes. The status column says what has been
@@ -23,67 +24,67 @@ run so far.
      - serious
      - Up and down classes kept apart end to end: ready and credit bits per class, a queue per class in the link adapter, the router and the bank, a credit pool per class on each forward interface, a final-word path in each lane, and a completion reserves its return slot before its descriptor read.
      - Message model at two chips, and its merged-class variant that must deadlock; bench run ``nonroot`` against a link partner whose buffers fill
-     - see *Status*
+     - closed: model-1 finds the deadlock with merged classes; bench-1 ``nonroot`` passes
    * - R2
      - Two clusters have heads for lane 0 and one of them has an entry for idle lane 5 behind its head. Heads-only arbitration grants about 5.25 words a cycle with random lanes.
      - serious
      - Each queue offers its oldest entry for each lane, matched by a separable allocator; the target is stated for eight clusters on eight different lanes, the random-lane rate is measured and stated.
      - Bench run ``workload`` (figure ``contributions_per_cycle``, goal 8.0); bench run ``random_lanes`` (figure ``random_lane_rate``)
-     - see *Status*
+     - closed: bench-1, 8.000 and 5.602 a cycle
    * - R3
      - Keeper group, expected count 1: step S drives a bit to 1 and its last-value write is still buffered when step S+1 reads the descriptor and gets the old value.
      - serious
      - A descriptor read compares with the resolver stages and the descriptor write buffer and takes the youngest last value.
      - Lane pipeline model; bench run ``keeper``
-     - see *Status*
+     - closed: model-1 (bypass off is caught); bench-1 ``keeper`` passes
    * - R4
      - Expected count 1 on one descriptor SRAM needs a read and a write for every completion, halving the lane's rate.
      - serious
      - The last value is written only for keeper groups, only when it changes, and only in cycles when that SRAM is not read; the lane stalls only when the write buffer is full; the worst-case rate (one completion every two cycles) is stated.
      - Bench run ``keeper`` (rate on one SRAM)
-     - see *Status*
+     - closed: bench-1, 0.516 a cycle on one SRAM
    * - R5
      - A non-root chip counts a group when its own count reaches zero and pulses ``step_done``; its clusters send step S+1, which the root drops because its round is still at step S.
      - serious
      - A non-root group counts when its final word is queued; the step rule is an integration requirement.
      - Message model at two chips; bench run ``nonroot``; bench run ``errors`` (a contribution that breaks the step rule is dropped and counted)
-     - see *Status*
+     - closed: model-1 (counting at zero is caught); bench-1 ``nonroot`` and ``errors`` pass
    * - R6
      - An APB access is under way when ``presetn`` pulses; the next access takes the old acknowledge and is never executed.
      - serious
      - Four-phase handshake; the core latches a command at the request edge; the APB side raises a new request only when the synchronized acknowledge is low.
      - Bench run ``apb_reset``
-     - see *Status*
+     - closed: bench-1 ``apb_reset`` passes
    * - R7
      - ``rst_n`` reaches the port logic as a synchronous reset while the registered ready is still 1; a contribution offered in that cycle is lost.
      - moderate
      - Ready and ``out_valid`` are gated by the asynchronously asserted reset from the synchronizer.
      - Bench run ``core_reset``
-     - see *Status*
+     - closed: bench-1 ``core_reset`` passes
    * - R8
      - A loader descriptor write lands between a completion's descriptor read and its write-back, which rewrites the whole word with the old mask.
      - moderate
      - Loader operations enter the lane pipeline and pass the same compare and bypass; a descriptor write cancels older write-backs of its entry.
      - Lane pipeline model; bench run ``loader``
-     - see *Status*
+     - closed: model-1 (no cancel is caught); bench-1 ``loader`` passes
    * - R9
      - Twelve upright SRAMs along one bank edge need 218 um a lane against a bank of 110 to 123 um.
      - serious
      - Upright SRAM columns at the bank's outer edge, pins facing the lane logic, pin-escape gaps, wires over the front columns on M5 and M6.
      - Bank floorplan and placement runs; the project's floorplan check (orientation, keep-outs)
-     - see *Status*
+     - placed (place-3), floorplan check passes; open until routed
    * - R10
      - A square router in the centre column leaves two top regions of about 99 x 80 um, a fifth of the die.
      - serious
      - The router is taller than wide, and the top's own logic fills the rest of the centre column.
      - Top floorplan run; the project's channel width measurement
-     - see *Status*
+     - placed (place-3), channels 8.64 um; open until routed
    * - R11
      - Cores sized from the placed netlist put the router at 59 to 68% once scan, tree, repair and hold buffers are added.
      - moderate
      - Cores are sized for the routed area, 16% above the placed cell area.
      - Utilization measured by the project's floorplan check at placement and after routing
-     - see *Status*
+     - sized and placed (place-3); open until routed
    * - R12
      - A base layout repaired only to 0.980 ns leaves paths that fail at 0.943 ns, beyond the ECO's 4% budget.
      - moderate
@@ -95,10 +96,23 @@ run so far.
      - moderate
      - Every credit loop is buffered for its round trip: six entries a class at each lane input.
      - Bench run ``workload`` at full rate
-     - see *Status*
+     - closed: bench-1 ``workload`` at 8.000 a cycle
+   * - R14
+     - ``presetn`` pulses after the core has latched a command but before it raises the acknowledge. The next request sees the acknowledge low, rises, and takes the old command's acknowledge, so the new write is lost and a read returns stale data.
+     - serious
+     - The core's busy flag (set at latch, cleared when the acknowledge falls) crosses to ``pclk``; a new request waits until both the acknowledge and busy are low.
+     - Bench run ``apb_reset`` (six rounds, the reset cut both before and after the core took the command)
+     - closed: bench-1 ``apb_reset`` passes
+   * - R15
+     - Keeper groups with an expected count of 1 spread over both descriptor SRAMs complete at 0.40 a cycle, below the 0.5 that the plan promised for one SRAM: two router return entries over a five-cycle credit loop.
+     - moderate
+     - Three router entries for down words (0.6 a cycle), two for up words, whose single link output bounds them anyway.
+     - Bench run ``keeper`` (figures ``keeper_rate``, ``keeper_spread_rate``)
+     - closed: bench-1, 0.516 and 0.601 a cycle
 
 Status
 ------
 
-The status of each covering run is kept in the run records under ``runs/``
-and in the README's table of results.
+The runs named in the status column have their records under ``runs/``;
+model-1 is the run of ``make model`` described in *Pyroxene-NRX protocol
+models*.

@@ -546,4 +546,57 @@ Measured figures
 ----------------
 
 Figures are entered here from the runs that made them, each named by its run
-record under ``runs/``.
+record under ``runs/``. Timing figures rest on the SRAMs' typical-only views
+and on estimated wires, so they are estimates until routing.
+
+Sizes (synthesis of the current RTL at SS and 0.980 ns, before scan flops,
+tree and repair; place-3):
+
+=========  =======  =====  ===========  ====================  =================
+Level      Cells    Flops  Clock gates  Cell area             Plan
+=========  =======  =====  ===========  ====================  =================
+bank       10,772   4,825  55           1,909 um2 (1)         21,000 cells
+router     23,121   8,165  131          4,123 um2             22,000 cells
+top, own   4,343    1,709  20           736 um2               10,000 cells
+=========  =======  =====  ===========  ====================  =================
+
+(1) 6,965 um2 with the twelve SRAMs (5,056 um2).
+
+The placed exchange is therefore about 4 x 10,772 + 23,121 + 4,343 =
+70,500 cells before the tree and repair, against the plan's estimate of
+116,000. The bank has every unit of its lane pipeline at about half the
+estimated cells: its storage is mostly SRAM, and its registers are
+4,825 flops. Neither size is padded or cut; this is the corrected
+estimate. ``INGRESS_DEPTH`` is 5, which brings the router nearest its planned
+size (synth-1).
+
+Floorplan (place-3). Utilization is taken as the routed cell area (1.16 times
+the placed cell area with scan flops) plus the SRAM area, over the core:
+
+============  ==================  ======================================
+Level         Core                Figure
+============  ==================  ======================================
+bank          131.76 x 105.84 um  55.9% as sized, 54% placed
+router        52.27 x 168.48 um   53.8% as sized, 50% placed
+top           333.07 x 220.32 um  ratio 1.51, channels 8.64 um
+============  ==================  ======================================
+
+The bank's height is three 128x64 SRAMs with margins (105.84 um, 392 rows, a
+multiple of 2.16 um). Its five SRAM columns take 71.5 um at the west edge, two of 256x64
+and three of 128x64 (2, 2, 2, 3 and 3 high), each followed by a 2.59 um
+pin-escape gap, and the lane logic takes the remaining 60.3 um; all 453 pins
+are on the east edge. The router's height is the two banks' heights and a
+channel, less a 25.92 um strip for the top's own logic at each end; its
+2,354 pins are 528 on the north edge (clusters 0 to 3), 528 on the south
+edge (clusters 4 to 7), 592 on the west edge (lanes 0, 1, 4 and 5, clock,
+reset and scan) and 706 on the east edge (lanes 2, 3, 6 and 7 and the link).
+All cluster pins sit on the router's north and south edges, not at the ends
+of its side edges: with cluster pins on the side edges the top's global
+route overflowed at 4,712 edges (place-1). Channels are 8.64 um, the common
+step of the rows and of the M4 and M6 tracks.
+
+Function (bench-1): 8.000 contributions a cycle in the sustained workload;
+5.602 a cycle with lanes drawn at random; a worst latency of 15 edges (13
+from a cluster to a cluster, 14 to the link, one more from a child's partial
+on the link); keeper groups with an expected count of 1 at 0.516 completions
+a cycle on one descriptor SRAM and 0.601 over both.

@@ -1,0 +1,44 @@
+# build every result from the committed files; outputs go to build/
+
+SHELL := /bin/bash
+LEVELS := bank router top
+PYTHON ?= /usr/bin/python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 6
+
+.PHONY: all check test-model bench mutants early landing-flow signoff model clean
+
+all: check
+
+-include tools/tools.mk
+-include mk/model.mk
+-include mk/layout.mk
+
+# checks of every landing
+check: test-model landing-flow bench mutants early
+
+# the bank through placement, held to its floorplan, scan and landing
+# checks, and its placed netlist proved equal to the RTL
+landing-flow: bank-gate gate-check-faults floorplan-check equiv-bank-place
+
+test-model:
+	$(PYTHON) -m pytest -q tests
+
+bench:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench -j $(SIGNOFF_CORES) || exit 1; \
+	done
+
+# constraints and taps before routing: the bank as placed, the others as synthesized
+early: build/bank/layout/place.def build/router/synth/synth.v build/top/synth/synth.v
+	$(SIGNOFF) run signoff/bank.toml --early build/bank/layout/place.def --out build/signoff/bank.early
+	$(SIGNOFF) run signoff/router.toml --early build/router/synth/synth.v --out build/signoff/router.early
+	$(SIGNOFF) run signoff/top.toml --early build/top/synth/synth.v --out build/signoff/top.early
+
+mutants:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only mutants --out build/signoff/$$level.mutants -j $(SIGNOFF_CORES) || exit 1; \
+	done
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,42 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Timing is
+setup WNS and TNS at SS with estimated wires unless the stage says otherwise;
+hold, DRC and routed figures wait for the first routed layout. Overflow is
+from a global route tried once on each placed level outside the flow
+(place-1); the flow itself stops at placement.
+
+=========  ========  =============  ===========  =========  ====  ========  =====  =========================
+Run        Level     Stage reached  WNS (ps)     TNS (ps)   Hold  Overflow  DRC    Area (um2)
+=========  ========  =============  ===========  =========  ====  ========  =====  =========================
+synth-1    bank      synthesis      +33.3        0          -     -         -      6,962 with SRAMs
+synth-1    router    synthesis      +34.0        0          -     -         -      3,591
+synth-1    top       synthesis      -74.5        -74.5      -     -         -      471 own
+place-1    bank      placement      -5.9         -5.9       -     0         -      2,462 cells, 5,056 SRAM
+place-1    router    placement      -13.4        -152.9     -     0         -      4,281
+place-1    top       placement      -432.0       -1,514     -     0         -      818 own
+place-2    top       placement      -51.1        -102.1     -     -         -      -
+place-3    bank      placement      +11.4        0          -     -         -      2,485 cells, 5,056 SRAM
+place-3    router    placement      -9.1         -105.9     -     -         -      5,067
+place-3    top       placement      +4.5         0          -     -         -      1,171 own
+=========  ========  =============  ===========  =========  ====  ========  =====  =========================
+
+At 0.943 ns (place-3): bank +64.3 ps, router -21.2 ps (TNS -1,785 ps).
+
+Function runs:
+
+=========  ==========================================================  ====================================
+Run        What                                                        Result
+=========  ==========================================================  ====================================
+bench-1    ``signoff run --only lock,design,bench`` at every level     bank, router and top pass; figures
+                                                                       ``contributions_per_cycle`` 8.000,
+                                                                       ``latency_cycles`` 15,
+                                                                       ``random_lane_rate`` 5.602,
+                                                                       ``keeper_rate`` 0.516,
+                                                                       ``keeper_spread_rate`` 0.601
+mutants-1  ``signoff run --only mutants`` at every level               see mutants-1
+fourstate  the testbench in the four-state simulator                   twelve runs pass after the reset fix
+                                                                       (see fourstate-1)
+model-1    ``make model``                                              see the protocol models document
+=========  ==========================================================  ====================================

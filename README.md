@@ -1,0 +1,62 @@
+# Pyroxene-NRX
+
+Pyroxene-NRX is the multi-driver net resolution exchange of an emulation
+compute chip. Eight emulation processor clusters and the chip-link layer send
+contributions for nets with several drivers (tristate buses, wired-AND and
+wired-OR), packed 24 to a group with 4,096 groups a chip. The exchange merges
+each group's contributions, resolves the group once every expected driver has
+contributed, and returns the resolved word to every reader; chips combine
+their groups by a tree reduction over the link. It is built in ASAP7 as a
+router partition, four placements of one bank partition (two lanes and 12
+SRAMs each) and a top, for 1.02 GHz and then 1.06 GHz by a timing ECO.
+
+**Status: not signed off.** This is the trial netlist: full-size RTL, its
+testbench, constraints by mode, and every level taken through placement. No
+level has a clock tree or routing yet, so the sign-off command has only run
+its function, constraint and early checks.
+
+![Placed top: banks in the four corners, the router in the centre column](doc/images/top_place.png)
+
+## Targets and results
+
+Figures are from the runs named in the last column, whose records are in
+`runs/`. Timing is at SS (0.63 V, 100 C) with estimated wires, since nothing
+is routed yet.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput, eight clusters on eight lanes | 8 contributions a cycle | 8.000 | bench `workload` (bench-1) |
+| Latency, last contribution to every reader | at most 16 cycles | 15 (13 from a cluster to a cluster) | bench `latency` (bench-1) |
+| Random lanes | stated | 5.602 a cycle | bench `random_lanes` (bench-1) |
+| Testbench at every level | SIGNOFF bench passes | bank, router, top pass | bench-1 |
+| Setup after placement, 0.980 ns | trial: WNS no worse than -49 ps | bank +11.4, router -9.1, top +4.5 ps | place-3 |
+| Setup after placement, 0.943 ns | reported | bank +64.3, router -21.2 ps | place-3 |
+| Bank utilization | 56% | 55.9% as sized, 54% placed | place-3 |
+| Router utilization | 54% (wire-bound) | 53.8% as sized, 50% placed | place-3 |
+| Top channels | at most 10 um | 8.64 um | place-3 |
+| SLVT share | at most 25% a level | synthesis 0.7% (bank), 8.6% (router), 0.5% (top) | synth-1 |
+| Equivalence, netlist to RTL | proved | synthesized bank, router, top; placed bank | synth-1, CI |
+| Setup and hold after routing, 0.980 and 0.943 ns | WNS at least 0 at SS and FF | not run | - |
+| IR drop | 1% a partition, 2% top | not run | - |
+| DRC, LVS, antennas | clean | not run | - |
+| Coverage and mutants | 90%, 26 of 30 and 14 of 20 | see bench-1 | bench-1 |
+
+## Using the repository
+
+The project needs the sign-off command `signoff` and the synthesis, place and
+route, simulation and equivalence tools listed in
+[tools/README.rst](tools/README.rst), with the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`.
+
+| Command | What it does |
+|---|---|
+| `make check` | the landing checks, and the project's test command: the reference model's tests, the bank through placement with its floorplan, scan and landing checks and the equivalence of its placed netlist, the testbench at every level through `signoff`, and the early constraint checks of every level |
+| `make layout` | synthesis and placement of every level |
+| `make pictures` | the layout pictures in `doc/images/` |
+| `make mutants` | the mutant check at every level |
+| `make model` | the protocol model checks (outside CI) |
+
+The specification is in `doc/spec.rst`, the ports and registers in
+`doc/interface.rst`, the review of the plan in `doc/design_review.rst`, the
+protocol models in `doc/model_check.rst`, and the record of each run in
+`runs/`. What is still open is in `signoff/pending`.
