@@ -22,7 +22,7 @@ place-3    router    placement      -9.1         -105.9     -     -         -   
 place-3    top       placement      +4.5         0          -     -         -      1,171 own
 =========  ========  =============  ===========  =========  ====  ========  =====  =========================
 
-At 0.943 ns (place-3): bank +64.3 ps, router -21.2 ps (TNS -1,785 ps).
+At 0.943 ns (place-3): bank +64.3 ps, router -21.2 ps (TNS -1,785 ps), top -29.8 ps (TNS -41.4 ps).
 
 Function runs:
 

@@ -19,10 +19,11 @@ bank      0.943  +100.2 ps      +64.3 ps       0           same floorplan
 router    0.980  -53.6 ps       -9.1 ps        -105.9 ps   27,000 (5,067 um2), 50%
 router    0.943  -51.6 ps       -21.2 ps       -1,785 ps   same floorplan
 top       0.980  -152.5 ps      +4.5 ps        0           7,680 (1,171 um2) own
+top       0.943  -266.2 ps      -29.8 ps       -41.4 ps    7,770 (1,173 um2) own
 ========  =====  =============  =============  ==========  =========================
 
-Every level is within the trial's bound (-49 ps at 0.980 ns), and both
-partitions are within 5% of 0.943 ns. The router's worst paths are still the
+Every level is within the trial's bound (-49 ps at 0.980 ns), and every
+level is within 5% of 0.943 ns. The router's worst paths are still the
 cluster and link inputs through the ingress queue's lane decode into its rank
 registers; at 0.943 ns they are the work of the timing closure after the
 clock tree. The bank's figure at 0.943 ns is better than at 0.980 ns because
@@ -34,4 +35,4 @@ top. The bank has 4 chains of up to 1,207 flops, the router 8 of up to 1,021,
 the top 8 ``clk`` chains of up to 203 of its own flops and one ``pclk``
 chain of 75.
 
-Not run: clock tree, routing, hold, extraction; the top at 0.943 ns.
+Not run: clock tree, routing, hold, extraction.

@@ -1,0 +1,29 @@
+mutants-1: first mutant runs at every level
+===========================================
+
+``make mutants`` ran ``signoff run --only mutants`` at the bank, the router
+and the top, with the twelve runs of the testbench as they stood after
+bench-1. Every level passed the bars (26 of 30 drawn over all modules, 14 of
+20 in control logic), with these survivors:
+
+======  ======  ============  =========================================================
+Level   Time    Survivors     Where
+======  ======  ============  =========================================================
+bank    240 s   1 of 30,      the descriptor write buffer: a push into slot 1 when
+                1 of 20       nothing is pushed; a drain compare of lane 1 stuck
+router  360 s   4 of 30,      ``port_enable`` stuck at 1; a down-class credit of lane 1
+                4 of 20       inverted; the ingress queue's free-entry and ready terms
+                              of ports 4, 5 and 7; queue 2's arbiter pointer frozen
+top     589 s   3 of 30,      a forward credit of lane 6; the descriptor stage's
+                6 of 20       down-word ready; one descriptor SRAM address bit; the
+                              link adapter's class pointer; lane 7's arbiter pointer;
+                              a write buffer drain term; drop counter saturation; the
+                              return class preference; the loader's answer count
+======  ======  ============  =========================================================
+
+The top passed its control bar with no margin (14 of 20). Each survivor
+names a behaviour that no run checks closely enough: the exact depth at
+which ready falls, ready during the first sweep, round-robin fairness,
+write-buffer drains on lane 1 and on both descriptor SRAMs, and saturation
+of the drop counters. Better tests for them are the next work on the
+testbench; the design is not changed to remove a survivor.
