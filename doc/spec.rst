@@ -181,7 +181,7 @@ Router, forward side
 ~~~~~~~~~~~~~~~~~~~~
 
 Each cluster port has one ingress queue, and the link port has one for each
-class, ten queues of ``INGRESS_DEPTH`` entries (4 as built, 3 to 5 allowed).
+class, ten queues of ``INGRESS_DEPTH`` entries (5 as built, 3 to 5 allowed).
 A queue offers its oldest entry for each lane, not only its head, so that a
 head waiting on a busy lane does not hold back the entries behind it
 (design review R2). Entries for one lane leave in order, so the order of a
