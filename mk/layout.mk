@@ -89,6 +89,49 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
+# clock tree, routing and the final database of each level, run on its own
+# placement; they are not part of make layout
+define layout_back
+$$($(1)_LAYOUT)/cts.hash: $$($(1)_LAYOUT)/place.hash $(LAYOUT_COMMON) flow/cts.tcl
+	$$(hash_stamp)
+
+$$($(1)_LAYOUT)/cts.odb: $$($(1)_LAYOUT)/cts.hash $$($(1)_LAYOUT)/place.odb
+	$$(call layout_environment,$(1)) FLOW_OUT=$$(@D) \
+	  $$(PNR) -exit flow/cts.tcl > $$(@D)/cts.log 2>&1 || (tail -20 $$(@D)/cts.log; exit 1)
+	@grep -E "^(placed|tree|setup_repaired|hold_repaired|base_clock|instances|mean clock)" $$(@D)/cts_report.txt
+
+$$($(1)_LAYOUT)/route.hash: $$($(1)_LAYOUT)/cts.hash $(LAYOUT_COMMON) flow/route.tcl
+	$$(hash_stamp)
+
+$$($(1)_LAYOUT)/route.odb: $$($(1)_LAYOUT)/route.hash $$($(1)_LAYOUT)/cts.odb
+	$$(call layout_environment,$(1)) FLOW_OUT=$$(@D) \
+	  $$(PNR) -exit flow/route.tcl > $$(@D)/route.log 2>&1 || (tail -20 $$(@D)/route.log; exit 1)
+	@cat $$(@D)/route_summary.txt
+
+$$($(1)_LAYOUT)/final.hash: $$($(1)_LAYOUT)/route.hash $(LAYOUT_COMMON) flow/finish.tcl
+	$$(hash_stamp)
+
+$$($(1)_LAYOUT)/final.odb: $$($(1)_LAYOUT)/final.hash $$($(1)_LAYOUT)/route.odb
+	$$(call layout_environment,$(1)) FLOW_OUT=$$(@D) \
+	  $$(PNR) -exit flow/finish.tcl > $$(@D)/final.log 2>&1 || (tail -20 $$(@D)/final.log; exit 1)
+	@cat $$(@D)/final_summary.txt
+
+$$($(1)_LAYOUT)/final.def $$($(1)_LAYOUT)/final.v: $$($(1)_LAYOUT)/final.odb ;
+
+doc/images/$(1)_route.png: $$($(1)_LAYOUT)/final.def flow/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$($(1)_LAYOUT)/final.def PICTURE_FILE=$$@ PICTURE_RESOLUTION=0.3 \
+	  PICTURE_LEFS="$(foreach block,$($(1)_BLOCKS),build/$(block)/layout/$($(block)_TOP).lef)" \
+	  $$(PICTURE_TOOL) -exit flow/route_picture.tcl > $$($(1)_LAYOUT)/route_picture.log 2>&1 || (tail -20 $$($(1)_LAYOUT)/route_picture.log; exit 1)
+
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-route-picture
+$(1)-cts: $$($(1)_LAYOUT)/cts.odb
+$(1)-route: $$($(1)_LAYOUT)/route.odb
+$(1)-final: $$($(1)_LAYOUT)/final.odb
+$(1)-route-picture: doc/images/$(1)_route.png
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_back,$(level))))
+
 .PHONY: layout pictures floorplan-check layout-check
 layout: $(foreach level,$(LAYOUT_LEVELS),$(level)-place)
 pictures: $(foreach level,$(LAYOUT_LEVELS),$(level)-picture)

@@ -1,0 +1,74 @@
+set skip_netlist 1
+source [file join [file dirname [info script]] setup.tcl]
+read_db $out_dir/cts.odb
+source $flow_dir/timing.tcl
+set ::clock_tree_built 1
+set CLK_PERIOD 943
+read_sdc $::env(FLOW_SDC)
+
+set report_file $out_dir/route_report.txt
+set summary_file $out_dir/route_summary.txt
+set start [clock seconds]
+file delete $report_file $summary_file
+
+proc report_stage {stage} {
+  upvar #0 report_file report_file summary_file summary_file start start
+  set line [format "%-16s period_ps %4.0f  wns_ss_ps %7.1f  tns_ss_ps %9.1f  hold_ff_ps %7.1f  hold_ss_ps %7.1f  insts %d  elapsed_s %d" \
+    $stage [get_property [get_clocks clk] period] [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] \
+    [worst_slack -min -corner ff] [worst_slack -min -corner ss] [llength [[ord::get_db_block] getInsts]] \
+    [expr {[clock seconds] - $start}]]
+  puts $line
+  foreach file [list $report_file $summary_file] {
+    set channel [open $file a]
+    puts $channel $line
+    close $channel
+  }
+}
+
+# layers and capacity
+# Signals stay on M2 to M6, the partition's own layers. M2 carries most pin
+# access under the M1 rails and M4 every SRAM pin, so both keep more room
+# for the detailed router. M6 takes the wires over the SRAM columns, and
+# its straps already take their tracks: at a quarter there the route
+# overflowed by 3,170 tracks, 2,768 of them on M6.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M4 0.4
+set_global_routing_layer_adjustment M6 0.1
+
+global_route -congestion_report_file $out_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route
+
+# The platform has no antenna rules, so this is expected to find nothing.
+set antennas [check_antennas -report_file $out_dir/antenna.rpt]
+set channel [open $summary_file a]
+puts $channel "antenna violations after global route $antennas"
+close $channel
+
+# repair on global routes
+repair_timing -setup -setup_margin 0
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 8
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage global_repaired
+report_checks -corner ss -path_delay max -group_path_count 5 -format end >> $report_file
+report_checks -corner ff -path_delay min -group_path_count 5 -format end >> $report_file
+
+# Detailed routing is started only near closure; a miss of more than 3%
+# of the period is left for repair on the placement instead.
+if {[worst_slack -max -corner ss] < -30 || [worst_slack -min -corner ff] < -10} {
+  write_db $out_dir/global_route.odb
+  error "timing too far from closure at global route, detailed routing not started"
+}
+
+set_thread_count 4
+detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -droute_time_limit 900 -verbose 1
+
+write_db $out_dir/route.odb
+write_def $out_dir/route.def
