@@ -20,23 +20,38 @@ place-2    top       placement      -51.1        -102.1     -     -         -   
 place-3    bank      placement      +11.4        0          -     -         -      2,485 cells, 5,056 SRAM
 place-3    router    placement      -9.1         -105.9     -     -         -      5,067
 place-3    top       placement      +4.5         0          -     -         -      1,171 own
+route-1    bank      routed, fill   +30.2        0          +6.6  0 (1)     2      2,713 cells, 5,056 SRAM
 =========  ========  =============  ===========  =========  ====  ========  =====  =========================
+
+(1) none over the real capacity; 233 tracks over the adjusted capacity on
+154 edges. route-1's WNS and hold are sign-off's (SS and FF, 0.980 ns); at
+0.943 ns the flow's extraction gave +14.8 ps setup and +8.4 ps hold.
 
 At 0.943 ns (place-3): bank +64.3 ps, router -21.2 ps (TNS -1,785 ps), top -29.8 ps (TNS -41.4 ps).
 
 Function runs:
 
-=========  ==========================================================  ====================================
-Run        What                                                        Result
-=========  ==========================================================  ====================================
-bench-1    ``signoff run --only lock,design,bench`` at every level     bank, router and top pass; figures
-                                                                       ``contributions_per_cycle`` 8.000,
-                                                                       ``latency_cycles`` 15,
-                                                                       ``random_lane_rate`` 5.602,
-                                                                       ``keeper_rate`` 0.516,
-                                                                       ``keeper_spread_rate`` 0.601
-mutants-1  ``signoff run --only mutants`` at every level               see mutants-1
-fourstate  the testbench in the four-state simulator                   twelve runs pass after the reset fix
-                                                                       (see fourstate-1)
-model-1    ``make model``                                              see the protocol models document
-=========  ==========================================================  ====================================
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Result
+   * - bench-1
+     - ``signoff run --only lock,design,bench`` at every level
+     - bank, router and top pass; ``contributions_per_cycle`` 8.000, ``latency_cycles`` 15, ``random_lane_rate`` 5.602, ``keeper_rate`` 0.516, ``keeper_spread_rate`` 0.601
+   * - mutants-1
+     - ``signoff run --only mutants`` at every level
+     - every level passes its bars; survivors listed
+   * - mutants-2
+     - the same after tests for the bank and router survivors
+     - bank 30/30 and 20/20, router 30/30 and 19/20, top 27/30 and 13/20 (open)
+   * - coverage-1
+     - ``signoff run --only coverage`` at every level
+     - bank and router 100%, top 98.9% lines and 98.3% branches
+   * - fourstate-1
+     - the testbench in the four-state simulator
+     - twelve runs pass after the reset fix
+   * - model-1
+     - ``make model``
+     - every check passes and each fails on its broken variant (see the protocol models document)

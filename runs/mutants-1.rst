@@ -27,3 +27,24 @@ which ready falls, ready during the first sweep, round-robin fairness,
 write-buffer drains on lane 1 and on both descriptor SRAMs, and saturation
 of the drop counters. Better tests for them are the next work on the
 testbench; the design is not changed to remove a survivor.
+
+mutants-2: after the tests for the bank and router survivors
+------------------------------------------------------------
+
+Each bank and router survivor got a check in an existing run (commit
+b5c3f4a), each seen to fail with its mutant built in. The same draws then
+gave:
+
+======  ======  ==================  ==========================================
+Level   Time    Caught              Survivors
+======  ======  ==================  ==========================================
+bank    436 s   30 of 30, 20 of 20  none
+router  419 s   30 of 30, 19 of 20  lane arbiter pointer reset on idle cycles
+                                    (one cycle of grant order)
+top     721 s   27 of 30, 13 of 20  ten, as above plus the crossing's busy
+                                    clear; the control bar is missed by one
+======  ======  ==================  ==========================================
+
+The top's draw moved with the new tests, and it now misses its control bar
+by one mutant, which stands in the open items until its survivors have
+their tests.

@@ -11,9 +11,11 @@ router partition, four placements of one bank partition (two lanes and 12
 SRAMs each) and a top, for 1.02 GHz and then 1.06 GHz by a timing ECO.
 
 **Status: not signed off.** This is the trial netlist: full-size RTL, its
-testbench, constraints by mode, and every level taken through placement. No
-level has a clock tree or routing yet, so the sign-off command has only run
-its function, constraint and early checks.
+testbench, constraints by mode, and every level taken through placement. The
+bank has also been taken through its clock tree and routing (route-1); the
+router and the top have not, so the sign-off command has run its function,
+constraint and early checks at every level and its timing, placement and
+routing checks on the bank only.
 
 ![Placed top: banks in the four corners, the router in the centre column](doc/images/top_place.png)
 
@@ -36,10 +38,13 @@ is routed yet.
 | Top channels | at most 10 um | 8.64 um | place-3 |
 | SLVT share | at most 25% a level | synthesis 0.7% (bank), 8.6% (router), 0.5% (top) | synth-1 |
 | Equivalence, netlist to RTL | proved | synthesized bank, router, top; placed bank | synth-1, CI |
-| Setup and hold after routing, 0.980 and 0.943 ns | WNS at least 0 at SS and FF | not run | - |
+| Setup and hold after routing, 0.980 ns | WNS at least 0 at SS and FF | bank: setup +30.2, hold +6.6 ps; router, top: not routed | route-1 |
+| Setup and hold after routing, 0.943 ns | WNS at least 0 at SS and FF | bank: setup +14.8, hold +8.4 ps (flow's extraction) | route-1 |
 | IR drop | 1% a partition, 2% top | not run | - |
-| DRC, LVS, antennas | clean | not run | - |
-| Coverage and mutants | 90%, 26 of 30 and 14 of 20 | see bench-1 | bench-1 |
+| Router DRC (routed bank) | clean | 2 M4 spacing violations | route-1 |
+| KLayout DRC, LVS | clean | not run | - |
+| Coverage | 90% lines and branches | bank and router 100%; top 98.9% lines, 98.3% branches | coverage-1 |
+| Mutants | 26 of 30 and 14 of 20 | bank 30/30, 20/20; router 30/30, 19/20; top 27/30, 13/20 | mutants-1 |
 
 ## Using the repository
 
