@@ -169,6 +169,10 @@ its own path in the lane, which skips the partial SRAMs and the merge. Down
 traffic therefore never waits for up traffic, and no cycle of waits can form
 between chips.
 
+The link adapter keeps a two-entry queue for each class at the pins and
+forwards one word a cycle to the router, alternating between the classes
+when both have a word that the router can take.
+
 Integration rules: the chip-link layer must keep the two classes apart in
 its own buffers, and must return a ``link_out_credit`` pulse for each word
 that it consumes. Clusters must return ``clusterN_out_credit`` pulses

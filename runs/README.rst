@@ -46,6 +46,9 @@ Function runs:
    * - mutants-2
      - the same after tests for the bank and router survivors
      - bank 30/30 and 20/20, router 30/30 and 19/20, top 27/30 and 13/20 (open)
+   * - mutants-3
+     - the top again after tests for its survivors
+     - top 28/30 and 16/20, both bars pass; six survivors listed with reasons
    * - coverage-1
      - ``signoff run --only coverage`` at every level
      - bank and router 100%, top 98.9% lines and 98.3% branches

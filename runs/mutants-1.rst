@@ -48,3 +48,33 @@ top     721 s   27 of 30, 13 of 20  ten, as above plus the crossing's busy
 The top's draw moved with the new tests, and it now misses its control bar
 by one mutant, which stands in the open items until its survivors have
 their tests.
+
+mutants-3: after the tests for the top's survivors
+--------------------------------------------------
+
+Checks were added for four of the top's survivors, each seen to fail with its
+mutant: drop counter saturation on all eight lanes at once (``errors``),
+round-robin order of the eight clusters at every lane, a non-root completion
+going up while a lane's down path is blocked, on every lane, and up words on
+the link taken again while final words stream (``backpressure``). The twelve
+runs take 30.7 s. The top's draw then gave 28 of 30 and 16 of 20 caught
+(665 s), which passes both bars.
+
+Six survivors remain, and each is written down with its reason:
+
+- a write buffer slot of one lane held valid in the drain term: it shows only
+  as a stale last value reaching one SRAM after a newer one, which needs
+  sparse keeper drives on that lane and a read-back; not yet written;
+- the crossing's busy flag cleared early: the core latches the same command a
+  second time while the acknowledge is high and finishes it long before the
+  APB side can start another; no outcome at the ports differs without
+  assuming exact crossing cycles, so no check was added;
+- the loader's bank select not cleared after the last answer: every command
+  rewrites it and no bank answers without a request, so no output differs
+  that the testbench can see;
+- the return class alternation of one lane inverted: both classes still run
+  at full rate, only their order moves by a cycle or two;
+- a forward credit of one lane at a count of one: one grant cycle later after
+  a blocked lane frees; not attempted;
+- one address bit of one descriptor SRAM stuck: needs a walking-ones load and
+  read-back of each SRAM, beyond the run-time budget; not attempted.

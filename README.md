@@ -44,7 +44,7 @@ is routed yet.
 | Router DRC (routed bank) | clean | 2 M4 spacing violations | route-1 |
 | KLayout DRC, LVS | clean | not run | - |
 | Coverage | 90% lines and branches | bank and router 100%; top 98.9% lines, 98.3% branches | coverage-1 |
-| Mutants | 26 of 30 and 14 of 20 | bank 30/30, 20/20; router 30/30, 19/20; top 27/30, 13/20 | mutants-1 |
+| Mutants | 26 of 30 and 14 of 20 | bank 30/30, 20/20; router 30/30, 19/20; top 28/30, 16/20 | mutants-2, mutants-3 |
 
 ## Using the repository
 
