@@ -588,7 +588,8 @@ top           333.07 x 220.32 um  ratio 1.51, channels 8.64 um
 The bank's height is three 128x64 SRAMs with margins (105.84 um, 392 rows, a
 multiple of 2.16 um). Its five SRAM columns take 71.5 um at the west edge, two of 256x64
 and three of 128x64 (2, 2, 2, 3 and 3 high), each followed by a 2.59 um
-pin-escape gap, and the lane logic takes the remaining 60.3 um; all 453 pins
+pin-escape gap, with 2.16 um between stacked descriptor SRAMs (route-2: the
+router cannot reach the lowest output pin of one that abuts the next), and the lane logic takes the remaining 60.3 um; all 453 pins
 are on the east edge. The router's height is the two banks' heights and a
 channel, less a 25.92 um strip for the top's own logic at each end; its
 2,354 pins are 528 on the north edge (clusters 0 to 3), 528 on the south

@@ -31,10 +31,13 @@ foreach width $column_widths {
 }
 set logic_x $x
 
-# Core height holds the three-high partial columns with a margin of rows
-# above and below. Width follows from the area at the target utilization
-# (cells grown to their routed area, plus the SRAMs, over the core).
-set core_height [snap_up [expr {3 * $partial_height + 2 * $edge_margin}] 2.16]
+# Core height holds the taller column, three partials or two descriptors
+# with their gap, and a margin of rows above and below. Width follows from
+# the area at the target utilization (cells grown to their routed area,
+# plus the SRAMs, over the core).
+set descriptor_gap 2.16
+set column_height [expr {max(3 * $partial_height, 2 * $descriptor_height + $descriptor_gap)}]
+set core_height [snap_up [expr {$column_height + 2 * $edge_margin}] 2.16]
 set core_area [expr {($routed_growth * $placed_area + $macro_area) / $utilization}]
 set core_width [snap_up [expr {$core_area / $core_height}] 0.432]
 if {$core_width < $logic_x + 20.0} {
@@ -56,18 +59,27 @@ set_routing_layers -signal M2-M6
 set top_y [expr {$core_height - $edge_margin}]
 set partial_slots {{4 0} {3 0} {2 0} {4 1} {3 1} {2 1} {4 2} {3 2}}
 set descriptor_slots {{1 0} {0 0} {1 1} {0 1}}
-proc place_sram {name column row height} {
+
+# The descriptor SRAM's M4 obstruction covers its whole outline, and its
+# rd_out[0] pin lies 48 nm above its bottom edge. Stacked without a gap,
+# no wire into that pin clears the macro below (two M4 spacing markers in
+# the first route). Stacked descriptors stand 2.16 um apart, eight rows and
+# 45 M4 tracks, so every pin keeps its place on the track grid. The partial
+# SRAM's obstruction stops 0.1 um short of its pin edge, so those columns
+# abut as before.
+set partial_gap 0.0
+proc place_sram {name column row height gap} {
   upvar column_x column_x top_y top_y
   set x [lindex $column_x $column]
-  set y [expr {$top_y - ($row + 1) * $height}]
+  set y [expr {$top_y - ($row + 1) * $height - $row * $gap}]
   place_macro -macro_name $name -location [list $x $y] -orientation MY -exact
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
 foreach name $partials slot $partial_slots {
-  place_sram $name {*}$slot $partial_height
+  place_sram $name {*}$slot $partial_height $partial_gap
 }
 foreach name $descriptors slot $descriptor_slots {
-  place_sram $name {*}$slot $descriptor_height
+  place_sram $name {*}$slot $descriptor_height $descriptor_gap
 }
 
 # keep-outs

@@ -27,14 +27,16 @@ proc report_stage {stage} {
 
 # layers and capacity
 # Signals stay on M2 to M6, the partition's own layers. M2 carries most pin
-# access under the M1 rails and M4 every SRAM pin, so both keep more room
-# for the detailed router. M6 takes the wires over the SRAM columns, and
-# its straps already take their tracks: at a quarter there the route
-# overflowed by 3,170 tracks, 2,768 of them on M6.
+# access under the M1 rails, so it keeps more room for the detailed router.
+# M6 straps already take their tracks, so little more is held back there:
+# at a quarter the bank overflowed by 3,170 tracks, 2,768 of them on M6
+# over its SRAM columns. Only the bank holds M4 back for its SRAM pins.
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M2 0.4
-set_global_routing_layer_adjustment M4 0.4
+if {$level eq "bank"} {
+  set_global_routing_layer_adjustment M4 0.4
+}
 set_global_routing_layer_adjustment M6 0.1
 
 global_route -congestion_report_file $out_dir/congestion.rpt -verbose
@@ -68,7 +70,25 @@ if {[worst_slack -max -corner ss] < -30 || [worst_slack -min -corner ff] < -10} 
 }
 
 set_thread_count 4
-detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -droute_time_limit 900 -verbose 1
+set drc_file $out_dir/route_drc.rpt
+proc count_markers {file} {
+  set channel [open $file]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+detailed_route -output_drc $drc_file -droute_end_iter 64 -droute_time_limit 900 -verbose 1
+set first_markers [count_markers $drc_file]
+
+# A call can stop with markers left at SRAM pins and the rows' edge, where
+# it sees no further move. A second call goes on from those wires and
+# cleared the bank's 18.
+if {$first_markers > 0} {
+  detailed_route -output_drc $drc_file -droute_end_iter 64 -droute_time_limit 900 -verbose 1
+}
+set channel [open $summary_file a]
+puts $channel "detailed route markers: first call $first_markers, final [count_markers $drc_file]"
+close $channel
 
 write_db $out_dir/route.odb
 write_def $out_dir/route.def

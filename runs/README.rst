@@ -7,25 +7,31 @@ hold, DRC and routed figures wait for the first routed layout. Overflow is
 from a global route tried once on each placed level outside the flow
 (place-1); the flow itself stops at placement.
 
-=========  ========  =============  ===========  =========  ====  ========  =====  =========================
-Run        Level     Stage reached  WNS (ps)     TNS (ps)   Hold  Overflow  DRC    Area (um2)
-=========  ========  =============  ===========  =========  ====  ========  =====  =========================
-synth-1    bank      synthesis      +33.3        0          -     -         -      6,962 with SRAMs
-synth-1    router    synthesis      +34.0        0          -     -         -      3,591
-synth-1    top       synthesis      -74.5        -74.5      -     -         -      471 own
-place-1    bank      placement      -5.9         -5.9       -     0         -      2,462 cells, 5,056 SRAM
-place-1    router    placement      -13.4        -152.9     -     0         -      4,281
-place-1    top       placement      -432.0       -1,514     -     0         -      818 own
-place-2    top       placement      -51.1        -102.1     -     -         -      -
-place-3    bank      placement      +11.4        0          -     -         -      2,485 cells, 5,056 SRAM
-place-3    router    placement      -9.1         -105.9     -     -         -      5,067
-place-3    top       placement      +4.5         0          -     -         -      1,171 own
-route-1    bank      routed, fill   +30.2        0          +6.6  0 (1)     2      2,713 cells, 5,056 SRAM
-=========  ========  =============  ===========  =========  ====  ========  =====  =========================
+==============  ========  =============  ===========  =========  =====  ========  =====  =========================
+Run             Level     Stage reached  WNS (ps)     TNS (ps)   Hold   Overflow  DRC    Area (um2)
+==============  ========  =============  ===========  =========  =====  ========  =====  =========================
+synth-1         bank      synthesis      +33.3        0          -      -         -      6,962 with SRAMs
+synth-1         router    synthesis      +34.0        0          -      -         -      3,591
+synth-1         top       synthesis      -74.5        -74.5      -      -         -      471 own
+place-1         bank      placement      -5.9         -5.9       -      0         -      2,462 cells, 5,056 SRAM
+place-1         router    placement      -13.4        -152.9     -      0         -      4,281
+place-1         top       placement      -432.0       -1,514     -      0         -      818 own
+place-2         top       placement      -51.1        -102.1     -      -         -      -
+place-3         bank      placement      +11.4        0          -      -         -      2,485 cells, 5,056 SRAM
+place-3         router    placement      -9.1         -105.9     -      -         -      5,067
+place-3         top       placement      +4.5         0          -      -         -      1,171 own
+route-1         bank      routed, fill   +30.2        0          +6.6   0 (1)     2      2,713 cells, 5,056 SRAM
+route-2         bank      routed, fill   +22.8        0          +10.8  0 (1)     0      2,721 cells, 5,056 SRAM
+route-router-1  router    global route   -65.3        -12,678    +4.1   0 (1)     -      5,558 with taps
+==============  ========  =============  ===========  =========  =====  ========  =====  =========================
 
-(1) none over the real capacity; 233 tracks over the adjusted capacity on
-154 edges. route-1's WNS and hold are sign-off's (SS and FF, 0.980 ns); at
-0.943 ns the flow's extraction gave +14.8 ps setup and +8.4 ps hold.
+(1) none over the real capacity. Over the adjusted capacity: route-1 233
+tracks on 154 edges, route-2 1 on one edge, route-router-1 3 on 3 edges.
+The WNS and hold of route-1 and route-2 are sign-off's (SS and FF, 0.980 ns);
+at 0.943 ns the flow's extraction gave +14.8 and +8.4 ps (route-1) and +10.6
+and +11.2 ps (route-2). route-router-1 is the flow's estimate on
+global routes at 0.980 ns; at 0.943 ns it is -76.0 ps (TNS -18,393 ps), and
+detailed routing was not started.
 
 At 0.943 ns (place-3): bank +64.3 ps, router -21.2 ps (TNS -1,785 ps), top -29.8 ps (TNS -41.4 ps).
 

@@ -12,10 +12,11 @@ SRAMs each) and a top, for 1.02 GHz and then 1.06 GHz by a timing ECO.
 
 **Status: not signed off.** This is the trial netlist: full-size RTL, its
 testbench, constraints by mode, and every level taken through placement. The
-bank has also been taken through its clock tree and routing (route-1); the
-router and the top have not, so the sign-off command has run its function,
-constraint and early checks at every level and its timing, placement and
-routing checks on the bank only.
+bank has also been taken through its clock tree and routing (route-2), and the
+router through its clock tree and global route (route-router-1), where its
+input paths miss 0.943 ns by 76 ps; the top has no clock tree yet. The sign-off
+command has run its function, constraint and early checks at every level and
+its timing, placement, grid and routing checks on the bank only.
 
 ![Placed top: banks in the four corners, the router in the centre column](doc/images/top_place.png)
 
@@ -38,10 +39,10 @@ is routed yet.
 | Top channels | at most 10 um | 8.64 um | place-3 |
 | SLVT share | at most 25% a level | synthesis 0.7% (bank), 8.6% (router), 0.5% (top) | synth-1 |
 | Equivalence, netlist to RTL | proved | synthesized bank, router, top; placed bank | synth-1, CI |
-| Setup and hold after routing, 0.980 ns | WNS at least 0 at SS and FF | bank: setup +30.2, hold +6.6 ps; router, top: not routed | route-1 |
-| Setup and hold after routing, 0.943 ns | WNS at least 0 at SS and FF | bank: setup +14.8, hold +8.4 ps (flow's extraction) | route-1 |
+| Setup and hold after routing, 0.980 ns | WNS at least 0 at SS and FF | bank: setup +22.8, hold +10.8 ps; router: -65.3 ps at global route; top: not routed | route-2, route-router-1 |
+| Setup and hold after routing, 0.943 ns | WNS at least 0 at SS and FF | bank: setup +10.6, hold +11.2 ps (flow's extraction); router: -76.0 ps at global route | route-2, route-router-1 |
 | IR drop | 1% a partition, 2% top | not run | - |
-| Router DRC (routed bank) | clean | 2 M4 spacing violations | route-1 |
+| Router DRC (routed bank) | clean | 0 violations | route-2 |
 | KLayout DRC, LVS | clean | not run | - |
 | Coverage | 90% lines and branches | bank and router 100%; top 98.9% lines, 98.3% branches | coverage-1 |
 | Mutants | 26 of 30 and 14 of 20 | bank 30/30, 20/20; router 30/30, 19/20; top 28/30, 16/20 | mutants-2, mutants-3 |
