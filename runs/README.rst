@@ -1,11 +1,12 @@
 Runs
 ====
 
-Each run that decided something has a record in this folder. Timing is
+Each run that decided something has a record in this folder; place-3b is
+the second part of the place-3 record. Timing is
 setup WNS and TNS at SS with estimated wires unless the stage says otherwise;
 hold, DRC and routed figures wait for the first routed layout. Overflow is
 from a global route tried once on each placed level outside the flow
-(place-1); the flow itself stops at placement.
+(place-1) and from the route stage's global route (route-1 on).
 
 ==============  ========  =============  ===========  =========  =====  ========  =====  =========================
 Run             Level     Stage reached  WNS (ps)     TNS (ps)   Hold   Overflow  DRC    Area (um2)
@@ -20,6 +21,8 @@ place-2         top       placement      -51.1        -102.1     -      -       
 place-3         bank      placement      +11.4        0          -      -         -      2,485 cells, 5,056 SRAM
 place-3         router    placement      -9.1         -105.9     -      -         -      5,067
 place-3         top       placement      +4.5         0          -      -         -      1,171 own
+place-3b        bank      placement      +13.8        0          -      -         -      -
+place-3b        top       placement      -32.5        -64.9      -      -         -      -
 route-1         bank      routed, fill   +30.2        0          +6.6   0 (1)     2      2,713 cells, 5,056 SRAM
 route-2         bank      routed, fill   +22.8        0          +10.8  0 (1)     0      2,721 cells, 5,056 SRAM
 route-router-1  router    global route   -65.3        -12,678    +4.1   0 (1)     -      5,558 with taps

@@ -36,3 +36,21 @@ the top 8 ``clk`` chains of up to 203 of its own flops and one ``pclk``
 chain of 75.
 
 Not run: clock tree, routing, hold, extraction.
+
+After route-2 changed the bank's floorplan (a gap between stacked descriptor
+SRAMs, commit 60fbac3), the bank and the top were placed again:
+
+========  =====  =============  =============  ==========
+Level     Clock  WNS after GPL  WNS legalized  TNS
+========  =====  =============  =============  ==========
+bank      0.980  +95.5 ps       +13.8 ps       0
+bank      0.943  +64.8 ps       +3.1 ps        0
+top       0.980  -102.5 ps      -32.5 ps       -64.9 ps
+========  =====  =============  =============  ==========
+
+The top moved from +4.5 to -32.5 ps with the new bank view. Its worst paths
+now run from the loader's start register to the drive registers of banks 1
+and 3, across the centre column through seven slew-limited buffers (about
+100 ps each, under the 80 ps output transition limit). A copy of the start
+register beside each bank's drive registers is the fix, for the first full
+pass; the trial bound of -49 ps is still met.
