@@ -3,8 +3,7 @@ Runs
 
 Each run that decided something has a record in this folder; place-3b is
 the second part of the place-3 record. Timing is
-setup WNS and TNS at SS with estimated wires unless the stage says otherwise;
-hold, DRC and routed figures wait for the first routed layout. Overflow is
+setup WNS and TNS at SS with estimated wires unless the stage says otherwise. Overflow is
 from a global route tried once on each placed level outside the flow
 (place-1) and from the route stage's global route (route-1 on).
 

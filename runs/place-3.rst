@@ -46,6 +46,7 @@ Level     Clock  WNS after GPL  WNS legalized  TNS
 bank      0.980  +95.5 ps       +13.8 ps       0
 bank      0.943  +64.8 ps       +3.1 ps        0
 top       0.980  -102.5 ps      -32.5 ps       -64.9 ps
+top       0.943  -              -34.2 ps       -145.7 ps
 ========  =====  =============  =============  ==========
 
 The top moved from +4.5 to -32.5 ps with the new bank view. Its worst paths

@@ -33,7 +33,7 @@ is routed yet.
 | Random lanes | stated | 5.602 a cycle | bench `random_lanes` (bench-1) |
 | Testbench at every level | SIGNOFF bench passes | bank, router, top pass | bench-1 |
 | Setup after placement, 0.980 ns | trial: WNS no worse than -49 ps | bank +13.8, router -9.1, top -32.5 ps | place-3 |
-| Setup after placement, 0.943 ns | reported | bank +3.1, router -21.2, top -29.8 ps (before the bank's last floorplan change) | place-3 |
+| Setup after placement, 0.943 ns | reported | bank +3.1, router -21.2, top -34.2 ps | place-3 |
 | Bank utilization | 56% | 55.9% as sized, 54% placed | place-3 |
 | Router utilization | 54% (wire-bound) | 53.8% as sized, 50% placed | place-3 |
 | Top channels | at most 10 um | 8.64 um | place-3 |
