@@ -63,7 +63,8 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make mutants` | the mutant check at every level |
 | `make model` | the protocol model checks (outside CI) |
 
-The specification is in `doc/spec.rst`, the ports and registers in
-`doc/interface.rst`, the review of the plan in `doc/design_review.rst`, the
-protocol models in `doc/model_check.rst`, and the record of each run in
-`runs/`. What is still open is in `signoff/pending`.
+The documents are in `doc/`, written as a reference manual: the
+specification with its floorplan and clocking (*Pyroxene-NRX
+specification*), the ports and registers (*Pyroxene-NRX interface*), the
+design review and the protocol models. The record of each run is in `runs/`,
+and what is still open is in `signoff/pending`.
