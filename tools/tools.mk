@@ -97,3 +97,11 @@ $(BUILD_DIR)/bank/equiv_place/passed: $(BUILD_DIR)/bank/layout/place.odb scripts
 .PHONY: equiv-bank-place
 equiv-bank-place: $(BUILD_DIR)/bank/equiv_place/passed
 
+# simulator for the project's own checks (mk/checks.mk)
+# $(call simulate,FILE_LIST,TOP,DEFINES,PLUSARGS): a four-state run that fails on $error.
+# Timing in the cell models is left out, because the RTL and the placed
+# netlists carry no delays and zero-width checks would only give x.
+SIM_THREADS ?= 1
+SIM_BUILD_THREADS ?= 2
+simulate = $(SIMULATOR) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_BUILD_THREADS) --seed 1 \
+    -f $(1) --top $(2) $(addprefix -D ,$(3)) $(4)
