@@ -13,13 +13,16 @@ all: check
 -include tools/tools.mk
 -include mk/model.mk
 -include mk/layout.mk
+-include mk/checks.mk
 
 # checks of every landing
 check: test-model landing-flow bench mutants early
 
 # the bank through placement, held to its floorplan, scan and landing
-# checks, and its placed netlist proved equal to the RTL
-landing-flow: bank-gate gate-check-faults floorplan-check equiv-bank-place
+# checks, its chains shifted and its placed netlist proved equal to the RTL;
+# the top's RTL in four states; each own check also on its bad input
+landing-flow: bank-gate gate-check-faults floorplan-check equiv-bank-place \
+    scan-shift-bank fourstate-check check-faults-own
 
 test-model:
 	$(PYTHON) -m pytest -q tests

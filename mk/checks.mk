@@ -1,0 +1,119 @@
+# the project's own simulation checks: a scan shift through every stitched
+# chain of the placed netlists, and a four-state run of the top in which no
+# control output is unknown after reset
+
+PYTHON ?= /usr/bin/python3
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+CHECKS_DIR := build/checks
+simulate ?= $(error simulate is not set: tools/tools.mk names the simulator)
+
+cell_model_dir := $(PLATFORM_DIR)/verilog/stdcell
+cell_models := $(sort $(wildcard $(cell_model_dir)/asap7sc7p5t_*.v)) $(cell_model_dir)/empty.v
+clock_gate_model := $(cell_model_dir)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+sram_models := $(sort $(wildcard tb/sram/*.sv))
+top_rtl := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# seconds since $$start, for the summary line of a run
+elapsed = $$(( $$(date +%s) - start ))
+
+.PHONY: scan-shift fourstate-check check-faults-own
+
+# scan shift
+
+SCAN_LEVELS := bank router top
+scan_top_bank := nrx_bank
+scan_top_router := nrx_router
+scan_top_top := nrx_top
+scan_chains_bank := 4
+scan_chains_router := 8
+scan_chains_top := 9
+scan_defines_top := WITH_PCLK
+scan_blocks_top := bank router
+
+define scan_level
+$(CHECKS_DIR)/scan/$(1)/netlist.v: build/$(1)/layout/place.odb
+	@mkdir -p $$(@D)
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' build/$(1)/layout/place.v > $$@
+
+$(CHECKS_DIR)/scan/$(1)/chains.txt: build/$(1)/layout/place.odb scripts/scan_chains.py \
+    $(foreach block,$(scan_blocks_$(1)),build/$(block)/layout/place.odb)
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/scan_chains.py build/$(1)/layout/place.v --chains $$@.new \
+	  $(foreach block,$(scan_blocks_$(1)),--block $(scan_top_$(block))=build/$(block)/layout/place.v) \
+	  > $$(@D)/chains.log || { cat $$(@D)/chains.log; rm -f $$@.new; exit 1; }
+	@grep '^$(scan_top_$(1))' $$(@D)/chains.log
+	@mv $$@.new $$@
+
+$(CHECKS_DIR)/scan/$(1)/passed: $(CHECKS_DIR)/scan/$(1)/chains.txt $(CHECKS_DIR)/scan/$(1)/netlist.v \
+    $(foreach block,$(scan_blocks_$(1)),$(CHECKS_DIR)/scan/$(block)/netlist.v) tests/scan/scan_shift_tb.sv
+	@rm -f $$@
+	@printf '%s\n' tests/scan/scan_shift_tb.sv $(CHECKS_DIR)/scan/$(1)/netlist.v \
+	  $(foreach block,$(scan_blocks_$(1)),$(CHECKS_DIR)/scan/$(block)/netlist.v) $(cell_models) $(sram_models) > $$(@D)/files.f
+	@start=$$$$(date +%s); \
+	$(call simulate,$$(@D)/files.f,scan_shift_tb,DUT=$(scan_top_$(1)) CHAINS=$(scan_chains_$(1)) $(scan_defines_$(1)),+chains=$$<) \
+	  > $$(@D)/shift.log 2>&1; code=$$$$?; \
+	grep -E '^chain [0-9]+:|SCAN SHIFT' $$(@D)/shift.log; \
+	echo "$(1): scan shift in $$(elapsed) s"; \
+	if [ $$$$code -ne 0 ] || ! grep -q 'SCAN SHIFT PASS' $$(@D)/shift.log; then \
+	  grep -m 10 -i error $$(@D)/shift.log; echo "FAIL scan shift of $(1), see $$(@D)/shift.log"; exit 1; fi
+	@touch $$@
+
+.PHONY: scan-shift-$(1)
+scan-shift-$(1): $(CHECKS_DIR)/scan/$(1)/passed
+endef
+
+$(foreach level,$(SCAN_LEVELS),$(eval $(call scan_level,$(level))))
+
+scan-shift: $(foreach level,$(SCAN_LEVELS),scan-shift-$(level))
+
+# four-state run after reset
+
+$(CHECKS_DIR)/fourstate/passed: tests/fourstate/xcheck_tb.sv $(top_rtl) $(sram_models)
+	@rm -f $@
+	@mkdir -p $(@D)
+	@printf '%s\n' tests/fourstate/xcheck_tb.sv $(top_rtl) $(sram_models) $(clock_gate_model) > $(@D)/files.f
+	@start=$$(date +%s); \
+	$(call simulate,$(@D)/files.f,xcheck_tb,,) > $(@D)/xcheck.log 2>&1; code=$$?; \
+	grep -E '^checked|XCHECK' $(@D)/xcheck.log; \
+	echo "four-state check in $(elapsed) s"; \
+	if [ $$code -ne 0 ] || ! grep -q 'XCHECK PASS' $(@D)/xcheck.log; then \
+	  grep -m 10 -i error $(@D)/xcheck.log; echo "FAIL four-state check, see $(@D)/xcheck.log"; exit 1; fi
+	@touch $@
+
+fourstate-check: $(CHECKS_DIR)/fourstate/passed
+
+# Both checks seen to fail: the top's RTL with the step counter's pending
+# register left without reset, and the bank with the scan input of one
+# flop in the middle of a chain tied low.
+FAULT_DIR := $(CHECKS_DIR)/faults
+FAULT_PATCH := tests/cases/xcheck_pending_no_reset.patch
+FAULT_CHAIN := 2
+
+check-faults-own: $(FAULT_PATCH) tests/fourstate/xcheck_tb.sv $(top_rtl) \
+    $(CHECKS_DIR)/scan/bank/netlist.v $(CHECKS_DIR)/scan/bank/chains.txt
+	@rm -rf $(FAULT_DIR)
+	@mkdir -p $(FAULT_DIR)/fourstate $(FAULT_DIR)/scan
+	@cp -r rtl $(FAULT_DIR)/fourstate/
+	patch -s -p1 -d $(FAULT_DIR)/fourstate < $(FAULT_PATCH)
+	@printf '%s\n' tests/fourstate/xcheck_tb.sv $(addprefix $(FAULT_DIR)/fourstate/,$(top_rtl)) $(sram_models) \
+	  $(clock_gate_model) > $(FAULT_DIR)/fourstate/files.f
+	@if $(call simulate,$(FAULT_DIR)/fourstate/files.f,xcheck_tb,,) > $(FAULT_DIR)/fourstate/xcheck.log 2>&1; then \
+	  echo "FAIL four-state check passed with $(FAULT_PATCH)"; exit 1; fi
+	@grep -q 'XCHECK FAIL' $(FAULT_DIR)/fourstate/xcheck.log || \
+	  { echo "FAIL four-state run with $(FAULT_PATCH) ended without its verdict"; tail -5 $(FAULT_DIR)/fourstate/xcheck.log; exit 1; }
+	@grep -m 2 'is x' $(FAULT_DIR)/fourstate/xcheck.log
+	@echo "four-state check fails as it should with $(FAULT_PATCH)"
+	$(PYTHON) scripts/scan_chains.py $(CHECKS_DIR)/scan/bank/netlist.v --break-chain $(FAULT_CHAIN) \
+	  --output $(FAULT_DIR)/scan/netlist.v > $(FAULT_DIR)/scan/break.log
+	@grep '^chain' $(FAULT_DIR)/scan/break.log
+	@if $(PYTHON) scripts/scan_chains.py $(FAULT_DIR)/scan/netlist.v > $(FAULT_DIR)/scan/chains.log; then \
+	  echo "FAIL chain trace passed on the broken bank"; exit 1; fi
+	@grep BROKEN $(FAULT_DIR)/scan/chains.log
+	@echo "chain trace fails as it should on the broken bank"
+	@printf '%s\n' tests/scan/scan_shift_tb.sv $(FAULT_DIR)/scan/netlist.v $(cell_models) $(sram_models) > $(FAULT_DIR)/scan/files.f
+	@if $(call simulate,$(FAULT_DIR)/scan/files.f,scan_shift_tb,DUT=nrx_bank CHAINS=4,+chains=$(CHECKS_DIR)/scan/bank/chains.txt) \
+	  > $(FAULT_DIR)/scan/shift.log 2>&1; then \
+	  echo "FAIL scan shift passed on the broken bank"; exit 1; fi
+	@grep -E '^chain [0-9]+:.*FAIL' $(FAULT_DIR)/scan/shift.log || \
+	  { echo "FAIL scan shift of the broken bank ended without a failing chain"; tail -5 $(FAULT_DIR)/scan/shift.log; exit 1; }
+	@echo "scan shift fails as it should on the broken bank"
