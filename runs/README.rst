@@ -63,6 +63,9 @@ Function runs:
    * - fourstate-1
      - the testbench in the four-state simulator
      - twelve runs pass after the reset fix
+   * - checks-1
+     - scan shift through every chain, four-state check of the top
+     - all pass; each fails on its bad input
    * - model-1
      - ``make model``
      - every check passes and each fails on its broken variant (see the protocol models document)

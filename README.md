@@ -44,6 +44,8 @@ is routed yet.
 | IR drop | 1% a partition, 2% top | not run | - |
 | Router DRC (routed bank) | clean | 0 violations | route-2 |
 | KLayout DRC, LVS | clean | not run | - |
+| Scan shift through every chain | passes | bank, router and whole chip pass | checks-1 |
+| No control output unknown after reset (four states) | passes | passes | checks-1 |
 | Coverage | 90% lines and branches | bank and router 100%; top 98.9% lines, 98.3% branches | coverage-1 |
 | Mutants | 26 of 30 and 14 of 20 | bank 30/30, 20/20; router 30/30, 19/20; top 28/30, 16/20 | mutants-2, mutants-3 |
 
@@ -61,6 +63,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make bank-cts bank-route bank-final` | the bank's clock tree, routing and fill (also for the router) |
 | `make pictures` | the layout pictures in `doc/images/` |
 | `make mutants` | the mutant check at every level |
+| `make scan-shift fourstate-check` | the scan shift through every chain and the four-state check of the top |
 | `make model` | the protocol model checks (outside CI) |
 
 The documents are in `doc/`, written as a reference manual: the
