@@ -63,6 +63,9 @@ Function runs:
    * - fourstate-1
      - the testbench in the four-state simulator
      - twelve runs pass after the reset fix
+   * - signoff-bank-1
+     - the routed bank through every sign-off group but function
+     - 19 checks pass; ir (2.09% against 1%) and drc (32 V1.S.3 markers) fail
    * - checks-1
      - scan shift through every chain, four-state check of the top
      - all pass; each fails on its bad input

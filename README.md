@@ -15,8 +15,9 @@ testbench, constraints by mode, and every level taken through placement. The
 bank has also been taken through its clock tree and routing (route-2), and the
 router through its clock tree and global route (route-router-1), where its
 input paths miss 0.943 ns by 76 ps; the top has no clock tree yet. The sign-off
-command has run its function, constraint and early checks at every level and
-its timing, placement, grid and routing checks on the bank only.
+command has run its function, constraint and early checks at every level; on
+the routed bank every check but the function group has run, and all pass but
+IR drop and DRC (signoff-bank-1).
 
 ![Placed top: banks in the four corners, the router in the centre column](doc/images/top_place.png)
 
@@ -41,9 +42,9 @@ is routed yet.
 | Equivalence, netlist to RTL | proved | synthesized bank, router, top; placed bank | synth-1, CI |
 | Setup and hold after routing, 0.980 ns | WNS at least 0 at SS and FF | bank: setup +22.8, hold +10.8 ps; router: -65.3 ps at global route; top: not routed | route-2, route-router-1 |
 | Setup and hold after routing, 0.943 ns | WNS at least 0 at SS and FF | bank: setup +10.6, hold +11.2 ps (flow's extraction); router: -76.0 ps at global route | route-2, route-router-1 |
-| IR drop | 1% a partition, 2% top | not run | - |
+| IR drop | 1% a partition, 2% top | bank 2.09% (VDD), 1.98% (VSS) | signoff-bank-1 |
 | Router DRC (routed bank) | clean | 0 violations | route-2 |
-| KLayout DRC, LVS | clean | not run | - |
+| KLayout DRC, LVS (bank) | clean | LVS passes; DRC 32 V1.S.3 markers | signoff-bank-1 |
 | Scan shift through every chain | passes | bank, router and whole chip pass | checks-1 |
 | No control output unknown after reset (four states) | passes | passes | checks-1 |
 | Coverage | 90% lines and branches | bank and router 100%; top 98.9% lines, 98.3% branches | coverage-1 |
