@@ -605,3 +605,11 @@ Function (bench-1): 8.000 contributions a cycle in the sustained workload;
 from a cluster to a cluster, 14 to the link, one more from a child's partial
 on the link); keeper groups with an expected count of 1 at 0.516 completions
 a cycle on one descriptor SRAM and 0.601 over both.
+
+Routed bank (route-2, signoff-bank-1): with its clock tree (skew 23.7 ps,
+mean insertion 192 ps at SS) and repair against 0.943 ns, the bank signs off
+at 0.980 ns with +22.8 ps of setup slack at SS and +10.8 ps of hold slack at
+FF, and the flow's own extraction gives +10.6 ps and +11.2 ps at 0.943 ns.
+Its workload power is 84.3 mW, an estimate on the SRAMs' typical views. Its
+static drop is 2.09% on VDD against the partition's share of 1%.
+
