@@ -87,9 +87,10 @@ fourstate-check: $(CHECKS_DIR)/fourstate/passed
 # flop in the middle of a chain tied low.
 FAULT_DIR := $(CHECKS_DIR)/faults
 FAULT_PATCH := tests/cases/xcheck_pending_no_reset.patch
+RESET_FAULT_PATCH := tests/cases/router_ready_set_in_reset.patch
 FAULT_CHAIN := 2
 
-check-faults-own: $(FAULT_PATCH) tests/fourstate/xcheck_tb.sv $(top_rtl) \
+check-faults-own: $(FAULT_PATCH) $(RESET_FAULT_PATCH) tests/fourstate/xcheck_tb.sv $(top_rtl) \
     $(CHECKS_DIR)/scan/bank/netlist.v $(CHECKS_DIR)/scan/bank/chains.txt
 	@rm -rf $(FAULT_DIR)
 	@mkdir -p $(FAULT_DIR)/fourstate $(FAULT_DIR)/scan
@@ -117,3 +118,13 @@ check-faults-own: $(FAULT_PATCH) tests/fourstate/xcheck_tb.sv $(top_rtl) \
 	@grep -E '^chain [0-9]+:.*FAIL' $(FAULT_DIR)/scan/shift.log || \
 	  { echo "FAIL scan shift of the broken bank ended without a failing chain"; tail -5 $(FAULT_DIR)/scan/shift.log; exit 1; }
 	@echo "scan shift fails as it should on the broken bank"
+	@mkdir -p $(FAULT_DIR)/reset
+	@cp -r rtl $(FAULT_DIR)/reset/
+	patch -s -p1 -d $(FAULT_DIR)/reset < $(RESET_FAULT_PATCH)
+	@printf '%s\n' tests/fourstate/xcheck_tb.sv $(addprefix $(FAULT_DIR)/reset/,$(top_rtl)) $(sram_models) \
+	  $(clock_gate_model) > $(FAULT_DIR)/reset/files.f
+	@if $(call simulate,$(FAULT_DIR)/reset/files.f,xcheck_tb,,) > $(FAULT_DIR)/reset/xcheck.log 2>&1; then \
+	  echo "FAIL the reset assertion passed with $(RESET_FAULT_PATCH)"; exit 1; fi
+	@grep -m 1 'nrx_router.sv' $(FAULT_DIR)/reset/xcheck.log || \
+	  { echo "FAIL the run with $(RESET_FAULT_PATCH) did not stop at the router's reset assertion"; tail -5 $(FAULT_DIR)/reset/xcheck.log; exit 1; }
+	@echo "reset assertion fails as it should with $(RESET_FAULT_PATCH)"

@@ -42,5 +42,6 @@ Both are in the open items.
 The exceptions check notes that the two reset multicycles of the bank's
 constraints need the project's proof or assertion; the RTL holds the
 assertions (the registers behind the reset gate stay cleared for two edges),
-which every testbench run checks, but no run has yet shown them failing on a
-bad input.
+which every testbench run checks. ``make check-faults-own`` shows them failing
+on a bad input: with the router's registered ready set instead of cleared in
+reset, the four-state run of the top stops at the router's assertion.
