@@ -24,8 +24,9 @@ IR drop and DRC (signoff-bank-1).
 ## Targets and results
 
 Figures are from the runs named in the last column, whose records are in
-`runs/`. Timing is at SS (0.63 V, 100 C) with estimated wires, since nothing
-is routed yet.
+`runs/`. Setup is timed at SS (0.63 V, 100 C) and hold at FF; placed figures
+use estimated wires, routed ones extracted parasitics. Paths through the
+SRAMs rest on their typical-only views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -55,7 +56,9 @@ is routed yet.
 The project needs the sign-off command `signoff` and the synthesis, place and
 route, simulation and equivalence tools listed in
 [tools/README.rst](tools/README.rst), with the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`.
+OpenROAD-flow-scripts under `$FLOW_HOME`. A level is signed off only when
+`signoff run` on its configuration in `signoff/` ends with SIGNOFF PASS; no
+level has yet.
 
 | Command | What it does |
 |---|---|
