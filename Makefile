@@ -6,7 +6,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 6
 
-.PHONY: all check test-model bench mutants early landing-flow signoff model clean
+.PHONY: all check test-model bench mutants early landing-flow clean
 
 all: check
 
