@@ -62,7 +62,7 @@ level has yet.
 
 | Command | What it does |
 |---|---|
-| `make check` | the landing checks, and the project's test command: the reference model's tests, the bank through placement with its floorplan, scan and landing checks and the equivalence of its placed netlist, the testbench and mutants at every level through `signoff`, and the early constraint checks of every level; 32 minutes on a clean clone, over the 20 minutes aimed at, most of it the three mutant runs |
+| `make check` | the landing checks, and the project's test command: the reference model's tests, the bank through placement with its floorplan, scan and landing checks and the equivalence of its placed netlist, the testbench and mutants at every level through `signoff`, and the early constraint checks of every level; about 30 minutes on a clean clone (1,795 s), over the 20 minutes aimed at, most of it the three mutant runs |
 | `make layout` | synthesis and placement of every level |
 | `make bank-cts bank-route bank-final` | the bank's clock tree, routing and fill (also for the router) |
 | `make pictures` | the layout pictures in `doc/images/` |
