@@ -75,7 +75,8 @@ set gated [get_ports -filter "direction == output" {*_ready *valid}]
 
 # The ready and valid outputs pass an AND with rst_n. When rst_n rises, the registers behind the AND
 # stay cleared for one more edge, because they are reset by copies of rst_n one and two edges later,
-# so the rise has two cycles to reach these outputs. Its fall is asynchronous in any case.
+# so the rise has two cycles to reach these outputs. The fall may take two cycles as well, because
+# every register that takes these outputs is reset by then.
 set_multicycle_path -setup 2 -from [get_ports rst_n] -to $gated
 # the hold check of that rise stays at the launching edge
 set_multicycle_path -hold 1 -from [get_ports rst_n] -to $gated

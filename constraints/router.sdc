@@ -60,23 +60,21 @@ proc budget {share patterns} {
     }
 }
 
-# cluster and link ports: the top's budget and its wire from the die edge
+# cluster ports: the top's budget and its wire from the die edge
+# link ports: the link adapter's registers, across the east bank column
 # in shift mode the 70% of every other port
 set function [expr {$mode eq "func"}]
 budget [expr {$function ? 0.55 : 0.70}] {cluster*}
 budget [expr {$function ? 0.65 : 0.70}] {link_*}
+budget [expr {$function ? 0.50 : 0.70}] {link_in_valid link_in_data*}
 
-# lanes, control and scan: 30% of the period is left in each partition
-budget 0.70 {fwd* ret* port_enable}
+# lanes, control and scan: 30% of the period in the sending partition
+# The return inputs come from the banks' output registers across one channel, so 15% is enough
+# for the top's wire and the router keeps 55% for its return buffers.
+budget 0.70 {fwd* port_enable}
+budget [expr {$function ? 0.45 : 0.70}] {ret*}
+budget 0.70 {ret*_credit}
 budget 0.70 {scan_en scan_in* scan_out*}
 
-# core reset from the top's synchronizer, whose rise is timed like any lane input
+# core reset from the top's synchronizer, into the local reset register alone
 budget 0.70 {rst_n}
-set gated [get_ports -filter "direction == output" {*_ready* *valid}]
-
-# The ready and valid outputs pass an AND with rst_n. When rst_n rises, the registers behind the AND
-# stay cleared for one more edge, because they are reset by a copy of rst_n one edge later, so the
-# rise has two cycles to reach these outputs. Its fall is asynchronous in any case.
-set_multicycle_path -setup 2 -from [get_ports rst_n] -to $gated
-# the hold check of that rise stays at the launching edge
-set_multicycle_path -hold 1 -from [get_ports rst_n] -to $gated

@@ -78,8 +78,10 @@ Input transfers
 ``clusterN_in`` is valid/ready. A word is transferred at a rising edge of
 ``clk`` at which ``valid`` and ``ready`` are both 1. ``ready`` comes from a
 register, so it does not depend on ``valid`` in the same cycle, and the port
-may raise ``valid`` at any time and drop it without a transfer. ``ready`` is
-0 during a core reset and during the sweep that follows it (256 cycles).
+may raise ``valid`` at any time and drop it without a transfer. ``ready``
+falls at a ``clk`` edge two or three edges after ``rst_n`` falls, and stays 0
+through the core reset and the sweep that follows it (256 cycles). A word
+transferred before ``ready`` falls is discarded by the reset.
 
 ``link_in`` is valid/ready with one ready bit per class: a word of class
 ``c`` (bit 62) is transferred at an edge where ``link_in_valid`` and
@@ -95,8 +97,10 @@ link. It sends a word (``out_valid`` 1 for one cycle, the word on
 ``out_data``) only while it holds a credit of that port and class, and the
 count falls by one. Each pulse of ``clusterN_out_credit`` (1 for one cycle)
 or of ``link_out_credit[c]`` returns one credit. A port must never return
-more credits than it has been sent words. ``out_valid`` is 0 during a core
-reset, and ``out_data`` is then unspecified.
+more credits than it has been sent words. ``out_valid`` falls at a ``clk``
+edge two or three edges after ``rst_n`` falls and is 0 through the core
+reset, and ``out_data`` is then unspecified. A core reset sets every credit
+count back to its reset value.
 
 Integration rules:
 
@@ -107,6 +111,10 @@ Integration rules:
 - No port sends a contribution for step ``s+1`` of a group before
   ``step_done`` has been pulsed for step ``s``.
 - No contribution is sent to a group while the loader loads that group.
+- A core reset of the exchange also resets the receive buffers and the credit
+  logic of every cluster output and of the chip-link layer's receiver for
+  each class, and no credit is returned for a word that it discards.
+- ``rst_n`` is held low for at least four ``clk`` edges.
 
 Step and status
 ~~~~~~~~~~~~~~~

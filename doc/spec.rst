@@ -186,6 +186,10 @@ Router, forward side
 
 Each cluster port has one ingress queue, and the link port has one for each
 class, ten queues of ``INGRESS_DEPTH`` entries (5 as built, 3 to 5 allowed).
+A cluster's word is taken into a port register and written into its queue at
+the next edge. Ready keeps an entry free for the word in the port register,
+so a queue and its port register together hold at most ``INGRESS_DEPTH``
+words.
 A queue offers its oldest entry for each lane, not only its head, so that a
 head waiting on a busy lane does not hold back the entries behind it
 (design review R2). Entries for one lane leave in order, so the order of a
@@ -346,28 +350,34 @@ Latency
 Latency is counted in rising clock edges, from the edge that samples the
 accepting handshake of a group's last contribution at the top's pins to the
 edge that first samples ``out_valid`` high with the resolved word at a
-reader's port. Without contention, on a root chip, it is 13 for cluster
-readers and 14 for the link, against a limit of 16:
+reader's port. Without contention, on a root chip, it is 14 for cluster
+readers and 15 for the link, against a limit of 16. A contribution from the
+link takes as long, since the link adapter's register stands where a
+cluster's port register does:
 
 ====  =======================================================  =========
 Edge  Register written                                         Partition
 ====  =======================================================  =========
-0     ingress queue entry                                      router
-1     forward grant                                            router
-2     lane output register (forward crossbar)                  router
-3     lane input buffer                                        bank
-4     partial SRAM read address                                bank
-5     partial read data                                        bank
-6     merge result and zero test                               bank
-7     descriptor SRAM read address                             bank
-8     descriptor read data                                     bank
-9     resolved word in the return queue                        bank
-10    router return buffer                                     router
-11    return grant                                             router
-12    output port register (return crossbar)                   router
-13    ``clusterN_out_valid`` sampled high                      top pins
-14    ``link_out_valid`` sampled high, after the link adapter  top pins
+0     cluster port register, or the link adapter's queue       router, top
+1     ingress queue entry                                      router
+2     forward grant                                            router
+3     lane output register (forward crossbar)                  router
+4     lane input buffer                                        bank
+5     partial SRAM read address                                bank
+6     partial read data                                        bank
+7     merge result and zero test                               bank
+8     descriptor SRAM read address                             bank
+9     descriptor read data                                     bank
+10    resolved word in the return queue                        bank
+11    router return buffer                                     router
+12    return grant                                             router
+13    output port register (return crossbar)                   router
+14    ``clusterN_out_valid`` sampled high                      top pins
+15    ``link_out_valid`` sampled high, after the link adapter  top pins
 ====  =======================================================  =========
+
+The cluster port register keeps the router's cluster inputs free of logic
+(route-router-1); the link's words already come from a register.
 
 Throughput
 ~~~~~~~~~~
@@ -382,20 +392,35 @@ Reset
 -----
 
 The core reset ``rst_n`` and the APB reset ``presetn`` are asynchronous,
-active low, and each is synchronized in its own domain (assertion
-asynchronous, release after two edges).
+active low, and each is synchronized in its own domain. Both edges are
+synchronized (two stages), so every register sees the reset assert and
+release at a clock edge, and ``rst_n`` must be held low for at least four
+``clk`` edges.
 
 A core reset alone clears every pipeline, queue, credit counter and core
 register, and then sweeps every partial and every descriptor to zero, which
 is the unconfigured state. The sweep takes 256 cycles. No port accepts a
-transfer while the core is in reset or sweeping: the ready outputs and the
-``out_valid`` outputs are gated by the synchronizer's asynchronously asserted
-reset, so that they fall as the reset asserts and not one cycle later (design
-review R7), and the ready outputs stay low until every bank has finished its
-sweep. The sweep ends 258 cycles after the synchronized reset releases (two
-edges of the bank's local reset pipeline and 256 of sweep), and the ready
-outputs rise two edges after that. Descriptors must be loaded again after a
-core reset. APB accesses to core registers during a core reset complete at
+transfer while the logic behind it is in reset or sweeping. The ready and
+``out_valid`` outputs are gated by a register, the router's local reset or
+the link adapter's pin synchronizer, and the registers behind the gate are
+reset from it one edge later. A port therefore sees ready and ``out_valid``
+fall at a clock edge, two or three edges after ``rst_n`` falls, and never
+within a setup window (design review R7 and R16). A word that the port
+transfers in the edges between the fall of ``rst_n`` and the fall of ready
+is taken by logic that is not yet in reset, and the reset then discards it
+with everything else inside the exchange. The ready outputs stay low until
+every bank has finished its sweep. The sweep ends 258 cycles after the
+synchronized reset releases (two edges of the bank's local reset pipeline
+and 256 of sweep), and the ready outputs rise two edges after that.
+
+A core reset clears the exchange's output credit counters to their reset
+counts, so the receivers on the other side of each output must start empty
+as well: a core reset of the exchange must reset the cluster receive buffers
+and the chip-link layer's receive buffers and credit logic with it, and no
+credit is returned for a word that such a reset discards. A receiver that
+kept its words would return credits for them after the counters were
+cleared, and the exchange would then overrun it (design review R17).
+Descriptors must be loaded again after a core reset. APB accesses to core registers during a core reset complete at
 once with ``apb_pslverr``, and so do those in the few ``pclk`` cycles after
 it that the reset state takes to cross; the ID and APB status registers stay
 readable.
@@ -404,7 +429,10 @@ Each partition releases its logic through a short pipeline of its own from
 the top's synchronized reset (one stage in the router, two in each bank).
 The link pins are gated by a reset synchronizer of their own in the link
 adapter, beside the pins, so that the gate does not wait for a wire across
-the die. Both synchronizers must be kept apart by synthesis.
+the die, and the adapter's registers are reset one edge after it. The two
+synchronizers may release a cycle apart, which no register sees, because
+the ports stay disabled until the sweep ends. Both synchronizers must be
+kept apart by synthesis.
 
 An APB reset alone leaves core traffic running and the core registers as
 they are. A command already latched by the core completes, and the first APB

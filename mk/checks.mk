@@ -87,7 +87,7 @@ fourstate-check: $(CHECKS_DIR)/fourstate/passed
 # flop in the middle of a chain tied low.
 FAULT_DIR := $(CHECKS_DIR)/faults
 FAULT_PATCH := tests/cases/xcheck_pending_no_reset.patch
-RESET_FAULT_PATCH := tests/cases/router_ready_set_in_reset.patch
+RESET_FAULT_PATCH := tests/cases/bank_ready_set_in_reset.patch
 FAULT_CHAIN := 2
 
 check-faults-own: $(FAULT_PATCH) $(RESET_FAULT_PATCH) tests/fourstate/xcheck_tb.sv $(top_rtl) \
@@ -125,6 +125,6 @@ check-faults-own: $(FAULT_PATCH) $(RESET_FAULT_PATCH) tests/fourstate/xcheck_tb.
 	  $(clock_gate_model) > $(FAULT_DIR)/reset/files.f
 	@if $(call simulate,$(FAULT_DIR)/reset/files.f,xcheck_tb,,) > $(FAULT_DIR)/reset/xcheck.log 2>&1; then \
 	  echo "FAIL the reset assertion passed with $(RESET_FAULT_PATCH)"; exit 1; fi
-	@grep -m 1 'nrx_router.sv' $(FAULT_DIR)/reset/xcheck.log || \
-	  { echo "FAIL the run with $(RESET_FAULT_PATCH) did not stop at the router's reset assertion"; tail -5 $(FAULT_DIR)/reset/xcheck.log; exit 1; }
+	@grep -m 1 'nrx_bank.sv' $(FAULT_DIR)/reset/xcheck.log || \
+	  { echo "FAIL the run with $(RESET_FAULT_PATCH) did not stop at the bank's reset assertion"; tail -5 $(FAULT_DIR)/reset/xcheck.log; exit 1; }
 	@echo "reset assertion fails as it should with $(RESET_FAULT_PATCH)"

@@ -1,5 +1,6 @@
 module nrx_ingress_queue #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit INPUT_STAGE = 1'b0
 ) (
   input  logic        clk,
   input  logic        reset_n,
@@ -36,9 +37,11 @@ module nrx_ingress_queue #(
   logic [7:0]       in_lane;
   logic             in_lane_leaves;
   logic             has_tail;
+  logic             accept;
   logic             fire;
-  logic             free_one;
-  logic             free_two;
+  logic [61:0]      fire_data;
+  logic             in_flight;
+  logic [3:0]       free_count;
 
   // entry state
   for (genvar e = 0; e < DEPTH; e++) begin : gen_state
@@ -62,24 +65,59 @@ module nrx_ingress_queue #(
   always_comb begin
     logic seen;
     seen = 1'b0;
-    free_one = 1'b0;
-    free_two = 1'b0;
+    free_count = '0;
     for (int e = 0; e < DEPTH; e++) begin
       write_select[e] = ~valid[e] & ~seen;
-      free_two = free_two | (~valid[e] & free_one);
-      free_one = free_one | ~valid[e];
+      free_count = free_count + {3'b000, ~valid[e]};
       seen = seen | ~valid[e];
     end
+  end
+
+  // port register
+  // With the input stage, a word is taken at the port and written into an entry at the next edge,
+  // so the port's input pins see only a register. Ready then keeps an entry for the word in the stage.
+  assign accept = in_valid & ready_q;
+
+  if (INPUT_STAGE) begin : gen_stage
+    logic        stage_valid_q;
+    logic [61:0] stage_data_q;
+    logic        stage_clk;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        stage_valid_q <= 1'b0;
+      end else begin
+        stage_valid_q <= accept;
+      end
+    end
+
+    nrx_clkgate u_stage_gate (
+      .clk(clk),
+      .enable(ready_q),
+      .scan_en(scan_en),
+      .gated_clk(stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      stage_data_q <= in_data;
+    end
+
+    assign fire = stage_valid_q;
+    assign fire_data = stage_data_q;
+    assign in_flight = accept;
+  end else begin : gen_direct
+    assign fire = accept;
+    assign fire_data = in_data;
+    assign in_flight = 1'b0;
   end
 
   // enqueue
   always_comb begin
     for (int l = 0; l < 8; l++) begin
-      in_lane[l] = (in_data[2:0] == 3'(l));
+      in_lane[l] = (fire_data[2:0] == 3'(l));
     end
   end
 
-  assign fire = in_valid & ready_q;
   assign write = fire ? write_select : '0;
   assign in_lane_leaves = |(in_lane & dequeue_lane);
   assign has_tail = |tail_match;
@@ -120,11 +158,13 @@ module nrx_ingress_queue #(
   end
 
   // ready from the occupancy after this edge
+  // An entry must stay free for a word taken at the next edge, after the word written at this edge
+  // and the one in the stage. One entry at most leaves at an edge.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= port_enable & ((|dequeue_lane) | free_two | (free_one & ~fire));
+      ready_q <= port_enable & (free_count + 4'(|dequeue_lane) >= 4'd1 + 4'(fire) + 4'(in_flight));
     end
   end
 
@@ -145,7 +185,7 @@ module nrx_ingress_queue #(
 
     always_ff @(posedge entry_clk) begin
       lane_q <= in_lane;
-      data_q <= in_data[61:3];
+      data_q <= fire_data[61:3];
     end
 
     assign entry_lane[e] = lane_q;

@@ -1,6 +1,5 @@
 module nrx_link_adapter (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        arst_n,
   input  logic        port_enable,
   input  logic        scan_en,
@@ -19,6 +18,23 @@ module nrx_link_adapter (
   input  logic [62:0] router_out_data,
   output logic [1:0]  router_out_credit
 );
+
+  // reset beside the link pins
+  // The pin gate takes a synchronizer of its own, because the core reset's synchronizer stands at the
+  // opposite edge of the die. The adapter's registers are reset one edge after the gate falls, so that
+  // no word is taken by a register that is being cleared.
+  logic pin_rst_n;
+  logic rst_n;
+
+  nrx_reset_sync u_pin_reset (
+    .clk(clk),
+    .arst_n(arst_n),
+    .rst_n(pin_rst_n)
+  );
+
+  always_ff @(posedge clk) begin
+    rst_n <= pin_rst_n;
+  end
 
   // two-entry queue per class, head always in its own register
   logic [1:0]  head_valid;
@@ -137,18 +153,6 @@ module nrx_link_adapter (
       credit_q <= link_out_credit;
     end
   end
-
-  // pin gating by the asynchronously asserted reset
-  // The gates take a synchronizer of their own beside the link pins, because the core reset's
-  // synchronizer stands at the opposite edge of the die. Its release may differ by a cycle, which
-  // the registers behind the gates do not see, as they are still cleared then.
-  logic pin_rst_n;
-
-  nrx_reset_sync u_pin_reset (
-    .clk(clk),
-    .arst_n(arst_n),
-    .rst_n(pin_rst_n)
-  );
 
   assign link_in_ready = ready_q & {2{pin_rst_n}};
   assign link_out_valid = out_valid_q & pin_rst_n;

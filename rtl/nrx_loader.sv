@@ -126,10 +126,21 @@ module nrx_loader (
 
   for (genvar b = 0; b < 4; b++) begin : g_drive
     logic drive_clk;
+    logic start_bank_q;
+
+    // start copy beside each bank's drive registers
+    // It is set only for the addressed bank, so that synthesis keeps the four copies apart.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        start_bank_q <= 1'b0;
+      end else begin
+        start_bank_q <= start & (group[2:1] == 2'(b));
+      end
+    end
 
     nrx_clkgate u_drive_gate (
       .clk(clk),
-      .enable((start_q | advance) & select_q[b]),
+      .enable(start_bank_q | advance & select_q[b]),
       .scan_en(scan_en),
       .gated_clk(drive_clk)
     );
@@ -140,8 +151,8 @@ module nrx_loader (
 
     always_ff @(posedge drive_clk) begin
       write_drive <= write_q;
-      addr_drive <= {!start_q | partial_q, group[0], group[11:3]};
-      wdata_drive <= start_q ? data : idle_partial;
+      addr_drive <= {!start_bank_q | partial_q, group[0], group[11:3]};
+      wdata_drive <= start_bank_q ? data : idle_partial;
     end
 
     assign cfg_write[b] = write_drive;

@@ -7,15 +7,12 @@ module nrx_reset_sync (
   logic stage1;
   logic stage2;
 
-  // asserts at once, releases after two edges
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // Both edges are synchronized, so the reset asserts and releases at a clock edge. An asynchronous
+  // assertion would reach the ready and valid outputs in the setup window of a port that is not in
+  // reset.
+  always_ff @(posedge clk) begin
+    stage1 <= arst_n;
+    stage2 <= stage1;
   end
 
   assign rst_n = stage2;

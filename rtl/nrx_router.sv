@@ -130,9 +130,8 @@ module nrx_router #(
   localparam logic [Queues-1:0] DownQueues = 10'b10_0000_0000;
 
   // local reset
-  // one stage only: rst_n is low for at least two edges, so the bulk logic
-  // is cleared by the edge at which rst_n releases and no stale valid or
-  // ready leaves the reset gate
+  // The ready and valid outputs are gated by this register, and the logic behind them is reset by it
+  // one edge later, so the outputs fall from flops before any register that they front is cleared.
   logic reset_q;
   logic port_enable_q;
 
@@ -177,21 +176,24 @@ module nrx_router #(
   assign queue_in[LinkUp] = link_in_data[61:0];
   assign queue_in[LinkDown] = link_in_data[61:0];
 
-  assign cluster0_in_ready = queue_ready[0] & rst_n;
-  assign cluster1_in_ready = queue_ready[1] & rst_n;
-  assign cluster2_in_ready = queue_ready[2] & rst_n;
-  assign cluster3_in_ready = queue_ready[3] & rst_n;
-  assign cluster4_in_ready = queue_ready[4] & rst_n;
-  assign cluster5_in_ready = queue_ready[5] & rst_n;
-  assign cluster6_in_ready = queue_ready[6] & rst_n;
-  assign cluster7_in_ready = queue_ready[7] & rst_n;
-  assign link_in_ready[0] = queue_ready[LinkUp] & rst_n;
-  assign link_in_ready[1] = queue_ready[LinkDown] & rst_n;
+  assign cluster0_in_ready = queue_ready[0] & reset_q;
+  assign cluster1_in_ready = queue_ready[1] & reset_q;
+  assign cluster2_in_ready = queue_ready[2] & reset_q;
+  assign cluster3_in_ready = queue_ready[3] & reset_q;
+  assign cluster4_in_ready = queue_ready[4] & reset_q;
+  assign cluster5_in_ready = queue_ready[5] & reset_q;
+  assign cluster6_in_ready = queue_ready[6] & reset_q;
+  assign cluster7_in_ready = queue_ready[7] & reset_q;
+  assign link_in_ready[0] = queue_ready[LinkUp] & reset_q;
+  assign link_in_ready[1] = queue_ready[LinkDown] & reset_q;
 
   // ingress queues
   for (genvar q = 0; q < Queues; q++) begin : gen_ingress
+    // cluster ports take their words into a port register first; the link's words come from the
+    // link adapter's registers
     nrx_ingress_queue #(
-      .DEPTH(INGRESS_DEPTH)
+      .DEPTH(INGRESS_DEPTH),
+      .INPUT_STAGE(q < 8)
     ) u_queue (
       .clk(clk),
       .reset_n(reset_q),
@@ -265,21 +267,21 @@ module nrx_router #(
   end
 
   // a lane's words all carry its own number in group bits 2:0
-  assign fwd0_valid = fwd_valid[0] & rst_n;
+  assign fwd0_valid = fwd_valid[0] & reset_q;
   assign fwd0_data = {1'b0, fwd_down[0], fwd_data[0], 3'd0};
-  assign fwd1_valid = fwd_valid[1] & rst_n;
+  assign fwd1_valid = fwd_valid[1] & reset_q;
   assign fwd1_data = {1'b0, fwd_down[1], fwd_data[1], 3'd1};
-  assign fwd2_valid = fwd_valid[2] & rst_n;
+  assign fwd2_valid = fwd_valid[2] & reset_q;
   assign fwd2_data = {1'b0, fwd_down[2], fwd_data[2], 3'd2};
-  assign fwd3_valid = fwd_valid[3] & rst_n;
+  assign fwd3_valid = fwd_valid[3] & reset_q;
   assign fwd3_data = {1'b0, fwd_down[3], fwd_data[3], 3'd3};
-  assign fwd4_valid = fwd_valid[4] & rst_n;
+  assign fwd4_valid = fwd_valid[4] & reset_q;
   assign fwd4_data = {1'b0, fwd_down[4], fwd_data[4], 3'd4};
-  assign fwd5_valid = fwd_valid[5] & rst_n;
+  assign fwd5_valid = fwd_valid[5] & reset_q;
   assign fwd5_data = {1'b0, fwd_down[5], fwd_data[5], 3'd5};
-  assign fwd6_valid = fwd_valid[6] & rst_n;
+  assign fwd6_valid = fwd_valid[6] & reset_q;
   assign fwd6_data = {1'b0, fwd_down[6], fwd_data[6], 3'd6};
-  assign fwd7_valid = fwd_valid[7] & rst_n;
+  assign fwd7_valid = fwd_valid[7] & reset_q;
   assign fwd7_data = {1'b0, fwd_down[7], fwd_data[7], 3'd7};
 
   // return buffers
@@ -444,29 +446,25 @@ module nrx_router #(
     assign down_granted[k][8] = link_grant[8+k];
   end
 
-  assign cluster0_out_valid = cluster_valid[0] & rst_n;
+  assign cluster0_out_valid = cluster_valid[0] & reset_q;
   assign cluster0_out_data = {1'b0, cluster_down[0], cluster_data[0]};
-  assign cluster1_out_valid = cluster_valid[1] & rst_n;
+  assign cluster1_out_valid = cluster_valid[1] & reset_q;
   assign cluster1_out_data = {1'b0, cluster_down[1], cluster_data[1]};
-  assign cluster2_out_valid = cluster_valid[2] & rst_n;
+  assign cluster2_out_valid = cluster_valid[2] & reset_q;
   assign cluster2_out_data = {1'b0, cluster_down[2], cluster_data[2]};
-  assign cluster3_out_valid = cluster_valid[3] & rst_n;
+  assign cluster3_out_valid = cluster_valid[3] & reset_q;
   assign cluster3_out_data = {1'b0, cluster_down[3], cluster_data[3]};
-  assign cluster4_out_valid = cluster_valid[4] & rst_n;
+  assign cluster4_out_valid = cluster_valid[4] & reset_q;
   assign cluster4_out_data = {1'b0, cluster_down[4], cluster_data[4]};
-  assign cluster5_out_valid = cluster_valid[5] & rst_n;
+  assign cluster5_out_valid = cluster_valid[5] & reset_q;
   assign cluster5_out_data = {1'b0, cluster_down[5], cluster_data[5]};
-  assign cluster6_out_valid = cluster_valid[6] & rst_n;
+  assign cluster6_out_valid = cluster_valid[6] & reset_q;
   assign cluster6_out_data = {1'b0, cluster_down[6], cluster_data[6]};
-  assign cluster7_out_valid = cluster_valid[7] & rst_n;
+  assign cluster7_out_valid = cluster_valid[7] & reset_q;
   assign cluster7_out_data = {1'b0, cluster_down[7], cluster_data[7]};
-  assign link_out_valid = link_valid & rst_n;
+  assign link_out_valid = link_valid & reset_q;
   assign link_out_data = {1'b0, link_down, link_data};
 
   assign scan_out = '0;
-
-  // reset gate: the rise of rst_n has two cycles to reach the gated outputs
-  assert property (@(posedge clk) $rose(rst_n) |-> {queue_ready, fwd_valid, cluster_valid, link_valid} == '0);
-  assert property (@(posedge clk) $rose(rst_n) |=> {queue_ready, fwd_valid, cluster_valid, link_valid} == '0);
 
 endmodule

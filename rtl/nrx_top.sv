@@ -428,7 +428,6 @@ module nrx_top (
 
   nrx_link_adapter u_link_adapter (
     .clk(clk),
-    .rst_n(core_rst_n),
     .arst_n(rst_n),
     .port_enable(port_enable),
     .scan_en(scan_en),

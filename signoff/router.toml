@@ -39,8 +39,14 @@ output_pct = [0, 55]
 [[timing.port]]
 name = ["link_*"]
 modes = ["func"]
-input_pct = [0, 65]
+input_pct = [0, 50]
 output_pct = [0, 65]
+
+[[timing.port]]
+name = ["ret*"]
+modes = ["func"]
+input_pct = [0, 45]
+output_pct = [0, 70]
 
 [[timing.port]]
 name = ["*"]
