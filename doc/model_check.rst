@@ -1,53 +1,101 @@
 Pyroxene-NRX protocol models
 ============================
 
-The combining protocol is checked by two Murphi models under
+The combining protocol is checked by three Murphi models under
 ``model/murphi``, explored exhaustively by Rumur. ``nrx_messages.m`` holds
-the messages between a root chip, a child chip and their clusters.
-``nrx_lane.m`` holds one bank lane cycle by cycle, with its partial and
-descriptor tables. Both are run by ``make model``, outside CI, and each run
-must finish in five minutes. Rumur is the Debian package ``rumur``
-(``make model-tools`` installs it). Its generated C is compiled with
-``-O2 -mcx16`` and run with two threads. Outputs go to ``build/model``.
+the messages between two chips and their clusters, with the root of each
+group on either chip. ``nrx_steps.m`` holds the step-completion counts of a
+root chip and two children. ``nrx_lane.m`` holds one bank lane cycle by
+cycle, with its partial and descriptor tables. All three are run by
+``make model``, outside CI, and each run must finish in five minutes. Rumur
+is the Debian package ``rumur`` (``make model-tools`` installs it). Its
+generated C is compiled with ``-O2 -mcx16`` and run with two threads.
+Outputs go to ``build/model``.
 
 Message model
 -------------
 
-Each chip has one lane, shared by every group, and one cluster that both
-contributes to and reads every group. The root's expected count is 2 (its
-cluster and the child), the child's is 1. The model holds, for each chip and
-class, the lane input buffer and the return queue, each of one entry, and
-the partial of every group. A completion reserves its return slot before it
-leaves the lane. The root resolves a completion, counts it and queues the
-resolved word for its cluster and the link. The child queues its partial for
-the link, and later looks up the final word that comes down and queues it
-for its cluster. Link credits are the free entries of the partner's lane
-input buffer of that class. A cluster sends step ``s+1`` of a group only
-after its own chip has counted the group for step ``s``, which is the
-integration rule applied to each group alone and allows more interleavings
-than a ``STEP_GROUPS`` count over all groups.
+The two chips are called lower and upper, after their place in the up
+order. Each chip has one lane, shared by every group, and one cluster that
+contributes to and reads every group that its chip drives. The first
+``LOWER_ROOTS`` groups have their root on the lower chip and the rest on the
+upper chip. A group rooted on the upper chip is driven by both chips, so the
+root's expected count is 2 (its cluster and the other chip's partial) and
+the other chip's is 1. A group rooted on the lower chip is driven by the
+lower chip alone, with an expected count of 1, as the up order requires.
+The model holds, for each chip and class, the lane input buffer and the
+return queue, each of one entry, and the partial of every group. A
+completion reserves its return slot before it leaves the lane. The root
+resolves a completion, counts it and queues the resolved word for its
+cluster, and for the link if the other chip drives the group. The non-root
+chip queues its partial for the link, and later looks up the final word that
+comes down and queues it for its cluster. Link credits are the free entries
+of the partner's lane input buffer of that class. A cluster sends step
+``s+1`` of a group only after its own chip has counted the group for step
+``s``, which is the step rule applied to each group alone. It allows more
+interleavings than a ``STEP_GROUPS`` count or the system step barrier.
 
 A message that the receiving state does not expect is an error: a
 contribution whose step differs from the round in progress (a step drop), a
-partial at the child, a final word at the root, or a final word that the
-child is not waiting for. The other checks are:
+partial at a chip that is not the group's root, a final word at the root, or
+a final word that the chip is not waiting for. The other checks are:
 
 - no deadlock (Rumur's stuttering deadlock detection);
 - every group can always finish its round on both chips and be read
   (liveness);
 - the root's merged partial equals the OR of the contributions sent for the
   round, and every reader gets each group's resolved words in step order and
-  the child gets the root's resolved word unchanged;
-- the child waits for the final word only of the step its cluster sent, and a
-  root round holds only contributions of its cluster's current step.
+  the non-root chip gets the root's resolved word unchanged;
+- the non-root chip waits for the final word only of the step its cluster
+  sent, and a root round holds only contributions of its cluster's current
+  step.
 
 The model leaves out the cluster ingress queues, the link adapter's and the
 router's link queues (link words go straight into the lane input buffer of
 their class), credit return delays, the descriptor contents other than the
-net type (tristate with pull-up), the loader, resets, and more than one lane
-or cluster a chip. The buffers in the model are the ones on the cycle of
-waits that design review R1 describes. Further queues lengthen that cycle
-and need more groups in flight to close it.
+net type (tristate with pull-up), the loader, resets, more than one lane or
+cluster a chip, and more than two chips. The buffers in the model are the
+ones on the cycles of waits that design review R1 and the up-class cycle
+below describe. Further queues lengthen those cycles and need more groups
+in flight to close them.
+
+``CYCLIC_ROOTS`` makes the upper chip drive the lower chip's groups too, so
+that partials go up in both directions, one direction for each set of
+groups. With one-entry buffers this deadlocks at four groups, two rooted on
+each chip, and not at three.
+
+Step model
+----------
+
+``nrx_steps.m`` has a root chip and two children. Group g is driven by the
+early child alone, so the root expects one partial for it. Group h is driven
+by the root's cluster and the slow child, so the root expects two. The root
+counts both groups for its ``step_done`` (``STEP_GROUPS`` 2), and each child
+counts its one group when the final word arrives. Step tags are two bits
+wide, as at the ports. A true step number, modulo 8, travels with each word
+for the checks only. The children's partials share one queue of two entries
+at the root's link input, and each child has a one-entry channel for its
+final words.
+
+By default no chip starts step ``s+1`` until every chip has pulsed
+``step_done`` for step ``s``, which is the system step barrier. The checks
+are:
+
+- a ``step_done`` pulse is given only when every group that the chip counts
+  has completed exactly once under that tag, in the chip's current step;
+  otherwise it is a false ``step_done``;
+- no contribution meets a round of another step (a step drop), and a child
+  gets final words only of its own step;
+- no deadlock, and the system passes every barrier (liveness).
+
+``SYSTEM_BARRIER`` false lets each chip start the next step on its own
+``step_done``, which is the step rule as first written. ``HOLD_AT_ROOT``
+then makes the root's link layer hold a child's words of a later step until
+the root's own ``step_done``.
+
+The model leaves out the lanes, the traffic classes and the return queues,
+which the message model holds, the drive bits and their resolution, more
+than two groups and deeper trees.
 
 Lane model
 ----------
@@ -98,41 +146,65 @@ Runs
 
 Figures are from ``make model`` on the build machine, two threads, with the
 state count and time that Rumur reports. Compiling the generated C of the
-message model takes about two minutes more, which is not counted.
+message model takes two to four minutes more, which is not counted.
 
 ==================  ==========================================  =============  =======
 Run                 Configuration                               States         Time
 ==================  ==========================================  =============  =======
-``messages``        4 groups, fixed drive bits                  202,662        12 s
-``messages_data``   3 groups, drive bits chosen freely          2,587,538      125 s
-``lane``            one loader operation, no final words        2,647,653      218 s
-``lane_finals``     final words, no loader operations           1,749,120      143 s
+``messages``        4 groups rooted on the upper chip, fixed    202,662        19 s
+                    drive bits
+``messages_data``   3 groups rooted on the upper chip, drive    2,587,538      191 s
+                    bits chosen freely
+``messages_mixed``  5 groups, 2 of them rooted on the lower     263,990        28 s
+                    chip, fixed drive bits
+``steps``           system step barrier                         240            0 s
+``lane``            one loader operation, no final words        2,647,653      208 s
+``lane_finals``     final words, no loader operations           1,749,120      134 s
 ==================  ==========================================  =============  =======
+
+The whole of ``make model`` took 21 minutes, most of it compiling. Times
+vary with the machine's load: ``messages_data`` took 125 s on a quieter
+machine.
 
 The ``messages`` run is at four groups because that is the smallest number
 at which the merged-class variant below deadlocks. Drive bits are chosen
-freely only in the three-group run, which finishes in time.
+freely only in the three-group run, which finishes in time. The
+``messages_mixed`` run roots two groups on the lower chip, as many as the
+smallest case in which the cyclic variant deadlocks, and three on the upper
+chip, one more than that case. With three groups, one of them rooted on the
+lower chip, the cyclic variant finds no deadlock (157,104 states). Six
+groups took 244 s, too close to the limit.
 
 ``make model-r1`` runs the merged-class variant and passes when it finds its
 deadlock. ``make model-mutants`` runs it and every other broken variant, each
 of which must fail with its own message:
 
-==================  ================================================  ==========================================
-Run                 Change                                            Check that fails
-==================  ================================================  ==========================================
-``messages_r1``     ``MERGED_CLASSES`` true: one class for up and     deadlock (872 states)
-                    down in every buffer
-``messages_r5``     ``COUNT_AT_ZERO`` true: the child counts a group  step drop at the root (131 states)
-                    when its count reaches zero
-``messages_merge``  the root overwrites seen-1 instead of ORing it    root partial differs from the
-                                                                      contributions sent (527 states)
-``lane_w3``         ``W3_BYPASS`` false                               merged partial differs (7,555 states)
-``lane_r3``         ``DESC_BYPASS`` false                             completion used a stale last value
-                                                                      (155,403 states)
-``lane_r8``         ``WRITE_BACK_CANCEL`` false                       empty lane holds the in-order reference
-                                                                      (316,207 states)
-``lane_hold``       ``HOLD_WRITE_STAGES`` false                       merged partial differs (396,261 states)
-==================  ================================================  ==========================================
+====================  ================================================  ==========================================
+Run                   Change                                            Check that fails
+====================  ================================================  ==========================================
+``messages_r1``       ``MERGED_CLASSES`` true: one class for up and     deadlock (362 states)
+                      down in every buffer
+``messages_r5``       ``COUNT_AT_ZERO`` true: the child counts a group  step drop at the root (298 states)
+                      when its count reaches zero
+``messages_cyclic``   ``CYCLIC_ROOTS`` true, 2 groups rooted on each    deadlock (265 states)
+                      chip and driven by both
+``steps_own``         ``SYSTEM_BARRIER`` false: each chip starts the    false step_done (178 states)
+                      next step on its own ``step_done``
+``steps_hold``        as ``steps_own``, and ``HOLD_AT_ROOT`` true       deadlock (45 states)
+``messages_merge``    the root overwrites seen-1 instead of ORing it    root partial differs from the
+                                                                        contributions sent (81 states)
+``lane_w3``           ``W3_BYPASS`` false                               merged partial differs (6,549 states)
+``lane_r3``           ``DESC_BYPASS`` false                             completion used a stale last value
+                                                                        (234,900 states)
+``lane_r8``           ``WRITE_BACK_CANCEL`` false                       empty lane holds the in-order reference
+                                                                        (296,582 states)
+``lane_hold``         ``HOLD_WRITE_STAGES`` false                       merged partial differs (845,790 states)
+====================  ================================================  ==========================================
+
+With two threads the number of states explored before a variant fails
+changes from run to run (872 and 362 for ``messages_r1`` in two runs, with
+traces of the same length). ``make model-mutants`` took 17 minutes, run side
+by side with ``make model``.
 
 The bounded-stall invariant has not been seen to fail. With
 ``FULL_BUFFER_HOLDS_FINALS`` false and a return queue of 3, no
@@ -159,6 +231,40 @@ the root while the root's round is still at step 0, waiting for the root's
 cluster, and is dropped. The testbench covers it with the non-root run in
 which each cluster sends the next step as soon as ``step_done`` allows, and
 the run that breaks the rule and checks ``DROP_STEP``.
+
+Roots on both chips (R16). With ``CYCLIC_ROOTS``, both chips deadlock with
+four groups in flight, every waiting word in the up class. The lower chip's
+return queue holds its partial of a group rooted on the upper chip, waiting
+for link credit, and its lane input holds its cluster's contribution to a
+second such group, which completes the lower chip's count and waits for an
+up return slot. The upper chip holds its partial and its cluster's
+contribution for two groups rooted on the lower chip in the same places.
+Each chip waits for the other's up-class lane input, so keeping the classes
+apart does not help. When every group's root is the highest chip that drives
+it, only the lower chip sends partials, and everything in the upper chip's
+up-class input completes into its down return queue, which never waits for
+up traffic. The testbench holds one chip and cannot form this cycle. The up
+order is an integration rule, and the reference model refuses a root
+assignment whose up links form a cycle
+(``test_cyclic_up_order_is_refused``).
+
+A child four steps ahead (R17). With each chip starting the next step on its
+own ``step_done``, the early child completes g for steps 0 to 4 before the
+root's cluster or the slow child has sent h for step 0. The root counts g
+under tags 0, 1, 2 and 3 and then 0 again, so the count of tag 0 reaches 2
+and ``step_done`` is pulsed for step 0 while h is unfinished. The root's
+cluster would then send h for step 1, which would meet h's round of step 0
+and be dropped. The reference model's test
+``test_early_child_gives_false_step_done_without_the_barrier`` plays this
+sequence and shows the pulse and the step drop, and
+``test_system_barrier_holds_early_child`` shows that the system step barrier
+refuses the early child's step 1 until the root and the slow child have
+pulsed step 0.
+
+Holding early words at the root. If the root's link layer instead holds the
+early child's words of step 1 until the root's own ``step_done`` for step 0,
+the slow child's partial for step 0 can wait behind them in the same class.
+The root never completes h, and the three chips deadlock.
 
 Same-edge read (W3). Two contributions to one group enter the lane three
 cycles apart. The second one's read is sampled at the edge at which the
@@ -221,3 +327,15 @@ The models settle these points, each of which the specification should state.
 - A root chip needs at least four groups in flight on one lane, with
   one-entry buffers, before a shared class can deadlock, so the testbench's
   R1 run must keep more than four groups of one lane in flight.
+- Separate classes do not prevent a cycle of waits within the up class.
+  Partials must go up between chips in one order for all groups: a chip
+  sends partials only to chips above it, and the root of each group is the
+  highest chip that drives it. Two chips that send each other partials
+  deadlock with two groups rooted on each and one-entry buffers.
+- No chip starts step ``s+1`` of any group until ``step_done`` for step
+  ``s`` has been pulsed on every chip of the system. A chip's own
+  ``step_done`` is not enough, because a chip four steps ahead reuses the
+  tag of a step that its root still counts. The barrier must hold the
+  clusters before they send. Holding words at the root's link layer instead
+  can deadlock, since the early words share the up class with a slower
+  child's words of the step before.

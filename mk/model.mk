@@ -37,6 +37,8 @@ endef
 model: model-tools
 	$(call model_check,messages,nrx_messages,,)
 	$(call model_check,messages_data,nrx_messages,s/GROUPS : 4/GROUPS : 3/;s/DATA : false/DATA : true/,)
+	$(call model_check,messages_mixed,nrx_messages,s/GROUPS : 4/GROUPS : 5/;s/LOWER_ROOTS : 0/LOWER_ROOTS : 2/,)
+	$(call model_check,steps,nrx_steps,,)
 	$(call model_check,lane,nrx_lane,,)
 	$(call model_check,lane_finals,nrx_lane,s/LOADER_OPS : 1/LOADER_OPS : 0/;s/FINAL_WORDS : false/FINAL_WORDS : true/,)
 
@@ -47,6 +49,9 @@ model-r1: model-tools
 # every check is seen to fail once on a broken design
 model-mutants: model-r1
 	$(call model_check,messages_r5,nrx_messages,s/COUNT_AT_ZERO : false/COUNT_AT_ZERO : true/,step drop)
+	$(call model_check,messages_cyclic,nrx_messages,s/LOWER_ROOTS : 0/LOWER_ROOTS : 2/;s/CYCLIC_ROOTS : false/CYCLIC_ROOTS : true/,deadlock)
+	$(call model_check,steps_own,nrx_steps,s/SYSTEM_BARRIER : true/SYSTEM_BARRIER : false/,false step_done)
+	$(call model_check,steps_hold,nrx_steps,s/SYSTEM_BARRIER : true/SYSTEM_BARRIER : false/;s/HOLD_AT_ROOT : false/HOLD_AT_ROOT : true/,deadlock)
 	$(call model_check,messages_merge,nrx_messages,s/GROUPS : 4/GROUPS : 2/;s/DATA : false/DATA : true/;s/partials\[chip\]\[g\].seen1 | m.seen1/m.seen1/,root partial differs)
 	$(call model_check,lane_w3,nrx_lane,s/W3_BYPASS : true/W3_BYPASS : false/,merged partial differs)
 	$(call model_check,lane_r3,nrx_lane,s/LOADER_OPS : 1/LOADER_OPS : 0/;s/DESC_BYPASS : true/DESC_BYPASS : false/,stale last value)

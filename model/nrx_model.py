@@ -291,19 +291,77 @@ class Chip:
             self.rdata = self.read_partial(self.group)
 
 
+class IntegrationError(Exception):
+    pass
+
+
+# parents[i] is chip i's parent for every group, or a dict of parents by group
 class System:
-    def __init__(self, parents):
+    def __init__(self, parents, system_barrier=True):
         self.parents = list(parents)
         self.chips = [Chip() for _ in self.parents]
         self.pending = deque()
+        self.system_barrier = system_barrier
+        self.steps = [0] * len(self.parents)
 
-    def children(self, index):
-        return [child for child, parent in enumerate(self.parents) if parent == index]
+    def parent(self, index, group):
+        parent = self.parents[index]
+        if isinstance(parent, dict):
+            return parent.get(group)
+        return parent
+
+    def drivers(self, group):
+        return [index for index, chip in enumerate(self.chips) if chip.descriptors[group].expected]
+
+    def children(self, index, group):
+        return [child for child in self.drivers(group) if self.parent(child, group) == index]
+
+    # a partial only goes up, to a chip that drives the group, and the up links of all
+    # groups together form no cycle, or two chips can fill each other's up class
+    def check_up_order(self):
+        above = [set() for _ in self.chips]
+        for group in range(GROUPS):
+            drivers = self.drivers(group)
+            roots = [index for index in drivers if self.chips[index].descriptors[group].root]
+            if drivers and len(roots) != 1:
+                raise IntegrationError(f"group {group:#05x} has {len(roots)} roots")
+            for index in drivers:
+                if index == roots[0]:
+                    continue
+                parent = self.parent(index, group)
+                if parent not in drivers:
+                    raise IntegrationError(f"chip {index} has no chip above it that drives group {group:#05x}")
+                above[index].add(parent)
+
+        placed = set()
+        while len(placed) < len(self.chips):
+            ready = [index for index in range(len(self.chips))
+                     if index not in placed and above[index] <= placed]
+            if not ready:
+                cycle = sorted(set(range(len(self.chips))) - placed)
+                raise IntegrationError(f"up links form a cycle through chips {cycle}")
+            placed.update(ready)
+
+    # step s+1 starts on a chip only once every chip with a step count has pulsed step s
+    def start_step(self, index):
+        step = self.steps[index] + 1
+        watched = range(len(self.chips)) if self.system_barrier else [index]
+        behind = [other for other in watched
+                  if self.chips[other].step_groups and len(self.chips[other].step_done) < step]
+        if behind:
+            raise IntegrationError(
+                f"chip {index} starts step {step} before step_done for step {step - 1} on chips {behind}")
+        self.steps[index] = step
+
+    def contribute(self, index, port, group, drive0=0, drive1=0):
+        step = self.steps[index] & 3
+        self.send(index, port, Contribution(group, drive0, drive1, step).word())
 
     def send(self, index, port, word):
         self.pending.append((index, port, word))
 
     def run(self):
+        self.check_up_order()
         while self.pending:
             index, port, word = self.pending.popleft()
             chip = self.chips[index]
@@ -312,8 +370,9 @@ class System:
             for out_port, out_word in chip.outputs[start:]:
                 if out_port != LINK:
                     continue
+                group = bits(out_word, 0, 12)
                 if is_final(out_word):
-                    for child in self.children(index):
+                    for child in self.children(index, group):
                         self.send(child, LINK, out_word)
-                elif self.parents[index] is not None:
-                    self.send(self.parents[index], LINK, out_word)
+                elif self.parent(index, group) is not None:
+                    self.send(self.parent(index, group), LINK, out_word)

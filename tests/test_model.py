@@ -287,6 +287,148 @@ def test_three_chip_conflict():
     assert system.chips[2].outputs[-1] == (2, final)
 
 
+
+# up order between chips
+
+def two_chip_groups(system, shared_roots, local=None):
+    for group, root in shared_roots.items():
+        system.chips[root].load(group, Descriptor(2, 1, 0x101, nrx.WIRED_OR).word())
+        system.chips[1 - root].load(group, Descriptor(1, 0, 0x001, nrx.WIRED_OR).word())
+    if local is not None:
+        group, root = local
+        system.chips[root].load(group, Descriptor(1, 1, 0x001, nrx.WIRED_OR).word())
+
+
+def test_cyclic_up_order_is_refused():
+    system = nrx.System([1, 0])
+    two_chip_groups(system, {0x100: 0, 0x101: 0, 0x200: 1, 0x201: 1})
+    with pytest.raises(nrx.IntegrationError, match=r"cycle through chips \[0, 1\]"):
+        system.run()
+
+
+def test_mixed_roots_in_one_order():
+    system = nrx.System([1, None])
+    two_chip_groups(system, {0x100: 1, 0x101: 1}, local=(0x102, 0))
+    for index in (0, 1):
+        for group in (0x100, 0x101):
+            system.contribute(index, 0, group, drive1=1 << index)
+    system.contribute(0, 0, 0x102, drive1=0x000004)
+    system.run()
+
+    lower, upper = system.chips
+    words = [Resolved(group, 0x000003).word() for group in (0x100, 0x101)]
+    assert sorted(upper.outputs) == sorted([(0, word) for word in words] + [(8, word) for word in words])
+    local = Resolved(0x102, 0x000004).word()
+    assert sorted(word for port, word in lower.outputs if port == 0) == sorted(words + [local])
+    assert lower.drops == upper.drops == [0, 0, 0]
+
+
+def test_root_below_a_driver_is_refused():
+    system = nrx.System([1, None])
+    system.chips[0].load(0x300, Descriptor(2, 1, 0x001, nrx.WIRED_OR).word())
+    system.chips[1].load(0x300, Descriptor(1, 0, 0x001, nrx.WIRED_OR).word())
+    with pytest.raises(nrx.IntegrationError, match="chip 1 has no chip above it"):
+        system.check_up_order()
+
+    system.chips[1].load(0x300, Descriptor(1, 1, 0x001, nrx.WIRED_OR).word())
+    with pytest.raises(nrx.IntegrationError, match="group 0x300 has 2 roots"):
+        system.check_up_order()
+
+
+@pytest.mark.parametrize("parents, error", [
+    ([{0x010: 1, 0x020: 2}, {0x020: 2}, None], None),
+    ([{0x010: 1, 0x020: 2}, {0x020: 2}, {0x030: 0}], "cycle through chips \\[0, 1, 2\\]"),
+])
+def test_up_links_by_group(parents, error):
+    system = nrx.System(parents)
+    chips = system.chips
+    chips[1].load(0x010, Descriptor(2, 1, 0x101, nrx.WIRED_OR).word())
+    chips[0].load(0x010, Descriptor(1, 0, 0x001, nrx.WIRED_OR).word())
+    chips[2].load(0x020, Descriptor(3, 1, 0x101, nrx.WIRED_OR).word())
+    for index in (0, 1):
+        chips[index].load(0x020, Descriptor(1, 0, 0x001, nrx.WIRED_OR).word())
+    chips[0].load(0x030, Descriptor(2, 1, 0x001, nrx.WIRED_OR).word())
+    chips[2].load(0x030, Descriptor(1, 0, 0x001, nrx.WIRED_OR).word())
+    if error:
+        with pytest.raises(nrx.IntegrationError, match=error):
+            system.check_up_order()
+        return
+
+    chips[0].load(0x030, Descriptor(1, 1, 0x001, nrx.WIRED_OR).word())
+    chips[2].load(0x030, Descriptor().word())
+    for index in (0, 1):
+        system.contribute(index, 0, 0x010, drive1=1 << index)
+    for index in range(3):
+        system.contribute(index, 0, 0x020, drive1=1 << index)
+    system.run()
+    assert (0, Resolved(0x010, 0x000003).word()) in chips[0].outputs
+    for chip in chips:
+        assert (0, Resolved(0x020, 0x000007).word()) in chip.outputs
+        assert chip.drops == [0, 0, 0]
+
+
+# step barrier: the root counts g, driven by the early child alone, and h, driven by
+# the root and the slow child
+
+G = 0x010
+H = 0x011
+
+
+def early_child_system(system_barrier):
+    system = nrx.System([None, 0, 0], system_barrier)
+    root, early, slow = system.chips
+    root.load(G, Descriptor(1, 1, 0x100, nrx.WIRED_OR).word())
+    root.load(H, Descriptor(2, 1, 0x101, nrx.WIRED_OR).word())
+    early.load(G, Descriptor(1, 0, 0x001, nrx.WIRED_OR).word())
+    slow.load(H, Descriptor(1, 0, 0x001, nrx.WIRED_OR).word())
+    for chip, groups in ((root, 2), (early, 1), (slow, 1)):
+        chip.apb_write(0x120, groups)
+    return system
+
+
+def test_early_child_gives_false_step_done_without_the_barrier():
+    system = early_child_system(system_barrier=False)
+    root, early, slow = system.chips
+    system.contribute(0, 0, H, drive1=0x000001)
+    for step in range(5):
+        system.contribute(1, 0, G, drive1=0x000002)
+        system.run()
+        system.start_step(1)
+
+    assert early.step_done == [0, 1, 2, 3, 0]
+    assert root.step_done == [0]
+    assert Partial.from_word(root.read_partial(H)).remaining == 1
+
+    system.start_step(0)
+    system.contribute(0, 0, H, drive1=0x000001)
+    system.run()
+    assert root.drops == [1, 0, 0]
+
+
+def test_system_barrier_holds_early_child():
+    system = early_child_system(system_barrier=True)
+    root, early, slow = system.chips
+    system.contribute(1, 0, G, drive1=0x000002)
+    system.contribute(0, 0, H, drive1=0x000001)
+    system.run()
+    assert early.step_done == [0]
+    with pytest.raises(nrx.IntegrationError, match=r"chip 1 starts step 1 before step_done for step 0 on chips \[0, 2\]"):
+        system.start_step(1)
+
+    for step in range(5):
+        if step:
+            system.contribute(1, 0, G, drive1=0x000002)
+            system.contribute(0, 0, H, drive1=0x000001)
+        system.contribute(2, 0, H, drive0=0x000001)
+        system.run()
+        for index in range(3):
+            system.start_step(index)
+
+    for chip in system.chips:
+        assert chip.step_done == [0, 1, 2, 3, 0]
+        assert chip.drops == [0, 0, 0]
+    assert slow.outputs[-1] == (0, Resolved(H, 0x000001, 0, 0).word())
+
 # generated cases
 
 def read_mem(path, width):

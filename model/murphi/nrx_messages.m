@@ -1,8 +1,12 @@
 const
   GROUPS : 4;
   DEPTH : 1;
-  ROOT_EXPECTED : 2;
-  CHILD_EXPECTED : 1;
+
+  -- groups rooted at the lower chip; the upper chip is root of the rest
+  LOWER_ROOTS : 0;
+
+  -- the upper chip also drives the lower chip's groups, so partials go both ways
+  CYCLIC_ROOTS : false;
 
   -- one class for up and down traffic, to show the design review R1 deadlock
   MERGED_CLASSES : false;
@@ -10,18 +14,18 @@ const
   -- nondeterministic drive bits; without them every contribution drives 1
   DATA : false;
 
-  -- child counts a group when its own count reaches zero, to show R5
+  -- a non-root chip counts a group when its own count reaches zero, to show R5
   COUNT_AT_ZERO : false;
 
 type
   group_t : scalarset(GROUPS);
-  chip_t : enum { root, child };
+  chip_t : enum { lower, upper };
   class_t : enum { up, down };
   kind_t : enum { contribution, partial, final };
   step_t : 0..1;
   slot_t : 0..DEPTH - 1;
   fill_t : 0..DEPTH;
-  remaining_t : 0..ROOT_EXPECTED;
+  remaining_t : 0..2;
 
   message_t : record
     kind : kind_t;
@@ -64,6 +68,8 @@ type
   end;
 
 var
+  root_of : array [group_t] of chip_t;
+  shared : array [group_t] of boolean;
   lane_in : array [chip_t] of array [class_t] of queue_t;
   ret : array [chip_t] of array [class_t] of queue_t;
   partials : array [chip_t] of array [group_t] of partial_t;
@@ -84,20 +90,32 @@ begin
   return up;
 end;
 
-function expected_count(chip : chip_t) : remaining_t;
-begin
-  if chip = root then
-    return ROOT_EXPECTED;
-  end;
-  return CHILD_EXPECTED;
-end;
-
 function other(chip : chip_t) : chip_t;
 begin
-  if chip = root then
-    return child;
+  if chip = lower then
+    return upper;
   end;
-  return root;
+  return lower;
+end;
+
+function drives(chip : chip_t; g : group_t) : boolean;
+begin
+  return chip = root_of[g] | shared[g];
+end;
+
+-- own cluster, plus the other chip's partial on the root
+function expected_count(chip : chip_t; g : group_t) : remaining_t;
+var
+  count : remaining_t;
+begin
+  count := 0;
+  if drives(chip, g) then
+    count := count + 1;
+  end;
+  if chip = root_of[g] & shared[g] then
+    count := count + 1;
+  end;
+  return count;
 end;
 
 function full(q : queue_t) : boolean;
@@ -149,7 +167,7 @@ procedure deliver(chip : chip_t; m : message_t);
 begin
   assert m.step = reader_next[chip][m.group] "resolved words of one group out of step order";
   reader_next[chip][m.group] := 1 - m.step;
-  if chip = child then
+  if chip != root_of[m.group] then
     assert !isundefined(resolved[m.group][m.step].value) "final word with no root resolution";
     assert m.value = resolved[m.group][m.step].value & m.conflict = resolved[m.group][m.step].conflict
       "final word differs from the root's resolved word";
@@ -158,9 +176,9 @@ begin
 end;
 
 -- a completion needs a free return slot of its class before it enters the descriptor stage
-function completion_class(chip : chip_t) : class_t;
+function completion_class(chip : chip_t; g : group_t) : class_t;
 begin
-  if chip = root then
+  if chip = root_of[g] then
     return queue_class(final);
   end;
   return queue_class(partial);
@@ -172,7 +190,7 @@ var
   word : message_t;
 begin
   g := m.group;
-  if partials[chip][g].remaining = expected_count(chip) then
+  if partials[chip][g].remaining = expected_count(chip, g) then
     partials[chip][g].step := m.step;
     partials[chip][g].seen0 := m.seen0;
     partials[chip][g].seen1 := m.seen1;
@@ -189,8 +207,9 @@ begin
     undefine word;
     word.group := g;
     word.step := partials[chip][g].step;
-    if chip = root then
-      assert reference[g][word.step].sent = 2 "root completed before every contribution was sent";
+    if chip = root_of[g] then
+      assert reference[g][word.step].sent = expected_count(chip, g)
+        "root completed before every contribution was sent";
       assert partials[chip][g].seen0 = reference[g][word.step].seen0
         & partials[chip][g].seen1 = reference[g][word.step].seen1
         "root partial differs from the contributions sent";
@@ -198,28 +217,30 @@ begin
       word.value := partials[chip][g].seen1 | !partials[chip][g].seen0;
       word.conflict := partials[chip][g].seen0 & partials[chip][g].seen1;
       word.to_cluster := true;
-      word.to_link := true;
-      assert isundefined(resolved[g][word.step].value) "root resolved a step whose last one is undelivered";
-      resolved[g][word.step].value := word.value;
-      resolved[g][word.step].conflict := word.conflict;
+      word.to_link := shared[g];
+      if shared[g] then
+        assert isundefined(resolved[g][word.step].value) "root resolved a step whose last one is undelivered";
+        resolved[g][word.step].value := word.value;
+        resolved[g][word.step].conflict := word.conflict;
+      end;
       undefine reference[g][word.step];
       reference[g][word.step].sent := 0;
-      push(ret[root][queue_class(final)], word);
-      count_group(root, g, word.step);
+      push(ret[chip][queue_class(final)], word);
+      count_group(chip, g, word.step);
     else
-      assert !awaiting_final[g][word.step] "child sent a partial twice for one step";
+      assert !awaiting_final[g][word.step] "partial sent twice for one step";
       word.kind := partial;
       word.seen0 := partials[chip][g].seen0;
       word.seen1 := partials[chip][g].seen1;
       word.to_cluster := false;
       word.to_link := true;
       awaiting_final[g][word.step] := true;
-      push(ret[child][queue_class(partial)], word);
+      push(ret[chip][queue_class(partial)], word);
       if COUNT_AT_ZERO then
-        count_group(child, g, word.step);
+        count_group(chip, g, word.step);
       end;
     end;
-    clear_partial(partials[chip][g], expected_count(chip));
+    clear_partial(partials[chip][g], expected_count(chip, g));
   end;
 end;
 
@@ -234,7 +255,7 @@ end;
 -- contributions from the clusters
 ruleset chip : chip_t; g : group_t; drive : boolean do
   rule "cluster sends a contribution"
-    !cluster[chip][g].waiting & !full(lane_in[chip][queue_class(contribution)])
+    drives(chip, g) & !cluster[chip][g].waiting & !full(lane_in[chip][queue_class(contribution)])
     & (DATA | drive)
   ==>
   var
@@ -248,7 +269,8 @@ ruleset chip : chip_t; g : group_t; drive : boolean do
     m.seen1 := drive;
     push(lane_in[chip][queue_class(contribution)], m);
     cluster[chip][g].waiting := true;
-    assert COUNT_AT_ZERO | reference[g][m.step].sent < 2 "a third contribution to one round";
+    assert COUNT_AT_ZERO | reference[g][m.step].sent < expected_count(root_of[g], g)
+      "more contributions to one round than it has drivers";
     if reference[g][m.step].sent = 0 then
       reference[g][m.step].seen0 := m.seen0;
       reference[g][m.step].seen1 := m.seen1;
@@ -266,7 +288,8 @@ ruleset chip : chip_t; c : class_t do
   rule "lane takes its input head"
     !empty(lane_in[chip][c])
     & (!completes(chip, lane_in[chip][c].entry[0])
-       | (lane_in[chip][c].entry[0].kind != final & !full(ret[chip][completion_class(chip)]))
+       | (lane_in[chip][c].entry[0].kind != final
+          & !full(ret[chip][completion_class(chip, lane_in[chip][c].entry[0].group)]))
        | (lane_in[chip][c].entry[0].kind = final & !full(ret[chip][queue_class(final)])))
   ==>
   var
@@ -278,23 +301,23 @@ ruleset chip : chip_t; c : class_t do
     case contribution:
       merge(chip, m);
     case partial:
-      if chip = child then
-        error "partial arrived at the child";
+      if chip != root_of[m.group] then
+        error "partial arrived at a chip that is not the group's root";
       end;
       merge(chip, m);
     case final:
-      if chip = root then
-        error "final word arrived at the root";
+      if chip = root_of[m.group] then
+        error "final word arrived at the group's root";
       end;
       if !awaiting_final[m.group][m.step] then
-        error "final word that the child does not expect";
+        error "final word that the chip does not expect";
       end;
       awaiting_final[m.group][m.step] := false;
       m.to_cluster := true;
       m.to_link := false;
-      push(ret[child][queue_class(final)], m);
+      push(ret[chip][queue_class(final)], m);
       if !COUNT_AT_ZERO then
-        count_group(child, m.group, m.step);
+        count_group(chip, m.group, m.step);
       end;
     endswitch;
   end;
@@ -332,7 +355,20 @@ ruleset chip : chip_t; c : class_t do
 endruleset;
 
 startstate
+var
+  count : 0..GROUPS;
 begin
+  count := 0;
+  for g : group_t do
+    if count < LOWER_ROOTS then
+      root_of[g] := lower;
+      shared[g] := CYCLIC_ROOTS;
+    else
+      root_of[g] := upper;
+      shared[g] := true;
+    end;
+    count := count + 1;
+  end;
   for chip : chip_t do
     for c : class_t do
       undefine lane_in[chip][c];
@@ -341,7 +377,7 @@ begin
       ret[chip][c].fill := 0;
     end;
     for g : group_t do
-      clear_partial(partials[chip][g], expected_count(chip));
+      clear_partial(partials[chip][g], expected_count(chip, g));
       cluster[chip][g].next := 0;
       cluster[chip][g].waiting := false;
       reader_next[chip][g] := 0;
@@ -362,24 +398,24 @@ end;
 -- invariants
 invariant "a round in progress has its step"
   forall chip : chip_t do forall g : group_t do
-    partials[chip][g].remaining != expected_count(chip) -> !isundefined(partials[chip][g].step)
+    partials[chip][g].remaining != expected_count(chip, g) -> !isundefined(partials[chip][g].step)
   end end;
 
-invariant "child waits for a final word only of the step its cluster sent"
+invariant "a chip waits for a final word only of the step its cluster sent"
   forall g : group_t do forall s : step_t do
     awaiting_final[g][s] ->
-      (COUNT_AT_ZERO | (cluster[child][g].waiting & cluster[child][g].next = s))
+      (COUNT_AT_ZERO | (cluster[other(root_of[g])][g].waiting & cluster[other(root_of[g])][g].next = s))
   end end;
 
 invariant "root round holds only contributions of the step its cluster sent"
   forall g : group_t do
-    partials[root][g].remaining != ROOT_EXPECTED ->
-      (COUNT_AT_ZERO | partials[root][g].step = cluster[root][g].next)
+    partials[root_of[g]][g].remaining != expected_count(root_of[g], g) ->
+      (COUNT_AT_ZERO | partials[root_of[g]][g].step = cluster[root_of[g]][g].next)
   end;
 
 liveness "every group can finish its round and be read"
   forall chip : chip_t do forall g : group_t do
-    !cluster[chip][g].waiting & partials[chip][g].remaining = expected_count(chip)
+    !cluster[chip][g].waiting & partials[chip][g].remaining = expected_count(chip, g)
   end end
   & forall g : group_t do forall s : step_t do !awaiting_final[g][s] end end
   & forall chip : chip_t do forall c : class_t do
