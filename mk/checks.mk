@@ -30,25 +30,29 @@ scan_chains_top := 9
 scan_defines_top := WITH_PCLK
 scan_blocks_top := bank router
 
-define scan_level
-$(CHECKS_DIR)/scan/$(1)/netlist.v: build/$(1)/layout/place.odb
-	@mkdir -p $$(@D)
-	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' build/$(1)/layout/place.v > $$@
+# the layout stage whose netlists are shifted; sign-off takes the final ones
+SCAN_STAGE ?= place
+SCAN_DIR := $(CHECKS_DIR)/scan$(if $(filter-out place,$(SCAN_STAGE)),_$(SCAN_STAGE))
 
-$(CHECKS_DIR)/scan/$(1)/chains.txt: build/$(1)/layout/place.odb scripts/scan_chains.py \
-    $(foreach block,$(scan_blocks_$(1)),build/$(block)/layout/place.odb)
+define scan_level
+$(SCAN_DIR)/$(1)/netlist.v: build/$(1)/layout/$(SCAN_STAGE).odb
 	@mkdir -p $$(@D)
-	$(PYTHON) scripts/scan_chains.py build/$(1)/layout/place.v --chains $$@.new \
-	  $(foreach block,$(scan_blocks_$(1)),--block $(scan_top_$(block))=build/$(block)/layout/place.v) \
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' build/$(1)/layout/$(SCAN_STAGE).v > $$@
+
+$(SCAN_DIR)/$(1)/chains.txt: build/$(1)/layout/$(SCAN_STAGE).odb scripts/scan_chains.py \
+    $(foreach block,$(scan_blocks_$(1)),build/$(block)/layout/$(SCAN_STAGE).odb)
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/scan_chains.py build/$(1)/layout/$(SCAN_STAGE).v --chains $$@.new \
+	  $(foreach block,$(scan_blocks_$(1)),--block $(scan_top_$(block))=build/$(block)/layout/$(SCAN_STAGE).v) \
 	  > $$(@D)/chains.log || { cat $$(@D)/chains.log; rm -f $$@.new; exit 1; }
 	@grep '^$(scan_top_$(1))' $$(@D)/chains.log
 	@mv $$@.new $$@
 
-$(CHECKS_DIR)/scan/$(1)/passed: $(CHECKS_DIR)/scan/$(1)/chains.txt $(CHECKS_DIR)/scan/$(1)/netlist.v \
-    $(foreach block,$(scan_blocks_$(1)),$(CHECKS_DIR)/scan/$(block)/netlist.v) tests/scan/scan_shift_tb.sv
+$(SCAN_DIR)/$(1)/passed: $(SCAN_DIR)/$(1)/chains.txt $(SCAN_DIR)/$(1)/netlist.v \
+    $(foreach block,$(scan_blocks_$(1)),$(SCAN_DIR)/$(block)/netlist.v) tests/scan/scan_shift_tb.sv
 	@rm -f $$@
-	@printf '%s\n' tests/scan/scan_shift_tb.sv $(CHECKS_DIR)/scan/$(1)/netlist.v \
-	  $(foreach block,$(scan_blocks_$(1)),$(CHECKS_DIR)/scan/$(block)/netlist.v) $(cell_models) $(sram_models) > $$(@D)/files.f
+	@printf '%s\n' tests/scan/scan_shift_tb.sv $(SCAN_DIR)/$(1)/netlist.v \
+	  $(foreach block,$(scan_blocks_$(1)),$(SCAN_DIR)/$(block)/netlist.v) $(cell_models) $(sram_models) > $$(@D)/files.f
 	@start=$$$$(date +%s); \
 	$(call simulate,$$(@D)/files.f,scan_shift_tb,DUT=$(scan_top_$(1)) CHAINS=$(scan_chains_$(1)) $(scan_defines_$(1)),+chains=$$<) \
 	  > $$(@D)/shift.log 2>&1; code=$$$$?; \
@@ -59,7 +63,7 @@ $(CHECKS_DIR)/scan/$(1)/passed: $(CHECKS_DIR)/scan/$(1)/chains.txt $(CHECKS_DIR)
 	@touch $$@
 
 .PHONY: scan-shift-$(1)
-scan-shift-$(1): $(CHECKS_DIR)/scan/$(1)/passed
+scan-shift-$(1): $(SCAN_DIR)/$(1)/passed
 endef
 
 $(foreach level,$(SCAN_LEVELS),$(eval $(call scan_level,$(level))))
