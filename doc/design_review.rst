@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it and recomputing its budgets; R14 and R15
-came later, from the implementation and the testbench. Each finding
+came later, from the implementation and the testbench, and R16 to R19 from a
+second review of the plan. Each finding
 has the failing case, its severity, the fix taken into the specification (or
 the reason for none) and the test or run that covers it. A finding counts as
 closed only when its test or run passes. The status column says what has been
@@ -109,6 +110,30 @@ run so far.
      - Three router entries for down words (0.6 a cycle), two for up words, whose single link output bounds them anyway.
      - Bench run ``keeper`` (figures ``keeper_rate``, ``keeper_spread_rate``)
      - closed: bench-1, 0.516 and 0.601 a cycle
+   * - R16
+     - Chip X is the root of groups A and chip Y of groups B, all in one lane, and each chip drives the other's groups. Each chip's up return queue fills with partials for the other, the next non-root completion in each lane finds no up return slot, and the up credits run out on both sides. Every waiting word is in the up class, so keeping the classes apart does not help.
+     - serious
+     - Integration rule: partials go up between chips in one order that holds for every group, and each group's root is the highest chip that drives it. The reference model refuses a root assignment whose up links form a cycle.
+     - Message model run ``messages_mixed`` and its variant ``messages_cyclic``, which must deadlock; reference model tests of the up order
+     - closed: model-2, ``messages_cyclic`` deadlocks at four groups, ``messages_mixed`` passes at five
+   * - R17
+     - Root M counts g, driven only by child C, and h, driven by M and a slow child D. C starts each step on its own ``step_done`` and completes g for steps 0 to 4 while h waits in step 0. Step 4 reuses tag 0, so M pulses ``step_done`` with h open, and M's next contribution to h is dropped. Holding C's words at M's link layer instead leaves D's step-0 partial behind them, and M hangs.
+     - serious
+     - Integration rule: no chip starts step s+1 of any group until ``step_done`` for step s has been pulsed on every chip (a system step barrier, kept by the chip-link layer or the system software).
+     - Step model run ``steps`` and its variants ``steps_own`` (false ``step_done``) and ``steps_hold`` (deadlock); reference model tests of a child that finishes early; bench run ``errors`` (check ``early child``, alone as ``early_child``) and its bad variant in ``make tb-faults``
+     - closed: model-2; bench run listed in bench-2
+   * - R18
+     - ``rst_n`` alone falls just before a ``clk`` edge in mid-traffic, and the reset gate pulls ``clusterN_in_ready`` low inside the setup window of a cluster that is not in reset: some of its flops see ready high and some low, and it stays corrupt. ``out_valid`` can do the same to a receive buffer. Static timing cannot see it, since the assertion has no phase relation to ``clk``.
+     - serious
+     - Both edges of ``rst_n`` are synchronized. Ready and ``out_valid`` fall from registers (the router's local reset, the link adapter's pin synchronizer) at a clock edge, and the logic behind them is reset one edge later.
+     - Every bench run (control outputs change only at a rising ``clk`` edge); bench run ``core_reset`` (alone as ``reset_phase``) asserts ``rst_n`` at five phases in mid-traffic; ``make tb-faults`` shows the check failing with the asynchronous gate, as it failed on the RTL of commit 205bb5c
+     - closed: bench-2
+   * - R19
+     - A cluster's receive buffer holds unread words when ``rst_n`` alone is pulsed and the exchange's credit count returns to its reset value. The cluster then reads those words and returns their credits, so the count exceeds the free space and the exchange overruns the buffer. The link has the same fault for each class.
+     - serious
+     - Integration rule: a core reset of the exchange also resets the receive buffers and credit logic on the other side of every output, and no credit is returned for a word that it discards.
+     - Bench run ``core_reset`` (alone as ``receiver_reset``: every receiver full when ``rst_n`` alone is pulsed, occupancy never above the credit count) and its bad variant in ``make tb-faults``, in which the receivers keep their words and the overrun is caught
+     - closed: bench-2
 
 Status
 ------

@@ -97,7 +97,9 @@ link. It sends a word (``out_valid`` 1 for one cycle, the word on
 ``out_data``) only while it holds a credit of that port and class, and the
 count falls by one. Each pulse of ``clusterN_out_credit`` (1 for one cycle)
 or of ``link_out_credit[c]`` returns one credit. A port must never return
-more credits than it has been sent words. ``out_valid`` falls at a ``clk``
+more credits than it has been sent words. The exchange does not check
+this, and a count that such a port drives past its reset value wraps, so
+the output's behaviour is then undefined. ``out_valid`` falls at a ``clk``
 edge two or three edges after ``rst_n`` falls and is 0 through the core
 reset, and ``out_data`` is then unspecified. A core reset sets every credit
 count back to its reset value.
@@ -108,8 +110,13 @@ Integration rules:
   accepted.
 - The chip-link layer keeps the two classes apart and returns credits of each
   class on its own bit.
-- No port sends a contribution for step ``s+1`` of a group before
-  ``step_done`` has been pulsed for step ``s``.
+- Partials go up between chips in one order that holds for every group. A
+  chip sends partials only to chips above it in that order, and the root of
+  each group (descriptor ``root`` 1) is the highest chip that drives it.
+- No chip starts step ``s+1`` of any group until ``step_done`` for step
+  ``s`` has been pulsed on every chip of the system. The chip-link layer or
+  the system software provides this barrier, and holds the clusters before
+  they send, not words already sent.
 - No contribution is sent to a group while the loader loads that group.
 - A core reset of the exchange also resets the receive buffers and the credit
   logic of every cluster output and of the chip-link layer's receiver for

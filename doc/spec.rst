@@ -148,9 +148,18 @@ least eight groups when several lanes complete it at once.
 A final word that arrives for a group whose descriptor has ``expected`` 0 or
 ``root`` 1 is dropped and counted as an unexpected final word.
 
-Integration rule: no port may send a contribution for step ``s+1`` of a group
-before ``step_done`` for step ``s`` has been seen at the top. A contribution
-that breaks the rule is dropped as a step drop if the group's round for step
+Integration rule: no chip starts step ``s+1`` of any group until
+``step_done`` for step ``s`` has been pulsed on every chip of the system
+(design review R17). The chip-link layer or the system software provides
+this barrier. A chip's own ``step_done`` is not enough, because the step tag
+has two bits. A child whose groups complete early could start each step on
+its own ``step_done`` and run four steps ahead, and its root would then
+count a group of step ``s+4`` under the tag of step ``s``, while another
+group of step ``s`` is still open, and pulse ``step_done`` too early. The
+barrier must hold the clusters before they send. Holding words at the
+root's link layer instead can deadlock, because the early words share the up
+class with a slower child's words of the step before. A contribution that
+breaks the rule is dropped as a step drop if the group's round for step
 ``s`` is still in progress.
 
 Traffic classes
@@ -166,7 +175,18 @@ Each class has its own ready bit on ``link_in``, its own credit bit on
 forward interface, its own lane input buffer in the bank, its own return
 queue in the bank and its own return buffer in the router. A final word takes
 its own path in the lane, which skips the partial SRAMs and the merge. Down
-traffic therefore never waits for up traffic, and no cycle of waits can form
+traffic therefore never waits for up traffic.
+
+Separate classes do not prevent a cycle of waits within the up class. The
+root flag is kept for each group, so two chips can each be the root of some
+groups in one lane. If each chip drives groups rooted on the other, both
+return queues fill with partials for the other chip, both lanes stall on
+their next non-root completion, and each chip waits for the other's up
+credits (design review R16). Partials therefore go up between chips in one
+order that holds for every group: a chip sends partials only to chips above
+it, and the root of each group is the highest chip that drives it. The
+highest chip of a pair then only completes roots, whose words go to the down
+class, so its up-class input always drains, and no cycle of waits can form
 between chips.
 
 The link adapter keeps a two-entry queue for each class at the pins and
@@ -175,8 +195,10 @@ when both have a word that the router can take.
 
 Integration rules: the chip-link layer must keep the two classes apart in
 its own buffers, and must return a ``link_out_credit`` pulse for each word
-that it consumes. Clusters must return ``clusterN_out_credit`` pulses
-without waiting for their own contributions to be accepted.
+that it consumes. Partials must go up in one order of the chips for all
+groups, with the root of each group on the highest chip that drives it.
+Clusters must return ``clusterN_out_credit`` pulses without waiting for
+their own contributions to be accepted.
 
 Data flow and pipeline
 ----------------------
@@ -405,7 +427,7 @@ transfer while the logic behind it is in reset or sweeping. The ready and
 the link adapter's pin synchronizer, and the registers behind the gate are
 reset from it one edge later. A port therefore sees ready and ``out_valid``
 fall at a clock edge, two or three edges after ``rst_n`` falls, and never
-within a setup window (design review R7 and R16). A word that the port
+within a setup window (design review R7 and R18). A word that the port
 transfers in the edges between the fall of ``rst_n`` and the fall of ready
 is taken by logic that is not yet in reset, and the reset then discards it
 with everything else inside the exchange. The ready outputs stay low until
@@ -419,7 +441,7 @@ as well: a core reset of the exchange must reset the cluster receive buffers
 and the chip-link layer's receive buffers and credit logic with it, and no
 credit is returned for a word that such a reset discards. A receiver that
 kept its words would return credits for them after the counters were
-cleared, and the exchange would then overrun it (design review R17).
+cleared, and the exchange would then overrun it (design review R19).
 Descriptors must be loaded again after a core reset. APB accesses to core registers during a core reset complete at
 once with ``apb_pslverr``, and so do those in the few ``pclk`` cycles after
 it that the reset state takes to cross; the ID and APB status registers stay
@@ -506,10 +528,48 @@ crossing between partitions is split as 30% of the period in the sending
 partition (clock to output and output buffer), 40% in the top's wire and 30%
 in the receiving partition (input buffer and setup). The partitions are
 therefore constrained with 70% input and output delays on their lane,
-configuration and event ports. The router's cluster and link ports carry the
-top's budget plus 15% for the top's wire from the die edge: 55% on cluster
-ports and 65% on link ports, which reach the router through the link
-adapter's register and so count 50% of the adapter's budget plus the wire.
+configuration and event ports. The router's return inputs are the exception:
+they come from the banks' output registers across one channel, so the top's
+wire takes 15% and the router keeps 55% for its return buffers (45% input
+delay, route-router-1). The router's cluster ports carry the top's budget
+plus 15% for the top's wire from the die edge (55%). Its link inputs come
+from the link adapter's registers across the east bank column (50%), and its
+link outputs keep 65%.
+
+Clock tree
+----------
+
+Each partition has a clock tree of its own, built from its ``clk`` pin with
+a skew bound of 30 ps, with the SRAM clock pins fed from the register tree
+rather than from a macro tree of their own. The partition's mean insertion
+delay at each corner is written with its views.
+
+The top's tree is designed, and its root and topology are frozen for the
+timing ECO:
+
+- ``clk_root``, a BUFx12f beside the ``clk`` pin, takes the port's weak
+  driver off the tree.
+- ``clk_centre``, a BUFx12f in the middle of the logic strip above the
+  router, is the tree's one root. No wire crosses the router or a bank from
+  east to west, since the top has only vertical M7 over them, so from the
+  strip every branch runs down a vertical channel or along a strip.
+- Below ``clk_centre`` the tree builder hangs the top's registers and clock
+  gates and the five partition clock pins. It reaches each partition pin
+  early by the insertion delay that the partition's view gives (its
+  ``max_clock_tree_path``; a bank's and the router's registers are clocked
+  about 173 ps after their pin at SS), so that the partition's registers
+  are clocked with the top's.
+
+The tree stage reports, for each corner, the mean clock arrival at the top's
+registers and, for each partition, its pin arrival plus its insertion delay;
+the flat timing reads the same arrivals on the extracted layout.
+
+Two other trees were tried on the way and left behind (top-route-1). Feed
+buffers beside each partition pin, hung on the root by one long net and
+trimmed with delay cells, matched the top's registers within 12 ps on
+placement estimates, but on the global routes the feeds' nets came some
+170 ps later at FF and the trimmed branches no longer matched. A root
+beside the west channel sent the east half's clock around the router.
 
 Memories
 --------
@@ -543,6 +603,17 @@ link pins and holds the link adapter. Clusters 0 to 3 have their pins on the
 north edge over the centre column and the two vertical channels, clusters 4
 to 7 on the south edge.
 
+Every partition pin must lie on a routing track of the top, in each of the
+four bank placements. A bank's pins are all on M4 (pitch 48 nm, offset
+12 nm), and its height is an odd multiple of 1.08 um, so that the pins of a
+copy mirrored about x land on M4 tracks too. No height keeps both M4 and M6
+pins on track under that mirror, which is why the bank has no M6 pins. The
+upper banks start on the 2.16 um step of rows and M4 tracks, which makes the
+horizontal channels between the banks 9.72 um (at 7.56 um the APB and link
+wires overflowed their mouths at global route); the vertical channels are
+8.64 um, the common step of rows and of the M4 and M6 tracks, which the
+router's M4, M5 and M6 pins need.
+
 Inside a bank the twelve SRAMs stand upright (R0 or MY) in columns along the
 bank's outer edge, mirrored so that their pins face the lane logic, with a
 pin-escape gap between columns (design review R9). The lane logic sits
@@ -567,12 +638,14 @@ Die     about 333 x 222 um
 Power
 -----
 
-Partitions have M1 rails and M5 and M6 straps, with their supply pins on M6.
-SRAM power pins on M4 are reached by M5 straps across each macro. The top adds
-M8 and M9 straps over the whole die, joined to the partitions' M6 straps. The
-3% IR-drop limit is shared: 2% at the top and 1% in each partition, since
-their drops add. For IR analysis a 128x64 SRAM draws 1.5 mW and a 256x64 SRAM
-2.5 mW.
+Partitions have M1 rails and M5 and M6 straps at a 5.4 um pitch, with their
+supply pins on M6. The M5 straps are counted from the west end of the rows,
+which in the bank lies beside the SRAM block, and the bank's rails are doubled
+on M2. SRAM power pins on M4 are reached by M5 straps across each macro. The
+top adds M8 and M9 straps over the whole die, joined to the partitions' M6
+straps. The 3% IR-drop limit is shared: 2% at the top and 1% in each
+partition, since their drops add. For IR analysis a 128x64 SRAM draws 1.5 mW
+and a 256x64 SRAM 2.5 mW.
 
 Measured figures
 ----------------
@@ -638,6 +711,9 @@ Routed bank (route-2, signoff-bank-1): with its clock tree (skew 23.7 ps,
 mean insertion 192 ps at SS) and repair against 0.943 ns, the bank signs off
 at 0.980 ns with +22.8 ps of setup slack at SS and +10.8 ps of hold slack at
 FF, and the flow's own extraction gives +10.6 ps and +11.2 ps at 0.943 ns.
-Its workload power is 84.3 mW, an estimate on the SRAMs' typical views. Its
-static drop is 2.09% on VDD against the partition's share of 1%.
+Its workload power is 84.3 mW, an estimate on the SRAMs' typical views.
+With the grid of signoff-bank-2 the bank was placed and routed again. Its
+static drop is then 0.37% on VDD and 0.38% on VSS against the partition's
+share of 1%, and it signs off at 0.980 ns with +29.4 ps of setup slack at SS
+and +10.2 ps of hold slack at FF.
 

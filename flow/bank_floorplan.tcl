@@ -37,7 +37,11 @@ set logic_x $x
 # plus the SRAMs, over the core).
 set descriptor_gap 2.16
 set column_height [expr {max(3 * $partial_height, 2 * $descriptor_height + $descriptor_gap)}]
-set core_height [snap_up [expr {$column_height + 2 * $edge_margin}] 2.16]
+# The height is an odd multiple of 1.08 um. Banks 2 and 3 are mirrored
+# about x in the top, and only at such a height do the M4 pins of a mirrored
+# copy stay on the M4 tracks (pitch 48 nm, offset 12 nm) and its rows keep
+# their supply order. 2.16 um is the step of rows and M4 tracks together.
+set core_height [expr {[snap_up [expr {$column_height + 2 * $edge_margin}] 2.16] + 1.08}]
 set core_area [expr {($routed_growth * $placed_area + $macro_area) / $utilization}]
 set core_width [snap_up [expr {$core_area / $core_height}] 0.432]
 if {$core_width < $logic_x + 20.0} {
@@ -56,7 +60,7 @@ set_routing_layers -signal M2-M6
 # Lane 0 takes the north half and lane 1 the south half, as {column row}
 # from the outer edge and the top. Instances of each master are taken in
 # name order, which puts lane 0 first.
-set top_y [expr {$core_height - $edge_margin}]
+set top_y [expr {floor(($core_height - $edge_margin) / 2.16) * 2.16}]
 set partial_slots {{4 0} {3 0} {2 0} {4 1} {3 1} {2 1} {4 2} {3 2}}
 set descriptor_slots {{1 0} {0 0} {1 1} {0 1}}
 

@@ -12,5 +12,7 @@ set_io_pin_constraint -pin_names {cfg_* clk rst_n sweep_done scan_*} -region [ed
 set_io_pin_constraint -pin_names {fwd1_* ret1_* done1_* err1_*} -region [edge_span 0.25 0.5]
 set_io_pin_constraint -pin_names {fwd0_* ret0_* done0_* err0_*} -region [edge_span 0.5 0.75]
 
-place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
+# M4 alone: M6 tracks (pitch 64 nm, offset 16 nm) cannot hold the pins of
+# both a bank and its mirror image at any height that keeps M4 on track.
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
   -exclude top:* -exclude bottom:* -exclude left:*

@@ -66,76 +66,81 @@ set buffers_placed [count_masters BUF*]
 estimate_parasitics -placement
 report_stage placed
 
-# The tree builder puts SRAMs on a macro tree of their own, which clocked
-# them far from their flops and multiplied hold buffers. Their clock pins
-# are taken off the clock before the tree and hung on its register leaves
-# after it. Flops fed straight from the port mark the ungated leaves.
-set clock_net [$block findNet clk]
-set ungated_flops {}
-set sram_clock_pins {}
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
-    dict lappend sram_clock_pins [$inst getName] $iterm
-  } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
-    lappend ungated_flops $iterm
+if {$level eq "top"} {
+  source $flow_dir/top_clock.tcl
+} else {
+  # The tree builder puts SRAMs on a macro tree of their own, which clocked
+  # them far from their flops and multiplied hold buffers. Their clock pins
+  # are taken off the clock before the tree and hung on its register leaves
+  # after it. Flops fed straight from the port mark the ungated leaves.
+  set clock_net [$block findNet clk]
+  set ungated_flops {}
+  set sram_clock_pins {}
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      dict lappend sram_clock_pins [$inst getName] $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend ungated_flops $iterm
+    }
   }
-}
-dict for {name iterms} $sram_clock_pins {
-  foreach iterm $iterms {
-    $iterm disconnect
+  dict for {name iterms} $sram_clock_pins {
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+  }
+
+  # tree, with its wires estimated on M5
+  # The platform takes clock wires at 51 ohm/um, where M5 has 19.
+  set_wire_rc -clock -layer M5
+  clock_tree_synthesis -max_skew 30 -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  set insts_tree [llength [$block getInsts]]
+
+  # Each SRAM gets a buffer of its own beside its clock pins, fed from the
+  # tree two levels above the nearest ungated leaf. A bare pin on a leaf
+  # (25 fF) came 100 ps after the flops and took some 3,000 hold buffers;
+  # one stage early instead leaves the SRAM inputs less hold to pad.
+  set used_leaves {}
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {name iterms} $sram_clock_pins {
+    lassign [[lindex $iterms 0] getAvgXY] found x y
+    set best_distance -1
+    set best_net NULL
+    foreach flop_pin $ungated_flops {
+      set net [$flop_pin getNet]
+      if {[lsearch -exact $used_leaves [$net getName]] >= 0} {
+        continue
+      }
+      lassign [$flop_pin getAvgXY] found flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best_distance $distance
+        set best_net $net
+      }
+    }
+    lappend used_leaves [$best_net getName]
+    set feed $best_net
+    for {set level 0} {$level < 2} {incr level} {
+      set driver [$feed getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set feed [[[$driver getInst] findITerm A] getNet]
+    }
+    set pins {}
+    foreach iterm $iterms {
+      $iterm connect $feed
+      lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
+    }
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name sram_clkbuf -net_name sram_clk
+    report_line [format "sram %s fed from %s, leaf %s %.1f um away" $name [$feed getName] [$best_net getName] \
+      [expr {double($best_distance) / $dbu}]]
   }
 }
 
-# tree, with its wires estimated on M5
-# The platform takes clock wires at 51 ohm/um, where M5 has 19.
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -max_skew 30 -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set insts_tree [llength [$block getInsts]]
-
-# Each SRAM gets a buffer of its own beside its clock pins, fed from the
-# tree two levels above the nearest ungated leaf. A bare pin on a leaf
-# (25 fF) came 100 ps after the flops and took some 3,000 hold buffers;
-# one stage early instead leaves the SRAM inputs less hold to pad.
-set used_leaves {}
-set dbu [$block getDbUnitsPerMicron]
-dict for {name iterms} $sram_clock_pins {
-  lassign [[lindex $iterms 0] getAvgXY] found x y
-  set best_distance -1
-  set best_net NULL
-  foreach flop_pin $ungated_flops {
-    set net [$flop_pin getNet]
-    if {[lsearch -exact $used_leaves [$net getName]] >= 0} {
-      continue
-    }
-    lassign [$flop_pin getAvgXY] found flop_x flop_y
-    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best_distance $distance
-      set best_net $net
-    }
-  }
-  lappend used_leaves [$best_net getName]
-  set feed $best_net
-  for {set level 0} {$level < 2} {incr level} {
-    set driver [$feed getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set feed [[[$driver getInst] findITerm A] getNet]
-  }
-  set pins {}
-  foreach iterm $iterms {
-    $iterm connect $feed
-    lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
-  }
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name sram_clkbuf -net_name sram_clk
-  report_line [format "sram %s fed from %s, leaf %s %.1f um away" $name [$feed getName] [$best_net getName] \
-    [expr {double($best_distance) / $dbu}]]
-}
 estimate_parasitics -placement
 repair_clock_tree -max_skew 30
 detailed_placement

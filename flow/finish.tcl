@@ -34,16 +34,21 @@ write_db $out_dir/final.odb
 write_def $out_dir/final.def
 write_verilog $out_dir/final.v
 
-# stream out; the SRAMs have no layout of their own
+# stream out with the partitions' own layouts; the SRAMs have none
 set gds_dir $platform_dir/gds
-if {[catch {write_gds -tech $platform_dir/KLayout/asap7.lyt \
-    -cells [glob $gds_dir/asap7sc7p5t_28_*_220121a.gds] -allow_empty {fakeram.*|fakeregfile.*} \
-    $out_dir/final.gds} message]} {
+set layouts [glob $gds_dir/asap7sc7p5t_28_*_220121a.gds]
+if {[info exists ::env(FLOW_BLOCK_GDS)]} {
+  lappend layouts {*}$::env(FLOW_BLOCK_GDS)
+}
+if {[catch {write_gds -tech $platform_dir/KLayout/asap7.lyt -cells $layouts \
+    -allow_empty {fakeram.*|fakeregfile.*} $out_dir/final.gds} message]} {
   summary_line "gds not written: $message"
+  error "gds not written: $message"
 }
 
 # figures on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+write_spef $out_dir/final.spef
 proc timing_line {stage} {
   summary_line [format "%-16s period_ps %4.0f  wns_ss_ps %7.1f  tns_ss_ps %9.1f  hold_ff_ps %7.1f  hold_ss_ps %7.1f" \
     $stage [get_property [get_clocks clk] period] [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] \

@@ -26,12 +26,17 @@ proc report_stage {stage} {
 }
 
 # layers and capacity
-# Signals stay on M2 to M6, the partition's own layers. M2 carries most pin
-# access under the M1 rails, so it keeps more room for the detailed router.
-# M6 straps already take their tracks, so little more is held back there:
-# at a quarter the bank overflowed by 3,170 tracks, 2,768 of them on M6
-# over its SRAM columns. Only the bank holds M4 back for its SRAM pins.
-set_routing_layers -signal M2-M6 -clock M4-M6
+# Signals stay on M2 to M6 in a partition, and the top adds M7, its only
+# layer over the partitions. M2 carries most pin access under the M1 rails,
+# so it keeps more room for the detailed router. M6 straps already take
+# their tracks, so little more is held back there: at a quarter the bank
+# overflowed by 3,170 tracks, 2,768 of them on M6 over its SRAM columns.
+# Only the bank holds M4 back for its SRAM pins.
+if {$level eq "top"} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+} else {
+  set_routing_layers -signal M2-M6 -clock M4-M6
+}
 set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M2 0.4
 if {$level eq "bank"} {
@@ -81,13 +86,17 @@ detailed_route -output_drc $drc_file -droute_end_iter 64 -droute_time_limit 900 
 set first_markers [count_markers $drc_file]
 
 # A call can stop with markers left at SRAM pins and the rows' edge, where
-# it sees no further move. A second call goes on from those wires and
-# cleared the bank's 18.
-if {$first_markers > 0} {
-  detailed_route -output_drc $drc_file -droute_end_iter 64 -droute_time_limit 900 -verbose 1
+# it sees no further move, and a call with the same seed then only counts
+# them. Further calls go on from those wires with another seed: a second
+# call cleared the bank's 18 markers (route-2), and the bank of the taller
+# floorplan kept 29 after it at the front SRAM column's pins.
+set markers $first_markers
+for {set seed 1} {$markers > 0 && $seed <= 4} {incr seed} {
+  detailed_route -output_drc $drc_file -droute_end_iter 64 -droute_time_limit 900 -verbose 1 -or_seed $seed
+  set markers [count_markers $drc_file]
 }
 set channel [open $summary_file a]
-puts $channel "detailed route markers: first call $first_markers, final [count_markers $drc_file]"
+puts $channel "detailed route markers: first call $first_markers, final $markers"
 close $channel
 
 write_db $out_dir/route.odb

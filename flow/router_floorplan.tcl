@@ -4,8 +4,8 @@
 # logic. The width then gives 54% utilization of the routed cell area.
 set utilization 0.54
 set routed_growth 1.16
-set bank_height 105.84
-set bank_channel 8.64
+set bank_height 106.92
+set bank_channel 9.72
 set top_logic_strip 25.92
 set core_height [expr {2 * $bank_height + $bank_channel - 2 * $top_logic_strip}]
 set placed_area [placed_cell_area]

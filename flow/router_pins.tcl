@@ -4,8 +4,9 @@
 # lower one), and the link is at the middle of the east edge. Clusters 0 to
 # 3 come down through the top's logic above the router onto the north edge,
 # 4 to 7 onto the south edge: on the ends of the side edges they crowded
-# the vertical channels, which the lanes need. 528 pins on a north edge
-# stand one M5 track apart at the least.
+# the vertical channels, which the lanes need. Pins stand two tracks apart
+# at the least: at one track the top's router, reaching neighbouring pins
+# by vias beside the edge, left 65 shorts and spacing markers there.
 proc edge_span {edge from to} {
   upvar core_height core_height
   return $edge:[expr {$from * $core_height}]-[expr {$to * $core_height}]
@@ -25,4 +26,4 @@ set_io_pin_constraint -pin_names {fwd6_* ret6_*} -region [edge_span right 0.0 0.
 set_io_pin_constraint -pin_names {cluster0_* cluster1_* cluster2_* cluster3_*} -region top:*
 set_io_pin_constraint -pin_names {cluster4_* cluster5_* cluster6_* cluster7_*} -region bottom:*
 
-place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 1 -min_distance_in_tracks
+place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks

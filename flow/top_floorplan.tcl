@@ -13,8 +13,17 @@ set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set router_width [expr {double([$router_master getWidth]) / $dbu}]
 set router_height [expr {double([$router_master getHeight]) / $dbu}]
+# The channel between a bank and its mirror image below is the widest under
+# 10 um at which the upper bank starts on the 2.16 um step of rows and M4
+# tracks, so that its pins stay on track. It carries the APB, step, scan and
+# link pins' wires to the centre column, which at 7.56 um overflowed the
+# channel's mouths at global route.
+set bank_channel [expr {[snap_up [expr {$bank_height + 9.0}] 2.16] - $bank_height}]
+if {$bank_channel > 10.0} {
+  error "channel between banks $bank_channel um, over 10 um"
+}
 set die_width [expr {2 * $bank_width + 2 * $channel + $router_width}]
-set die_height [expr {2 * $bank_height + $channel}]
+set die_height [expr {2 * $bank_height + $bank_channel}]
 set centre_x [expr {$bank_width + $channel}]
 set east_x [expr {$centre_x + $router_width + $channel}]
 set router_y [expr {($die_height - $router_height) / 2}]
@@ -30,7 +39,7 @@ set_routing_layers -signal M2-M7
 # partitions
 # Bank 0 is the master as placed; the others are its mirror images, so
 # that every bank's lane and configuration pins face the router.
-set north_y [expr {$bank_height + $channel}]
+set north_y [expr {$bank_height + $bank_channel}]
 foreach {name x y orient} [list \
     u_bank0 0 $north_y R0 \
     u_bank1 $east_x $north_y MY \
@@ -52,3 +61,15 @@ foreach x [list $bank_width [expr {$centre_x + $router_width}]] {
     create_blockage -region [list $x $low [expr {$x + $channel}] $high]
   }
 }
+
+# The west channel carries the APB, step, scan, clock and reset wires to the
+# centre column and holds no logic past its first 10 um: with the loader and
+# counters placed along it, 381 nets had to leave it through its mouth at
+# the centre column, where 352 tracks cross.
+create_blockage -soft -region [list 10.0 $bank_height $bank_width $north_y]
+
+# Where the east channel meets the centre column, in front of the router's
+# link pins, cells are kept out too: with the link adapter packed there,
+# detailed routing left some 700 markers on M2 and M4 between the cells'
+# pins and the router's.
+create_blockage -soft -region [list [expr {$centre_x + $router_width}] $bank_height $east_x $north_y]

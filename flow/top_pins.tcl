@@ -1,7 +1,7 @@
 # Clusters 0 to 3 enter from the north over the centre column and the two
 # vertical channels, clusters 4 to 7 from the south; the link at the mouth
 # of the east channel, APB, step, status, scan, clock and resets at the
-# mouth of the west channel. The channel mouths are 8.64 um high, so pins
+# mouth of the west channel. The channel mouths are 9.72 um high, so pins
 # there stand one track apart.
 set centre_span [list $bank_width $east_x]
 set channel_span [list $bank_height $north_y]

@@ -3,6 +3,9 @@
 # of its inputs changes
 
 LAYOUT_LEVELS := bank router top
+
+# a stage that fails leaves no database behind for the next run to take
+.DELETE_ON_ERROR:
 LAYOUT_THREADS ?= 4
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 PICTURE_TOOL ?= openroad
@@ -13,6 +16,7 @@ bank_TOP := nrx_bank
 router_TOP := nrx_router
 top_TOP := nrx_top
 top_BLOCKS := bank router
+top_CTS_FILES := flow/top_clock.tcl
 
 LAYOUT_COMMON := flow/setup.tcl flow/query.tcl flow/timing.tcl
 
@@ -26,9 +30,10 @@ endef
 define layout_environment
 FLOW_LEVEL=$(1) FLOW_TOP=$($(1)_TOP) FLOW_NETLIST=$($(1)_NETLIST) FLOW_SDC=$($(1)_SDC) \
 FLOW_THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-FLOW_BLOCK_LEFS="$(foreach block,$($(1)_BLOCKS),build/$(block)/layout/$($(block)_TOP).lef)" \
-FLOW_BLOCK_LIBS_SS="$(foreach block,$($(1)_BLOCKS),build/$(block)/layout/$($(block)_TOP)_ss.lib)" \
-FLOW_BLOCK_LIBS_FF="$(foreach block,$($(1)_BLOCKS),build/$(block)/layout/$($(block)_TOP)_ff.lib)"
+FLOW_BLOCK_LEFS="$(foreach block,$($(1)_BLOCKS),build/$(block)/views/$($(block)_TOP).lef)" \
+FLOW_BLOCK_LIBS_SS="$(foreach block,$($(1)_BLOCKS),build/$(block)/views/$($(block)_TOP)_slow.lib)" \
+FLOW_BLOCK_LIBS_FF="$(foreach block,$($(1)_BLOCKS),build/$(block)/views/$($(block)_TOP)_fast.lib)" \
+FLOW_BLOCK_GDS="$(foreach block,$($(1)_BLOCKS),build/$(block)/layout/final.gds)"
 endef
 
 define layout_level
@@ -38,19 +43,17 @@ $(1)_LAYOUT := build/$(1)/layout
 
 $$($(1)_LAYOUT)/floorplan.hash: $$($(1)_NETLIST) $$($(1)_SDC) $(LAYOUT_COMMON) flow/floorplan.tcl \
     flow/$(1)_floorplan.tcl flow/$(1)_pins.tcl flow/scan_swap.tcl flow/pdn.tcl \
-    $(foreach block,$($(1)_BLOCKS),build/$(block)/layout/floorplan.hash)
+    $(foreach block,$($(1)_BLOCKS),build/$(block)/views/views.hash)
 	$$(hash_stamp)
 
-$$($(1)_LAYOUT)/floorplan.odb: $$($(1)_LAYOUT)/floorplan.hash
+$$($(1)_LAYOUT)/floorplan.odb: $$($(1)_LAYOUT)/floorplan.hash $(foreach block,$($(1)_BLOCKS),build/$(block)/views/stamp)
 	$$(call layout_environment,$(1)) FLOW_OUT=$$(@D) \
 	  $$(PNR) -exit flow/floorplan.tcl > $$(@D)/floorplan.log 2>&1 || (tail -20 $$(@D)/floorplan.log; exit 1)
 
-$$($(1)_LAYOUT)/place.hash: $$($(1)_LAYOUT)/floorplan.hash $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl \
-    $(foreach block,$($(1)_BLOCKS),build/$(block)/layout/place.hash)
+$$($(1)_LAYOUT)/place.hash: $$($(1)_LAYOUT)/floorplan.hash $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl
 	$$(hash_stamp)
 
-$$($(1)_LAYOUT)/place.odb: $$($(1)_LAYOUT)/place.hash $$($(1)_LAYOUT)/floorplan.odb \
-    $(foreach block,$($(1)_BLOCKS),build/$(block)/layout/place.odb)
+$$($(1)_LAYOUT)/place.odb: $$($(1)_LAYOUT)/place.hash $$($(1)_LAYOUT)/floorplan.odb
 	$$(call layout_environment,$(1)) FLOW_OUT=$$(@D) \
 	  $$(PNR) -exit flow/place.tcl > $$(@D)/place.log 2>&1 || (tail -20 $$(@D)/place.log; exit 1)
 	@cat $$(@D)/place_summary.txt
@@ -68,7 +71,7 @@ $$($(1)_LAYOUT)_943/place.odb: $$($(1)_LAYOUT)_943/place.hash $$($(1)_LAYOUT)/fl
 
 doc/images/$(1)_place.png: $$($(1)_LAYOUT)/place.odb flow/pictures.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$($(1)_LAYOUT)/place.def PICTURE_FILE=$$@ PICTURE_RESOLUTION=0.25 \
-	  PICTURE_LEFS="$(foreach block,$($(1)_BLOCKS),build/$(block)/layout/$($(block)_TOP).lef)" \
+	  PICTURE_LEFS="$(foreach block,$($(1)_BLOCKS),build/$(block)/views/$($(block)_TOP).lef)" \
 	  $$(PICTURE_TOOL) -exit flow/pictures.tcl > $$($(1)_LAYOUT)/picture.log 2>&1 || (tail -20 $$($(1)_LAYOUT)/picture.log; exit 1)
 
 # landing checks on the placed database; a constraint that matches nothing
@@ -92,7 +95,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 # clock tree, routing and the final database of each level, run on its own
 # placement; they are not part of make layout
 define layout_back
-$$($(1)_LAYOUT)/cts.hash: $$($(1)_LAYOUT)/place.hash $(LAYOUT_COMMON) flow/cts.tcl
+$$($(1)_LAYOUT)/cts.hash: $$($(1)_LAYOUT)/place.hash $(LAYOUT_COMMON) flow/cts.tcl $($(1)_CTS_FILES)
 	$$(hash_stamp)
 
 $$($(1)_LAYOUT)/cts.odb: $$($(1)_LAYOUT)/cts.hash $$($(1)_LAYOUT)/place.odb
@@ -120,7 +123,7 @@ $$($(1)_LAYOUT)/final.def $$($(1)_LAYOUT)/final.v: $$($(1)_LAYOUT)/final.odb ;
 
 doc/images/$(1)_route.png: $$($(1)_LAYOUT)/final.def flow/route_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$($(1)_LAYOUT)/final.def PICTURE_FILE=$$@ PICTURE_RESOLUTION=0.3 \
-	  PICTURE_LEFS="$(foreach block,$($(1)_BLOCKS),build/$(block)/layout/$($(block)_TOP).lef)" \
+	  PICTURE_LEFS="$(foreach block,$($(1)_BLOCKS),build/$(block)/views/$($(block)_TOP).lef)" \
 	  $$(PICTURE_TOOL) -exit flow/route_picture.tcl > $$($(1)_LAYOUT)/route_picture.log 2>&1 || (tail -20 $$($(1)_LAYOUT)/route_picture.log; exit 1)
 
 .PHONY: $(1)-cts $(1)-route $(1)-final $(1)-route-picture
@@ -143,7 +146,7 @@ floorplan-check: build/bank/layout/place.odb
 layout-check: $(foreach level,$(LAYOUT_LEVELS),build/$(level)/layout/place.odb)
 	$(foreach level,$(LAYOUT_LEVELS),$(PYTHON) scripts/check_floorplan.py --level $(level) \
 	  --layout build/$(level)/layout --flow flow \
-	  $(foreach block,$($(level)_BLOCKS),--lef build/$(block)/layout/$($(block)_TOP).lef) &&) true
+	  $(foreach block,$($(level)_BLOCKS),--lef build/$(block)/views/$($(block)_TOP).lef) &&) true
 
 # the landing checks seen to fail: a clock on a missing port leaves every
 # endpoint unconstrained, and a false path from a missing port matches nothing
@@ -154,3 +157,26 @@ gate-check-faults: build/bank/layout/place.odb
 	    echo "FAIL gate check passed with $$sdc"; exit 1; \
 	  else echo "gate check fails as it should with $$sdc"; fi; \
 	done
+
+# views of each level for the level above and for hand-off: abstract,
+# netlist, parasitics and constraints, and Liberty of each corner written in
+# a session of its own
+define layout_views
+build/$(1)/views/views.hash: $$($(1)_LAYOUT)/final.hash flow/views.tcl $$($(1)_SDC)
+	$$(hash_stamp)
+
+build/$(1)/views/stamp: build/$(1)/views/views.hash $$($(1)_LAYOUT)/final.odb
+	@for corner in slow typical fast; do \
+	  echo "$(1) view $$$$corner"; \
+	  FLOW_LEVEL=$(1) FLOW_TOP=$($(1)_TOP) FLOW_LAYOUT=$$($(1)_LAYOUT) FLOW_OUT=$$(@D) FLOW_CORNER=$$$$corner \
+	    FLOW_SDC=$$($(1)_SDC) FLOW_THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    FLOW_BLOCK_LEFS="$(foreach block,$($(1)_BLOCKS),build/$(block)/views/$($(block)_TOP).lef)" \
+	    $$(PNR) -exit flow/views.tcl > $$(@D)/views_$$$$corner.log 2>&1 || { tail -20 $$(@D)/views_$$$$corner.log; exit 1; }; \
+	done
+	@touch $$@
+
+.PHONY: $(1)-views
+$(1)-views: build/$(1)/views/stamp
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_views,$(level))))

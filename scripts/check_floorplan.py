@@ -48,7 +48,7 @@ TOP_ASPECT = (1.35, 1.65)
 
 # routing layers: highest signal layer, and the layers of the supply nets
 SIGNAL_TOP_LAYER = {"bank": "M6", "router": "M6", "top": "M7"}
-SUPPLY_LAYERS = {"bank": {"M1", "M4", "M5", "M6"}, "router": {"M1", "M5", "M6"}}
+SUPPLY_LAYERS = {"bank": {"M1", "M2", "M4", "M5", "M6"}, "router": {"M1", "M2", "M5", "M6"}}
 TOP_SUPPLY_LAYERS = {"M8", "M9"}
 
 # plain flops that the scan swap leaves: synchronizer stages only

@@ -165,12 +165,16 @@ def main():
             if (i, j) in inside:
                 cells += cell_area
         fill = cells / area
-        # the floorplan's logic regions: the centre column above and below the router
-        router = boxes["u_router"]
+        # the floorplan's logic regions: the centre column, between the bank
+        # columns, above and below the router
         die = layout.die
-        in_column = x0 >= router[0] - 1e-6 and x1 <= router[2] + 1e-6
-        at_edge = y0 <= die[1] + 1e-6 or y1 >= die[3] - 1e-6
-        logic = in_column and at_edge
+        west = max(boxes[name][2] for name in ("u_bank0", "u_bank2"))
+        east = min(boxes[name][0] for name in ("u_bank1", "u_bank3"))
+        in_column = x0 >= west - 1e-6 and x1 <= east + 1e-6
+        router = boxes["u_router"]
+        above = y0 >= router[3] - 1e-6 and y1 >= die[3] - 1e-6
+        below = y1 <= router[1] + 1e-6 and y0 <= die[1] + 1e-6
+        logic = in_column and (above or below)
         failed = failed or not logic
         place = f"({x0:.1f} {y0:.1f}) to ({x1:.1f} {y1:.1f})"
         if logic:
