@@ -97,3 +97,6 @@ signoff-faults-own:
 	  $(PNR) -exit flow/flat_timing.tcl,FAIL setup slack)
 	@$(call expect_failure,flat-spef,$(FLAT_CASE) FLAT_OUT=$(FAULT_OWN_DIR)/flat_spef \
 	  $(PNR) -exit flow/flat_timing.tcl,FAIL missing)
+	@$(call expect_failure,flat-spread,$(FLAT_CASE) FLAT_ESTIMATE=1 FLAT_OUT=$(FAULT_OWN_DIR)/flat_spread \
+	  FLAT_ROUTER_NETLIST=tests/cases/flat_router_late.v FLAT_SDC=tests/cases/flat_relaxed.sdc \
+	  $(PNR) -exit flow/flat_timing.tcl,FAIL clock arrival spread)

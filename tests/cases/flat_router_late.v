@@ -1,0 +1,24 @@
+module nrx_router (clk, d, q);
+  input clk;
+  input d;
+  output q;
+  wire late0;
+  wire late1;
+  wire late2;
+  wire late3;
+  wire late4;
+  wire late5;
+  wire late6;
+  wire late7;
+  wire stored;
+  BUFx2_ASAP7_75t_R b0 (.A(clk), .Y(late0));
+  BUFx2_ASAP7_75t_R b1 (.A(late0), .Y(late1));
+  BUFx2_ASAP7_75t_R b2 (.A(late1), .Y(late2));
+  BUFx2_ASAP7_75t_R b3 (.A(late2), .Y(late3));
+  BUFx2_ASAP7_75t_R b4 (.A(late3), .Y(late4));
+  BUFx2_ASAP7_75t_R b5 (.A(late4), .Y(late5));
+  BUFx2_ASAP7_75t_R b6 (.A(late5), .Y(late6));
+  BUFx2_ASAP7_75t_R b7 (.A(late6), .Y(late7));
+  DFFHQNx1_ASAP7_75t_R r0 (.CLK(late7), .D(d), .QN(stored));
+  INVx1_ASAP7_75t_R i0 (.A(stored), .Y(q));
+endmodule
