@@ -59,9 +59,9 @@ run so far.
    * - R7
      - ``rst_n`` reaches the port logic as a synchronous reset while the registered ready is still 1; a contribution offered in that cycle is lost.
      - moderate
-     - Ready and ``out_valid`` are gated by the asynchronously asserted reset from the synchronizer.
+     - Ready and ``out_valid`` fall from registers one edge before the logic behind them is reset (first gated by the asynchronously asserted reset, which R18 replaced).
      - Bench run ``core_reset``
-     - closed: bench-1 ``core_reset`` passes
+     - closed: bench-2 ``core_reset`` passes
    * - R8
      - A loader descriptor write lands between a completion's descriptor read and its write-back, which rewrites the whole word with the old mask.
      - moderate

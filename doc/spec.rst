@@ -651,69 +651,95 @@ Measured figures
 ----------------
 
 Figures are entered here from the runs that made them, each named by its run
-record under ``runs/``. Timing figures rest on the SRAMs' typical-only views
-and on estimated wires, so they are estimates until routing.
+record under ``runs/``. Timing through the SRAMs rests on their typical-only
+views, so those paths are estimates.
 
-Sizes (synthesis of the current RTL at SS and 0.980 ns, before scan flops,
-tree and repair; place-3):
+RTL freeze
+~~~~~~~~~~
 
-=========  =======  =====  ===========  ====================  =================
-Level      Cells    Flops  Clock gates  Cell area             Plan
-=========  =======  =====  ===========  ====================  =================
-bank       10,772   4,825  55           1,909 um2 (1)         21,000 cells
-router     23,121   8,165  131          4,123 um2             22,000 cells
-top, own   4,343    1,709  20           736 um2               10,000 cells
-=========  =======  =====  ===========  ====================  =================
+The RTL is frozen at commit 258988b, with the sizes below; the outline of
+each level follows from them and is fixed with it. After the freeze an RTL
+change needs a reason from a sign-off report, a review or a failing test.
+Cells and cell area are synthesis's at SS and 0.980 ns, before scan flops,
+tree and repair; the routed core and cells are the final layouts' (standard
+cells without fillers and taps).
 
-(1) 6,965 um2 with the twelve SRAMs (5,056 um2).
+======  =======  =====  ===========  =========  ==========  ===================  ==============
+Level   Cells    Flops  Clock gates  Cell area  SRAM area   Routed core          Routed cells
+======  =======  =====  ===========  =========  ==========  ===================  ==============
+bank    10,772   4,825  55           1,909 um2  5,056 um2   130.46 x 106.92 um   14,050, 2,692 um2
+router  23,150   8,669  139          4,207 um2  none        60.91 x 171.72 um    31,484, 5,666 um2
+top     4,591    1,714  20           756 um2    none        339.12 x 223.56 um   10,128 of its own
+======  =======  =====  ===========  =========  ==========  ===================  ==============
 
-The placed exchange is therefore about 4 x 10,772 + 23,121 + 4,343 =
-70,500 cells before the tree and repair, against the plan's estimate of
-116,000. The bank has every unit of its lane pipeline at about half the
-estimated cells: its storage is mostly SRAM, and its registers are
-4,825 flops. Neither size is padded or cut; this is the corrected
-estimate. ``INGRESS_DEPTH`` is 5, which brings the router nearest its planned
+The placed exchange is 4 x 14,050 + 31,484 + 10,128 = 97,812 cells after the
+tree and repair, against the plan's estimate of 116,000 placed cells, and
+4 x 10,772 + 23,150 + 4,591 = 70,829 from synthesis. The bank has every unit
+of its lane pipeline at about half the estimated cells, because its storage
+is mostly SRAM and its registers are 4,825 flops. Neither size is padded or
+cut. ``INGRESS_DEPTH`` is 5, which brings the router nearest its planned
 size (synth-1).
 
-Floorplan (place-3). Utilization is taken as the routed cell area (1.16 times
-the placed cell area with scan flops) plus the SRAM area, over the core:
+Floorplan
+~~~~~~~~~
 
-============  ==================  ======================================
-Level         Core                Figure
-============  ==================  ======================================
-bank          131.76 x 105.84 um  55.9% as sized, 54% placed
-router        52.27 x 168.48 um   53.8% as sized, 50% placed
-top           333.07 x 220.32 um  ratio 1.51, channels 8.64 um
-============  ==================  ======================================
+The bank's height holds three 128x64 SRAMs with margins and is an odd
+multiple of 1.08 um (106.92 um, 396 rows). Its five SRAM columns take
+71.5 um at the west edge, two of 256x64 and three of 128x64 (2, 2, 2, 3 and
+3 high), each followed by a 2.59 um pin-escape gap, with 2.16 um between
+stacked descriptor SRAMs (route-2: the router cannot reach the lowest output
+pin of one that abuts the next), and the lane logic takes the remaining
+59.0 um. All 453 pins are on the east edge, on M4. The router's height is
+the two banks' heights and the channel between them, less a 25.92 um strip
+for the top's own logic at each end; its 2,354 pins stand two tracks apart,
+528 on the north edge (clusters 0 to 3), 528 on the south edge (clusters 4
+to 7), 592 on the west edge (lanes 0, 1, 4 and 5, clock, reset and scan) and
+706 on the east edge (lanes 2, 3, 6 and 7 and the link). All cluster pins
+sit on the router's north and south edges, not at the ends of its side
+edges: with cluster pins on the side edges the top's global route
+overflowed at 4,712 edges (place-1).
 
-The bank's height is three 128x64 SRAMs with margins (105.84 um, 392 rows, a
-multiple of 2.16 um). Its five SRAM columns take 71.5 um at the west edge, two of 256x64
-and three of 128x64 (2, 2, 2, 3 and 3 high), each followed by a 2.59 um
-pin-escape gap, with 2.16 um between stacked descriptor SRAMs (route-2: the
-router cannot reach the lowest output pin of one that abuts the next), and the lane logic takes the remaining 60.3 um; all 453 pins
-are on the east edge. The router's height is the two banks' heights and a
-channel, less a 25.92 um strip for the top's own logic at each end; its
-2,354 pins are 528 on the north edge (clusters 0 to 3), 528 on the south
-edge (clusters 4 to 7), 592 on the west edge (lanes 0, 1, 4 and 5, clock,
-reset and scan) and 706 on the east edge (lanes 2, 3, 6 and 7 and the link).
-All cluster pins sit on the router's north and south edges, not at the ends
-of its side edges: with cluster pins on the side edges the top's global
-route overflowed at 4,712 edges (place-1). Channels are 8.64 um, the common
-step of the rows and of the M4 and M6 tracks.
+==============  =====================  =========================================
+Level           Core                   Figure
+==============  =====================  =========================================
+bank            130.46 x 106.92 um     55.5% utilization, target 56%
+router          60.91 x 171.72 um      54.2% utilization, target 54%
+top             339.12 x 223.56 um     ratio 1.52; channels 8.64 um and 9.72 um
+==============  =====================  =========================================
 
-Function (bench-1): 8.000 contributions a cycle in the sustained workload;
-5.602 a cycle with lanes drawn at random; a worst latency of 15 edges (13
-from a cluster to a cluster, 14 to the link, one more from a child's partial
-on the link); keeper groups with an expected count of 1 at 0.516 completions
-a cycle on one descriptor SRAM and 0.601 over both.
+Utilization is the routed standard-cell area without fillers and taps plus
+the SRAM area, over the core. The project's own scripts hold it to no more
+than 3 points below the target and no more than 70%, the SLVT share of every
+level's cells to at most 25%, and the top's channels to at most 10 um, with
+the two logic strips of the centre column, above and below the router,
+counted as logic regions rather than channels.
 
-Routed bank (route-2, signoff-bank-1): with its clock tree (skew 23.7 ps,
-mean insertion 192 ps at SS) and repair against 0.943 ns, the bank signs off
-at 0.980 ns with +22.8 ps of setup slack at SS and +10.8 ps of hold slack at
-FF, and the flow's own extraction gives +10.6 ps and +11.2 ps at 0.943 ns.
-Its workload power is 84.3 mW, an estimate on the SRAMs' typical views.
-With the grid of signoff-bank-2 the bank was placed and routed again. Its
-static drop is then 0.37% on VDD and 0.38% on VSS against the partition's
-share of 1%, and it signs off at 0.980 ns with +29.4 ps of setup slack at SS
-and +10.2 ps of hold slack at FF.
+Function
+~~~~~~~~
 
+Bench (bench-2): 8.000 contributions a cycle in the sustained workload;
+5.478 a cycle with lanes drawn at random; a worst latency of 15 edges (14
+from a cluster to a cluster, 15 to the link); keeper groups with an
+expected count of 1 at 0.515 completions a cycle on one descriptor SRAM and
+0.601 over both. Coverage is 100% of lines and branches in the bank and the
+router and 99.1% and 99.0% in the top.
+
+Layout
+~~~~~~
+
+Routed at 0.980 ns, the flow's own extraction (route-router-2, top-route-1
+and the bank of signoff-bank-3), setup at SS and hold at FF:
+
+======  ==========  ==========  ==============  =============================
+Level   Setup       Hold        Setup 0.943 ns  Clock at the registers (SS)
+======  ==========  ==========  ==============  =============================
+bank    +22.8 ps    +7.8 ps     +16.1 ps        186 to 221 ps, mean 198 ps
+router  +17.2 ps    +8.7 ps     -0.3 ps         192 to 203 ps, mean 197 ps
+top     +64.2 ps    +12.8 ps    +50.5 ps        see *Clock tree*
+======  ==========  ==========  ==============  =============================
+
+Flat across the hierarchy (flat-1): +64.3 ps of setup at SS and +2.5 ps of
+hold at FF at 0.980 ns, +27.3 ps of setup at 0.943 ns, in both modes; the
+mean clock arrival at every partition's port registers lies within 30.4 ps
+of the top's registers at SS and 14.0 ps at FF. The bank's static drop is
+0.37% on VDD and 0.38% on VSS against its share of 1% (signoff-bank-2).

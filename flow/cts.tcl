@@ -38,7 +38,8 @@ proc count_masters {pattern} {
 }
 
 # A few valid and credit inputs reach their reset gate straight from the
-# port. Each input gets a buffer of its own at the port, kept from repair.
+# port, and at the top the cluster inputs reach the router's pins. Each
+# such input gets a buffer of its own at the port, kept from repair.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -48,7 +49,7 @@ foreach bterm [$block getBTerms] {
   set bare 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && ![regexp {^(BUF|SDF|DFF)} [$master getName]]} {
+    if {[$master isBlock] || ![regexp {^(BUF|SDF|DFF)} [$master getName]]} {
       set bare 1
     }
   }

@@ -42,9 +42,9 @@ proc finish {} {
 
 # inputs
 set partitions {u_bank0 bank u_bank1 bank u_bank2 bank u_bank3 bank u_router router}
-set netlist(top) [setting FLAT_TOP_NETLIST build/top/layout/final.v]
-set netlist(bank) [setting FLAT_BANK_NETLIST build/bank/layout/final.v]
-set netlist(router) [setting FLAT_ROUTER_NETLIST build/router/layout/final.v]
+set netlist(top) [setting FLAT_TOP_NETLIST build/top/views/nrx_top.v]
+set netlist(bank) [setting FLAT_BANK_NETLIST build/bank/views/nrx_bank.v]
+set netlist(router) [setting FLAT_ROUTER_NETLIST build/router/views/nrx_router.v]
 set spef(top) [setting FLAT_TOP_SPEF build/top/views/nrx_top.spef]
 set spef(bank) [setting FLAT_BANK_SPEF build/bank/views/nrx_bank.spef]
 set spef(router) [setting FLAT_ROUTER_SPEF build/router/views/nrx_router.spef]

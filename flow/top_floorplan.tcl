@@ -73,3 +73,18 @@ create_blockage -soft -region [list 10.0 $bank_height $bank_width $north_y]
 # detailed routing left some 700 markers on M2 and M4 between the cells'
 # pins and the router's.
 create_blockage -soft -region [list [expr {$centre_x + $router_width}] $bank_height $east_x $north_y]
+
+# The M4 and M6 pins on the partitions' side edges are left on their own
+# layer: a strip of M5 along the outside of each such edge is closed to the
+# router. Reached by M5 stubs right beside the edge, pins two tracks apart
+# left end-of-line and minimum-area markers there.
+set m5 [[ord::get_db_tech] findLayer M5]
+set keep_out [expr {round(0.2 * $dbu)}]
+foreach {name side} {u_router west u_router east u_bank0 east u_bank2 east u_bank1 west u_bank3 west} {
+  set box [[$block findInst $name] getBBox]
+  if {$side eq "east"} {
+    odb::dbObstruction_create $block $m5 [$box xMax] [$box yMin] [expr {[$box xMax] + $keep_out}] [$box yMax]
+  } else {
+    odb::dbObstruction_create $block $m5 [expr {[$box xMin] - $keep_out}] [$box yMin] [$box xMin] [$box yMax]
+  }
+}

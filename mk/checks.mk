@@ -30,20 +30,22 @@ scan_chains_top := 9
 scan_defines_top := WITH_PCLK
 scan_blocks_top := bank router
 
-# the layout stage whose netlists are shifted; sign-off takes the final ones
+# the layout stage whose netlists are shifted; sign-off takes the final
+# ones, which the views hold for every level (the top's after its ECO)
 SCAN_STAGE ?= place
 SCAN_DIR := $(CHECKS_DIR)/scan$(if $(filter-out place,$(SCAN_STAGE)),_$(SCAN_STAGE))
+scan_netlist = $(if $(filter final,$(SCAN_STAGE)),build/$(1)/views/$(scan_top_$(1)).v,build/$(1)/layout/$(SCAN_STAGE).v)
 
 define scan_level
-$(SCAN_DIR)/$(1)/netlist.v: build/$(1)/layout/$(SCAN_STAGE).odb
+$(SCAN_DIR)/$(1)/netlist.v: $(call scan_netlist,$(1))
 	@mkdir -p $$(@D)
-	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' build/$(1)/layout/$(SCAN_STAGE).v > $$@
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(call scan_netlist,$(1)) > $$@
 
-$(SCAN_DIR)/$(1)/chains.txt: build/$(1)/layout/$(SCAN_STAGE).odb scripts/scan_chains.py \
-    $(foreach block,$(scan_blocks_$(1)),build/$(block)/layout/$(SCAN_STAGE).odb)
+$(SCAN_DIR)/$(1)/chains.txt: $(call scan_netlist,$(1)) scripts/scan_chains.py \
+    $(foreach block,$(scan_blocks_$(1)),$(call scan_netlist,$(block)))
 	@mkdir -p $$(@D)
-	$(PYTHON) scripts/scan_chains.py build/$(1)/layout/$(SCAN_STAGE).v --chains $$@.new \
-	  $(foreach block,$(scan_blocks_$(1)),--block $(scan_top_$(block))=build/$(block)/layout/$(SCAN_STAGE).v) \
+	$(PYTHON) scripts/scan_chains.py $(call scan_netlist,$(1)) --chains $$@.new \
+	  $(foreach block,$(scan_blocks_$(1)),--block $(scan_top_$(block))=$(call scan_netlist,$(block))) \
 	  > $$(@D)/chains.log || { cat $$(@D)/chains.log; rm -f $$@.new; exit 1; }
 	@grep '^$(scan_top_$(1))' $$(@D)/chains.log
 	@mv $$@.new $$@

@@ -162,13 +162,15 @@ gate-check-faults: build/bank/layout/place.odb
 # netlist, parasitics and constraints, and Liberty of each corner written in
 # a session of its own
 define layout_views
-build/$(1)/views/views.hash: $$($(1)_LAYOUT)/final.hash flow/views.tcl $$($(1)_SDC)
+$(1)_SIGNED ?= $$($(1)_LAYOUT)
+
+build/$(1)/views/views.hash: $$($(1)_SIGNED)/final.hash flow/views.tcl $$($(1)_SDC)
 	$$(hash_stamp)
 
-build/$(1)/views/stamp: build/$(1)/views/views.hash $$($(1)_LAYOUT)/final.odb
+build/$(1)/views/stamp: build/$(1)/views/views.hash $$($(1)_SIGNED)/final.odb
 	@for corner in slow typical fast; do \
 	  echo "$(1) view $$$$corner"; \
-	  FLOW_LEVEL=$(1) FLOW_TOP=$($(1)_TOP) FLOW_LAYOUT=$$($(1)_LAYOUT) FLOW_OUT=$$(@D) FLOW_CORNER=$$$$corner \
+	  FLOW_LEVEL=$(1) FLOW_TOP=$($(1)_TOP) FLOW_LAYOUT=$$($(1)_SIGNED) FLOW_OUT=$$(@D) FLOW_CORNER=$$$$corner \
 	    FLOW_SDC=$$($(1)_SDC) FLOW_THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    FLOW_BLOCK_LEFS="$(foreach block,$($(1)_BLOCKS),build/$(block)/views/$($(block)_TOP).lef)" \
 	    $$(PNR) -exit flow/views.tcl > $$(@D)/views_$$$$corner.log 2>&1 || { tail -20 $$(@D)/views_$$$$corner.log; exit 1; }; \
@@ -178,5 +180,23 @@ build/$(1)/views/stamp: build/$(1)/views/views.hash $$($(1)_LAYOUT)/final.odb
 .PHONY: $(1)-views
 $(1)-views: build/$(1)/views/stamp
 endef
+
+# hold ECO on the routed top: the few ends that its extraction reads under
+# the margin get a delay buffer each, routed incrementally; the signed-off
+# top is that database
+top_SIGNED := build/top/eco
+
+build/top/eco/final.hash: build/top/layout/final.hash flow/eco_hold.tcl
+	$(hash_stamp)
+
+build/top/eco/final.odb: build/top/eco/final.hash build/top/layout/final.odb
+	$(call layout_environment,top) FLOW_SOURCE=build/top/layout FLOW_OUT=$(@D) \
+	  $(PNR) -exit flow/eco_hold.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; exit 1)
+	@cat $(@D)/eco_summary.txt
+
+build/top/eco/final.def build/top/eco/final.v build/top/eco/final.gds: build/top/eco/final.odb ;
+
+.PHONY: top-eco
+top-eco: build/top/eco/final.odb
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_views,$(level))))

@@ -29,7 +29,7 @@ signoff:
 	@$(call signoff_step,layout-router,$(MAKE) --no-print-directory router-final)
 	@$(call signoff_step,views-bank,$(MAKE) --no-print-directory build/bank/views/stamp)
 	@$(call signoff_step,views-router,$(MAKE) --no-print-directory build/router/views/stamp)
-	@$(call signoff_step,layout-top,$(MAKE) --no-print-directory top-final)
+	@$(call signoff_step,layout-top,$(MAKE) --no-print-directory top-eco)
 	@$(call signoff_step,views-top,$(MAKE) --no-print-directory build/top/views/stamp)
 	@$(foreach level,bank router top,$(call signoff_step,signoff-$(level),$(SIGNOFF) run signoff/$(level).toml --out $(SIGNOFF_DIR)/$(level));)
 	@$(call signoff_step,flat-timing,$(MAKE) --no-print-directory signoff-flat)
@@ -62,10 +62,10 @@ signoff-utilization:
 
 signoff-vt-share:
 	$(PYTHON) scripts/signoff_vt_share.py --def bank=build/bank/layout/final.def \
-	  --def router=build/router/layout/final.def --def top=build/top/layout/final.def
+	  --def router=build/router/layout/final.def --def top=build/top/eco/final.def
 
 signoff-channels:
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/signoff_channels.py --def build/top/layout/final.def \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/signoff_channels.py --def build/top/eco/final.def \
 	  --lef build/bank/views/nrx_bank.lef --lef build/router/views/nrx_router.lef
 
 # each own script on its bad input, where it must fail for the stated cause

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/top/synth/synth.v"
-def = "build/top/layout/final.def"
-gds = "build/top/layout/final.gds"
+def = "build/top/eco/final.def"
+gds = "build/top/eco/final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -38,9 +38,9 @@ sdc = ["constraints/top.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_router/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after placement"
+reason = "scan flops are swapped in after the floorplan and chained after placement; the top's own segment of each chain is stitched ahead of the router's chain"
 
 # resets, asserted at once and released by two-flop synchronizers
 [[crossing]]

@@ -1,0 +1,146 @@
+set skip_netlist 1
+source [file join [file dirname [info script]] setup.tcl]
+set source_dir $::env(FLOW_SOURCE)
+read_db $source_dir/final.odb
+source $flow_dir/timing.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+
+set summary_file $out_dir/eco_summary.txt
+file delete $summary_file
+proc summary_line {line} {
+  upvar #0 summary_file summary_file
+  puts $line
+  set channel [open $summary_file a]
+  puts $channel $line
+  close $channel
+}
+
+# hold ends below the margin at FF, in function mode and with scan_en free
+# The routed layout's extraction can read a few ps worse than the estimate
+# on the global routes that hold repair saw. Each such end gets one delay
+# buffer in front of its pin, and only those nets are routed again.
+# Output ports take a wider margin. Their budgets count from the register
+# nearest the mean clock arrival, which a session with one corner (sign-off,
+# flat timing) picks apart from this one with two; on the pclk tree, whose
+# registers spread over 67 ps at FF, an APB output read +48.5 ps here and
+# -1.1 ps in the flat timing.
+set margin 4.0
+set port_margin 60.0
+set block [ord::get_db_block]
+proc hold_ends {margin port_margin} {
+  with_output_to_variable text {report_checks -corner ff -path_delay min -format end -slack_max $port_margin \
+    -group_path_count 400 -endpoint_path_count 1}
+  set ends {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+) \((\S+)\)\s+[0-9.-]+\s+[0-9.-]+\s+(-?[0-9.]+)} $line -> pin kind slack]} {
+      continue
+    }
+    if {$kind eq "output" || ($kind ne "input" && $slack < $margin)} {
+      dict set ends $pin $slack
+    }
+  }
+  return $ends
+}
+set ends [hold_ends $margin $port_margin]
+unset_case_analysis [get_ports scan_en]
+dict for {pin slack} [hold_ends $margin $port_margin] {
+  if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
+    dict set ends $pin $slack
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+summary_line [format "hold ends at FF under %.1f ps, or output ports under %.1f ps: %d" $margin $port_margin \
+  [dict size $ends]]
+
+proc cell_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match FILLER* [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+set insts_before [cell_count]
+if {[dict size $ends]} {
+  set fillers {}
+  foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+      lappend fillers $inst
+    }
+  }
+  foreach inst $fillers {
+    odb::dbInst_destroy $inst
+  }
+
+  # only the new buffers move
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  set touched {}
+  dict for {pin slack} $ends {
+    set name [string map {[ \\[ ] \\]} $pin]
+    if {[llength [get_ports -quiet $name]]} {
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports $name]] \
+        -buffer_name hold_eco -net_name hold_eco_net]
+    } else {
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
+        -buffer_name hold_eco -net_name hold_eco_net]
+    }
+    summary_line [format "  %s %.1f ps: %s" $pin $slack [get_full_name $buffer]]
+    foreach iterm [[[ord::get_db_block] findInst [get_full_name $buffer]] getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend touched [$iterm getNet]
+      }
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set_thread_count 4
+  detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set channel [open $out_dir/eco_drc.rpt]
+  set markers [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  summary_line "detailed route markers after the ECO: $markers"
+
+  set fill_cells {}
+  foreach vt {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+}
+summary_line [format "cells added: %d" [expr {[cell_count] - $insts_before}]]
+
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+set layouts [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]
+if {[info exists ::env(FLOW_BLOCK_GDS)]} {
+  lappend layouts {*}$::env(FLOW_BLOCK_GDS)
+}
+write_gds -tech $platform_dir/KLayout/asap7.lyt -cells $layouts -allow_empty {fakeram.*|fakeregfile.*} $out_dir/final.gds
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+write_spef $out_dir/final.spef
+# figures at the base clock, with the constraints as first read: read a
+# second time in one session, they gave a hold figure (-1.1 ps) that a
+# fresh session did not reproduce (+7.1 ps)
+summary_line [format "extracted        period_ps %4.0f  wns_ss_ps %7.1f  hold_ff_ps %7.1f" \
+  [get_property [get_clocks clk] period] [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
