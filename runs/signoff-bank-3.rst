@@ -25,8 +25,9 @@ Hold slack                  +31.7 ps SS, +17.4 ps TT, +7.4 ps FF
 Clock at the registers      188 ps at SS (mean), skew 27.3 ps,
                             port skew 14.4 ps (bound 49 ps)
 Static drop                 0.37% on VDD, 0.38% on VSS (limit 1%)
-DRC                         0 judged markers; 19,634 in the rules that
-                            stock blocks break too
+DRC                         0 judged markers on 36 of the die's 154
+                            windows (the command's sample); 19,634 in
+                            the rules that stock blocks break too
 Routing                     0 violations, 0 opens, 161,097 um of wire
 Power, workload at TT       84.3 mW (78.5 mW of it the SRAMs', on
                             their typical views and the specification's
