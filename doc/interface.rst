@@ -121,7 +121,9 @@ Integration rules:
 - A core reset of the exchange also resets the receive buffers and the credit
   logic of every cluster output and of the chip-link layer's receiver for
   each class, and no credit is returned for a word that it discards.
-- ``rst_n`` is held low for at least four ``clk`` edges.
+- ``rst_n`` is held low for at least four ``clk`` edges, and from power-up
+  for four edges after ``clk`` starts, before which every output is
+  undefined.
 
 Step and status
 ~~~~~~~~~~~~~~~

@@ -417,7 +417,10 @@ The core reset ``rst_n`` and the APB reset ``presetn`` are asynchronous,
 active low, and each is synchronized in its own domain. Both edges are
 synchronized (two stages), so every register sees the reset assert and
 release at a clock edge, and ``rst_n`` must be held low for at least four
-``clk`` edges.
+``clk`` edges. The synchronizer has no asynchronous clear, so from power-up
+its own state can release the core for an edge or two before ``rst_n`` has
+been sampled: the outputs are undefined until ``rst_n`` has been held low
+for four edges after the clock starts.
 
 A core reset alone clears every pipeline, queue, credit counter and core
 register, and then sweeps every partial and every descriptor to zero, which
