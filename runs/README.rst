@@ -25,10 +25,20 @@ place-3b        top       placement      -32.5        -64.9      -      -       
 route-1         bank      routed, fill   +30.2        0          +6.6   0 (1)     2      2,713 cells, 5,056 SRAM
 route-2         bank      routed, fill   +22.8        0          +10.8  0 (1)     0      2,721 cells, 5,056 SRAM
 route-router-1  router    global route   -65.3        -12,678    +4.1   0 (1)     -      5,558 with taps
+signoff-bank-2  bank      routed, fill   +29.4        0          +10.2  0 (1)     0      2,722 cells, 5,056 SRAM
+route-router-2  router    routed, fill   +17.2        0          +8.7   0 (1)     0      5,666 cells
+top-route-1     top       routed, ECO    +53.8        0          +7.1   0 (1)     0      1,228 own cells
+signoff-bank-3  bank      signed off     +23.4        0          +7.4   0 (1)     0      2,692 cells, 5,056 SRAM
+flat-1          all       flat timing    +61.8        0          +7.1   -         -      -
 ==============  ========  =============  ===========  =========  =====  ========  =====  =========================
 
 (1) none over the real capacity. Over the adjusted capacity: route-1 233
-tracks on 154 edges, route-2 1 on one edge, route-router-1 3 on 3 edges.
+tracks on 154 edges, route-2 1 on one edge, route-router-1 3 on 3 edges,
+route-router-2 5 on 5 edges, top-route-1 681 around the junction of the
+east channel and the centre column. From signoff-bank-2 on, the WNS and
+hold are sign-off's (SS and FF, 0.980 ns) where a sign-off run exists, and
+the flow's own extraction otherwise (route-router-2, top-route-1); flat-1
+times the three levels together.
 The WNS and hold of route-1 and route-2 are sign-off's (SS and FF, 0.980 ns);
 at 0.943 ns the flow's extraction gave +14.8 and +8.4 ps (route-1) and +10.6
 and +11.2 ps (route-2). route-router-1 is the flow's estimate on
@@ -72,3 +82,9 @@ Function runs:
    * - model-1
      - ``make model``
      - every check passes and each fails on its broken variant (see the protocol models document)
+   * - model-2
+     - ``make model`` and ``make model-mutants`` with two chips rooted on both, and the step model
+     - every check passes; the cyclic up order deadlocks and an early child gives a false ``step_done`` in their variants
+   * - bench-2
+     - the testbench for the synchronized reset, receivers cleared with it and an early child; ``signoff run --only lock,design,bench,coverage,mutants`` at every level
+     - every run passes; coverage bank and router 100%, top 99.1% and 99.0%; mutants bank 30/30 and 20/20, router 28/30 and 18/20, top 28/30 and 15/20; each new check fails on its bad input

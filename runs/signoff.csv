@@ -21,3 +21,24 @@ bank,setup_slack_ns,0.023431
 bank,synth_cells,10760
 bank,timed_endpoints,26342
 bank,wire_length_um,161097
+router,bench_contributions_per_cycle,8
+router,bench_keeper_rate,0.515
+router,bench_keeper_spread_rate,0.601
+router,bench_keeper_write_rate0,0.6
+router,bench_keeper_write_rate1,0.6
+router,bench_latency_cycles,15
+router,bench_random_lane_rate,5.478
+router,bench_steady_end_ns,23325
+router,bench_steady_start_ns,13352.5
+router,cell_area_um2,5665.83
+router,core_area_um2,10459.8
+router,die_area_um2,10459.8
+router,excepted_endpoints,0
+router,exceptions,1
+router,hold_slack_ns,0.008365
+router,period_ns,0.98
+router,power_mw,10.8817
+router,setup_slack_ns,0.021589
+router,synth_cells,23150
+router,timed_endpoints,45942
+router,wire_length_um,328014
