@@ -37,10 +37,10 @@ name = "shift"
 sdc = ["constraints/top.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_router/scan_in*"]
+hold = { scan_en = 0, "u_router/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after placement; the top's own segment of each chain is stitched ahead of the router's chain"
+reason = "scan flops are swapped in after the floorplan and chained after placement; the top's own segment of each chain is stitched ahead of the router's chain, so the router's scan inputs, which only shift reads, come from that segment's last flop"
 
 # resets, asserted at once and released by two-flop synchronizers
 [[crossing]]
