@@ -10,29 +10,32 @@ corner::
     make signoff-flat
     CLK_PERIOD=943 make signoff-flat SIGNOFF_DIR=build/signoff/flat943 FLAT_MODES=func
 
-The layouts are those of route-router-2, top-route-1 and the bank of commit
-6774f88 (signoff-bank-3). Every loaded driver carries extracted parasitics;
-the 606 drivers that the annotation report lists have no load (carry
-outputs of adders and unused SRAM outputs).
+The layouts are those of signoff-bank-3, signoff-router-1 and the top
+after its hold ECO (top-route-1), all as their views hold them. Every loaded
+driver carries extracted parasitics; the 606 drivers that the annotation
+report lists have no load (carry outputs of adders and unused SRAM outputs).
 
 =====  ======  ======  ============  ============  ===============
 Mode   Corner  Period  Setup WNS     Hold WNS      Arrival spread
 =====  ======  ======  ============  ============  ===============
-func   SS      980 ps  +64.3 ps      +3.4 ps       30.4 ps
-func   FF      980 ps  +265.2 ps     +2.5 ps       14.0 ps
-shift  SS      10 ns   +2,558.8 ps   +3.4 ps       -
-shift  FF      10 ns   +3,598.1 ps   +2.5 ps       -
-func   SS      943 ps  +27.3 ps      +3.4 ps       30.4 ps
-func   FF      943 ps  +246.2 ps     +2.5 ps       14.0 ps
+func   SS      980 ps  +61.8 ps      +18.0 ps      12.3 ps
+func   FF      980 ps  +258.9 ps     +7.1 ps       4.9 ps
+shift  SS      10 ns   +2,563.8 ps   +18.0 ps      -
+shift  FF      10 ns   +3,574.7 ps   +7.1 ps       -
+func   SS      943 ps  +27.3 ps      +18.0 ps      12.3 ps
+func   FF      943 ps  +239.9 ps     +7.1 ps       4.9 ps
 =====  ======  ======  ============  ============  ===============
 
-TNS is 0 in every session. The worst setup paths end in the router's
-forward allocator and ingress queues, which the router alone times at
-+17.2 ps (0.980 ns) against its budgets; flat, their inputs come from the
-top's cluster pins and the router's own registers and have more room. The
-worst hold paths, +2.5 ps at FF, are the cluster data inputs into the
-router's new port registers (``stage_data_q``), a top port straight into a
-partition register.
+TNS is 0 in every session. The worst setup paths end at the link adapter's
+clock gates and in the router's forward allocator, which the router alone
+times at +21.6 ps against its budgets; flat, its inputs have more room. The
+worst hold path at FF is a scan path between two of the top's registers
+(``u_regs``), +7.1 ps.
+
+Before the top's hold ECO the same run gave -1.4 ps of hold at FF, on a scan
+input in ``u_regs`` and then on the APB output ``apb_pslverr``, whose
+reference register the flat session picks apart from the top's own session
+of two corners; the ECO buffered both (top-route-1).
 
 Mean clock arrival at the port registers of each partition and at the top's
 registers, in ps (the bound on the spread of the means is 50 ps):
@@ -40,13 +43,13 @@ registers, in ps (the bound on the spread of the means is 50 ps):
 ======  ======  ======  ======  ======  ======  =====
 Corner  bank 0  bank 1  bank 2  bank 3  router  top
 ======  ======  ======  ======  ======  ======  =====
-SS      454.2   441.9   454.3   441.9   458.4   472.3
-FF      272.4   268.2   272.4   268.2   276.6   282.1
+SS      434.0   437.2   434.5   437.3   432.0   444.3
+FF      269.0   270.4   269.6   270.5   269.0   274.0
 ======  ======  ======  ======  ======  ======  =====
 
 Hold inside the partitions is no worse flat than alone here: the bank alone
-gives +7.8 ps and the router +8.7 ps at FF (their own extraction, 0.980 ns),
-and the worst flat hold paths lie at the top's ports.
+has +7.4 ps and the router +8.4 ps at FF at sign-off, and the worst flat
+hold paths lie in the top.
 
 The spread check was seen to fail on a bad input: in the small case of
 tests/cases, a router whose register is clocked through eight buffers gives

@@ -36,6 +36,13 @@ touched. What each attempt showed and what changed:
 7   Hold at FF -75 to -148 ps on the global     Clock tree (below)
     routes, with the top's registers spread
     over 190 ps
+8   6 markers of M5 end-of-line and minimum     A 0.2 um strip of M5 closed to the router outside
+    area beside the router's M4 pins (the       each partition edge with M4 and M6 pins; the
+    routing check of sign-off); 273 inputs      top's inputs into a partition pin get a port
+    into the router's pins without a port       buffer like any other
+    buffer (electrical check)
+9   Hold -1.1 to -1.4 ps at FF on the           Hold ECO on the routed database (below)
+    extracted top and in the flat timing
 ==  ==========================================  ====================================================
 
 Clock tree
@@ -73,18 +80,18 @@ Result
 ------
 
 Setup at SS and hold at FF, in ps; estimated wires up to the global route,
-then the flow's extraction.
+then the flow's own extraction.
 
 ==========================  =====  ======  =======  =========
 Stage                       Clock  WNS     Hold FF  Instances
 ==========================  =====  ======  =======  =========
-placed                      0.980  -22.4   -9.6     9,266
-tree built                  0.943  -185.2  -34.1    9,562
-setup and hold repaired     0.943  +2.1    +12.0    9,255
-global route                0.943  +25.3   -59.0    9,255
-repaired on global routes   0.943  +20.8   +12.1    11,120
-extracted                   0.943  +50.5   +7.8     -
-extracted                   0.980  +64.2   +12.8    -
+placed, port buffers        0.980  -131.4  -9.9     9,625
+tree built                  0.943  -454.6  -35.6    9,940
+setup and hold repaired     0.943  -9.7    +12.0    9,545
+global route                0.943  +9.7    -61.2    9,545
+repaired on global routes   0.943  +11.3   +12.3    10,538
+extracted                   0.943  +39.4   -         -
+hold ECO, extracted         0.980  +58.4   +7.1     3 cells added
 ==========================  =====  ======  =======  =========
 
 The tree stage's balance, mean register arrival in ps (a partition's pin
@@ -93,19 +100,46 @@ arrival plus the insertion delay of its view):
 ======  =====  ======  ======  ======  ======  ======
 Corner  top    bank 0  bank 1  bank 2  bank 3  router
 ======  =====  ======  ======  ======  ======  ======
-SS      496.1  474.0   461.8   474.0   461.7   480.7
-FF      311.3  299.7   296.6   299.7   296.6   304.5
+SS      484.0  462.6   465.1   463.4   465.2   461.5
+FF      308.2  296.4   297.3   297.1   297.4   296.3
 ======  =====  ======  ======  ======  ======  ======
 
-The die is 339.12 x 223.56 um (1.52:1). Global routing ended with 681
-tracks over the adjusted capacity, most on M2 and M4 around (208.6, 116.3)
-to (210.9, 118.6) um, where the east channel meets the centre column, and
-none over the real capacity. Detailed routing left 6 markers after five
-calls, M5 spacing beside the router's east pins at x = 200.1 um. The GDS
-holds the partitions' own layouts.
+The die is 339.12 x 223.56 um (1.52:1). Detailed routing ended with no
+marker. The GDS holds the partitions' own layouts.
+
+Hold ECO
+--------
+
+The flow's hold figure of the routed top read -1.1 ps at FF, and the flat
+timing -1.4 ps on a scan input of ``u_regs``. ``make top-eco``
+(``flow/eco_hold.tcl``) extracts the routed top, puts a delay buffer in
+front of every end under 4 ps of hold at FF (function mode and with
+``scan_en`` free) and of every output port under 60 ps, locks every other
+cell, routes the changed nets incrementally and writes the signed-off
+database in ``build/top/eco/``::
+
+    hold ends at FF under 4.0 ps, or output ports under 60.0 ps: 3
+      u_regs.data_lo[9]$_SDFF_PP0_/SI 1.6 ps: hold_eco9185
+      apb_pslverr 48.5 ps: hold_eco9186
+      apb_pready 52.2 ps: hold_eco9187
+    detailed route markers after the ECO: 0
+    cells added: 3
+    extracted        period_ps  980  wns_ss_ps    58.4  hold_ff_ps     7.1
+
+Output ports take the wider margin because their budgets count from the
+register nearest the mean clock arrival, and a session with one corner
+(the flat timing, sign-off) picks another register of the pclk tree, whose
+registers spread over 67 ps at FF: ``apb_pslverr`` read +48.5 ps in the
+flow's session of two corners and -1.1 ps in the flat timing. A hold
+figure read after the constraints were read a second time in one session
+(-1.1 ps) was not reproduced by a fresh session (+7.1 ps), so the ECO
+reports from its first reading.
 
 Not run here
 ------------
 
-Sign-off of this layout is recorded in signoff-top-1, and the flat timing
-across the hierarchy in flat-1.
+Sign-off of the ECO's database is recorded in signoff-top-1, and the flat
+timing across the hierarchy in flat-1. A picture of the worst paths was not
+drawn: highlighting a path needs the layout viewer's selection, which the
+picture script cannot use without a display; the worst paths are given as
+report lines in the run records instead.
