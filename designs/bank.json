@@ -56,7 +56,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 35,
     "plusargs": [
       "+test=workload",
       "+test=latency",
