@@ -86,7 +86,8 @@ if {[dict size $ends]} {
   dict for {pin slack} $ends {
     set name [string map {[ \\[ ] \\]} $pin]
     if {[llength [get_ports -quiet $name]]} {
-      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports $name]] \
+      # a port's 10 fF load takes a stronger cell, or its slew passes 80 ps
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects [get_ports $name]] \
         -buffer_name hold_eco -net_name hold_eco_net]
     } else {
       set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
@@ -96,6 +97,34 @@ if {[dict size $ends]} {
     foreach iterm [[[ord::get_db_block] findInst [get_full_name $buffer]] getITerms] {
       if {[$iterm getNet] ne "NULL"} {
         lappend touched [$iterm getNet]
+      }
+    }
+  }
+
+  # An input that meets a register straight from the pin gets a port buffer
+  # too: the electrical check wants a buffer at every port (a partition's
+  # pin has its own), and the reset synchronizer's first stage took presetn
+  # unbuffered.
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk pclk} || $net eq "NULL"} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![string match BUF* [$master getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+        -buffer_name port_buffer -net_name port_net]
+      summary_line "  port buffer on [$bterm getName]: [get_full_name $buffer]"
+      foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend touched [$iterm getNet]
+        }
       }
     }
   }
