@@ -495,9 +495,12 @@ that qualifies it is asserted. The core's reset state is synchronized into
 Test
 ----
 
-Every flip-flop except the synchronizer stages is a scan flop. ASAP7 scan flops
-have no reset, so every reset in the RTL is synchronous, except in the reset
-synchronizers. There are nine chains at the top. Chains 0 to 7 each run
+Every flip-flop except the stages of the data synchronizers (``nrx_sync``)
+is a scan flop. ASAP7 scan flops have no reset, so every reset in the RTL is
+synchronous. The reset synchronizers have had no asynchronous clear since
+design review R18, so the scan swap takes their stages as well, and they lie
+on the chains; the first stage is never the last flop of a chain, and the
+crossing check accepts them. There are nine chains at the top. Chains 0 to 7 each run
 through a segment of the top's own ``clk`` flops, one router chain and two
 bank chains; chain 8 holds the ``pclk`` flops alone. No chain mixes ``clk``
 and ``pclk`` flops. In scan shift ``scan_en`` is 1 and every clock runs at
@@ -730,19 +733,23 @@ router and 99.1% and 99.0% in the top.
 Layout
 ~~~~~~
 
-Routed at 0.980 ns, the flow's own extraction (route-router-2, top-route-1
-and the bank of signoff-bank-3), setup at SS and hold at FF:
+Signed off at 0.980 ns, setup at SS and hold at FF, each level on its own
+with its port budgets (signoff-bank-3, signoff-router-1, signoff-top-1), and
+at 0.943 ns the flow's own extraction (route-router-2, top-route-1):
 
 ======  ==========  ==========  ==============  =============================
 Level   Setup       Hold        Setup 0.943 ns  Clock at the registers (SS)
 ======  ==========  ==========  ==============  =============================
-bank    +22.8 ps    +7.8 ps     +16.1 ps        186 to 221 ps, mean 198 ps
-router  +17.2 ps    +8.7 ps     -0.3 ps         192 to 203 ps, mean 197 ps
-top     +64.2 ps    +12.8 ps    +50.5 ps        see *Clock tree*
+bank    +23.4 ps    +7.4 ps     +16.1 ps        mean 188 ps, skew 27 ps
+router  +21.6 ps    +8.4 ps     -0.3 ps         mean 189 ps, skew 12 ps
+top     +53.7 ps    +10.6 ps    +39.4 ps        mean 459 ps, skew 78 ps
 ======  ==========  ==========  ==============  =============================
 
-Flat across the hierarchy (flat-1): +64.3 ps of setup at SS and +2.5 ps of
+Flat across the hierarchy (flat-1): +61.8 ps of setup at SS and +7.1 ps of
 hold at FF at 0.980 ns, +27.3 ps of setup at 0.943 ns, in both modes; the
-mean clock arrival at every partition's port registers lies within 30.4 ps
-of the top's registers at SS and 14.0 ps at FF. The bank's static drop is
-0.37% on VDD and 0.38% on VSS against its share of 1% (signoff-bank-2).
+mean clock arrival at every partition's port registers lies within 12.3 ps
+of the top's registers at SS and 4.9 ps at FF. Static drop is 0.38% in the
+bank and 0.28% in the router against each partition's share of 1%, and
+6.43% (VDD) and 4.77% (VSS) at the top against its 2%, fed at the chip's
+bump array (signoff-top-1): the top's M7 to M9 straps are too thin and
+sparse for the banks' power, and that item is open.

@@ -29,6 +29,8 @@ signoff-bank-2  bank      routed, fill   +29.4        0          +10.2  0 (1)   
 route-router-2  router    routed, fill   +17.2        0          +8.7   0 (1)     0      5,666 cells
 top-route-1     top       routed, ECO    +53.8        0          +7.1   0 (1)     0      1,228 own cells
 signoff-bank-3  bank      signed off     +23.4        0          +7.4   0 (1)     0      2,692 cells, 5,056 SRAM
+signoff-router-1 router   signed off     +21.6        0          +8.4   0 (1)     0      5,666 cells
+signoff-top-1   top       sign-off run   +53.7        0          +10.6  0 (1)     0      1,363 own cells
 flat-1          all       flat timing    +61.8        0          +7.1   -         -      -
 ==============  ========  =============  ===========  =========  =====  ========  =====  =========================
 
@@ -88,3 +90,12 @@ Function runs:
    * - bench-2
      - the testbench for the synchronized reset, receivers cleared with it and an early child; ``signoff run --only lock,design,bench,coverage,mutants`` at every level
      - every run passes; coverage bank and router 100%, top 99.1% and 99.0%; mutants bank 30/30 and 20/20, router 28/30 and 18/20, top 28/30 and 15/20; each new check fails on its bad input
+   * - mutants-4
+     - round-robin checks in ``backpressure``; ``signoff run --only mutants`` on the router and the top
+     - router 30/30 (one equivalent) and 19/20, top 28/30 and 17/20; router 98 and five top survivors stay, each with its reason
+   * - flat-1
+     - flat timing across the hierarchy, both modes, SS and FF, at 0.980 and 0.943 ns
+     - passes: setup +61.8 ps, hold +7.1 ps at 0.980 ns, setup +27.3 ps at 0.943 ns
+   * - signoff-bank-3, signoff-router-1, signoff-top-1
+     - ``signoff run --record`` in full on each level
+     - bank and router SIGNOFF PASS; the top passes every check but its static drop (7.88% against 2% at its edge pins, 6.43% at the bump array)
