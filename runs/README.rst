@@ -7,32 +7,32 @@ setup WNS and TNS at SS with estimated wires unless the stage says otherwise. Ov
 from a global route tried once on each placed level outside the flow
 (place-1) and from the route stage's global route (route-1 on).
 
-==============  ========  =============  ===========  =========  =====  ========  =====  =========================
-Run             Level     Stage reached  WNS (ps)     TNS (ps)   Hold   Overflow  DRC    Area (um2)
-==============  ========  =============  ===========  =========  =====  ========  =====  =========================
-synth-1         bank      synthesis      +33.3        0          -      -         -      6,962 with SRAMs
-synth-1         router    synthesis      +34.0        0          -      -         -      3,591
-synth-1         top       synthesis      -74.5        -74.5      -      -         -      471 own
-place-1         bank      placement      -5.9         -5.9       -      0         -      2,462 cells, 5,056 SRAM
-place-1         router    placement      -13.4        -152.9     -      0         -      4,281
-place-1         top       placement      -432.0       -1,514     -      0         -      818 own
-place-2         top       placement      -51.1        -102.1     -      -         -      -
-place-3         bank      placement      +11.4        0          -      -         -      2,485 cells, 5,056 SRAM
-place-3         router    placement      -9.1         -105.9     -      -         -      5,067
-place-3         top       placement      +4.5         0          -      -         -      1,171 own
-place-3b        bank      placement      +13.8        0          -      -         -      -
-place-3b        top       placement      -32.5        -64.9      -      -         -      -
-route-1         bank      routed, fill   +30.2        0          +6.6   0 (1)     2      2,713 cells, 5,056 SRAM
-route-2         bank      routed, fill   +22.8        0          +10.8  0 (1)     0      2,721 cells, 5,056 SRAM
-route-router-1  router    global route   -65.3        -12,678    +4.1   0 (1)     -      5,558 with taps
-signoff-bank-2  bank      routed, fill   +29.4        0          +10.2  0 (1)     0      2,722 cells, 5,056 SRAM
-route-router-2  router    routed, fill   +17.2        0          +8.7   0 (1)     0      5,666 cells
-top-route-1     top       routed, ECO    +53.8        0          +7.1   0 (1)     0      1,228 own cells
-signoff-bank-3  bank      signed off     +23.4        0          +7.4   0 (1)     0      2,692 cells, 5,056 SRAM
-signoff-router-1 router   signed off     +21.6        0          +8.4   0 (1)     0      5,666 cells
-signoff-top-1   top       sign-off run   +53.7        0          +10.6  0 (1)     0      1,363 own cells
-flat-1          all       flat timing    +61.8        0          +7.1   -         -      -
-==============  ========  =============  ===========  =========  =====  ========  =====  =========================
+================  ========  =============  ===========  =========  =====  ========  =====  =========================
+Run               Level     Stage reached  WNS (ps)     TNS (ps)   Hold   Overflow  DRC    Area (um2)
+================  ========  =============  ===========  =========  =====  ========  =====  =========================
+synth-1           bank      synthesis      +33.3        0          -      -         -      6,962 with SRAMs
+synth-1           router    synthesis      +34.0        0          -      -         -      3,591
+synth-1           top       synthesis      -74.5        -74.5      -      -         -      471 own
+place-1           bank      placement      -5.9         -5.9       -      0         -      2,462 cells, 5,056 SRAM
+place-1           router    placement      -13.4        -152.9     -      0         -      4,281
+place-1           top       placement      -432.0       -1,514     -      0         -      818 own
+place-2           top       placement      -51.1        -102.1     -      -         -      -
+place-3           bank      placement      +11.4        0          -      -         -      2,485 cells, 5,056 SRAM
+place-3           router    placement      -9.1         -105.9     -      -         -      5,067
+place-3           top       placement      +4.5         0          -      -         -      1,171 own
+place-3b          bank      placement      +13.8        0          -      -         -      -
+place-3b          top       placement      -32.5        -64.9      -      -         -      -
+route-1           bank      routed, fill   +30.2        0          +6.6   0 (1)     2      2,713 cells, 5,056 SRAM
+route-2           bank      routed, fill   +22.8        0          +10.8  0 (1)     0      2,721 cells, 5,056 SRAM
+route-router-1    router    global route   -65.3        -12,678    +4.1   0 (1)     -      5,558 with taps
+signoff-bank-2    bank      routed, fill   +29.4        0          +10.2  0 (1)     0      2,722 cells, 5,056 SRAM
+route-router-2    router    routed, fill   +17.2        0          +8.7   0 (1)     0      5,666 cells
+top-route-1       top       routed, ECO    +58.4        0          +7.1   0 (1)     0      1,363 own cells
+signoff-bank-3    bank      signed off     +23.4        0          +7.4   0 (1)     0      2,692 cells, 5,056 SRAM
+signoff-router-1  router    signed off     +21.6        0          +8.4   0 (1)     0      5,666 cells
+signoff-top-1     top       sign-off run   +53.7        0          +10.6  0 (1)     0      1,363 own cells
+flat-1            all       flat timing    +61.8        0          +7.1   -         -      -
+================  ========  =============  ===========  =========  =====  ========  =====  =========================
 
 (1) none over the real capacity. Over the adjusted capacity: route-1 233
 tracks on 154 edges, route-2 1 on one edge, route-router-1 3 on 3 edges,

@@ -64,7 +64,7 @@ and not yet read) and fail on ``receiver overrun`` when it passes 6 for a
 cluster or 8 for a link class.
 
 Bad inputs, ``make tb-faults``
------------------------------
+------------------------------
 
 mk/tb_faults.mk builds the bench into
 build/tb_faults, runs the three good variants, and then passes only if each

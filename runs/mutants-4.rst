@@ -1,5 +1,5 @@
 mutants-4: checks for the round-robin survivors
-=============================================
+===============================================
 
 Figures are on the frozen RTL; the testbench changes are in tb/nrx_tb.sv
 and tb/nrx_tb_tests.svh.
