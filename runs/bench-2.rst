@@ -73,17 +73,17 @@ bad variant fails with the message of the check meant to catch it:
 ======================================  =====================================  ==========================
 Bad input                               Run                                    Caught by
 ======================================  =====================================  ==========================
-receivers keep their words through the  ``+test=receiver_reset                 ``receiver overrun:
-reset and credit them when read         +receivers_keep=1``                    channel 0 holds 7 unread
-                                                                               words, its buffer has 6``
-child C sends steps 0 to 4 of g as      ``+test=early_child +child_early=1``   ``false step_done: tag 0
+receivers keep their words through the  +test=receiver_reset                   receiver overrun:
+reset and credit them when read         +receivers_keep=1                      channel 0 holds 7 unread
+                                                                               words, its buffer has 6
+child C sends steps 0 to 4 of g as      +test=early_child +child_early=1       false step_done: tag 0
 soon as it gets each final word                                                pulsed in step 0 at cycle
                                                                                987, group 412 resolved
                                                                                2 times and group 415 0
-                                                                               times``
-ready and out_valid gated by the        ``reset_phase`` on rtl/ with           ``control output changed
+                                                                               times
+ready and out_valid gated by the        reset_phase on rtl/ with               control output changed
 asynchronously asserted reset           tests/cases/reset_gate_async.patch     at ... 0.930 ns after the
-                                                                               last rising clk edge``
+                                                                               last rising clk edge
 ======================================  =====================================  ==========================
 
 The patch restores the old reset synchronizer (asynchronous assertion), the

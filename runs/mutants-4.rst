@@ -120,7 +120,7 @@ Open items
 ----------
 
 - The bench now takes 31.0 s under tb/run.sh; design.json and
-  designs/*.json give it 35 s.
+  ``designs/*.json`` give it 35 s.
 - Only the ``mutants`` group was run at each level here. The bench,
   coverage and gate-level groups run with these checks in signoff-top-1;
   the bank's and the router's whole runs (signoff-bank-3, signoff-router-1)
