@@ -98,14 +98,14 @@ that commit, in build/tb_cases/old_rtl) was built with
 ``NRX_RTL=build/tb_cases/old_rtl NRX_BUILD=build/tb_cases/old_bench tb/run.sh
 core_reset reset_phase receiver_reset early_child``.
 
-===============  ============================  ====================
-Run              RTL 205bb5c (async gate)      RTL 258988b (now)
-===============  ============================  ====================
-core_reset       FAIL, 7 errors, one per reset  PASS
-reset_phase      FAIL, 5 errors                 PASS
-receiver_reset   FAIL, 1 error                  PASS
-early_child      PASS                           PASS
-===============  ============================  ====================
+===============  ==============================  ====================
+Run              RTL 205bb5c (async gate)        RTL 258988b (now)
+===============  ==============================  ====================
+core_reset       FAIL, 7 errors, one per reset   PASS
+reset_phase      FAIL, 5 errors                  PASS
+receiver_reset   FAIL, 1 error                   PASS
+early_child      PASS                            PASS
+===============  ==============================  ====================
 
 Every failure on the old RTL is the phase check, for example::
 
