@@ -143,7 +143,7 @@ total          25.5    30.2
 
 "before" is the bench as it stood on RTL 258988b, where core_reset failed
 with 14 errors on the old rule (ready falling as ``rst_n`` asserts). The
-bench's ``seconds`` in design.json and designs/*.json is now 30.
+bench's ``seconds`` in design.json and ``designs/*.json`` was then 30 (35 since mutants-4).
 
 Sign-off
 --------
