@@ -36,7 +36,7 @@ flat-1            all       flat timing    +61.8        0          +7.1   -     
 
 (1) none over the real capacity. Over the adjusted capacity: route-1 233
 tracks on 154 edges, route-2 1 on one edge, route-router-1 3 on 3 edges,
-route-router-2 5 on 5 edges, top-route-1 681 around the junction of the
+route-router-2 5 on 5 edges, top-route-1 1,092 around the junction of the
 east channel and the centre column. From signoff-bank-2 on, the WNS and
 hold are sign-off's (SS and FF, 0.980 ns) where a sign-off run exists, and
 the flow's own extraction otherwise (route-router-2, top-route-1); flat-1

@@ -104,8 +104,11 @@ SS      484.0  462.6   465.1   463.4   465.2   461.5
 FF      308.2  296.4   297.3   297.1   297.4   296.3
 ======  =====  ======  ======  ======  ======  ======
 
-The die is 339.12 x 223.56 um (1.52:1). Detailed routing ended with no
-marker. The GDS holds the partitions' own layouts.
+The die is 339.12 x 223.56 um (1.52:1). Global routing ended with 1,092
+tracks over the adjusted capacity, most on M2 and M4 around (208.6, 104.9)
+to (210.9, 107.2) um, where the east channel meets the centre column, and
+none over the real capacity; detailed routing ended with no marker. The GDS
+holds the partitions' own layouts.
 
 Hold ECO
 --------
