@@ -63,7 +63,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. A level is signed off only when
 
 | Command | What it does |
 |---|---|
-| `make check` | the landing checks, and the project's test command: the reference model's tests, the bank through placement with its floorplan, scan and landing checks and the equivalence of its placed netlist, the four-state check, each own check on its bad input, and the testbench, coverage and mutants at every level through `signoff`, and the early constraint checks of every level; 2,422 s on a clean clone of commit 286c437, twice the 20 minutes aimed at, most of it the mutant and coverage runs |
+| `make check` | the landing checks, and the project's test command: the reference model's tests, the bank through placement with its floorplan, scan and landing checks and the equivalence of its placed netlist, the four-state check, each own check on its bad input, and the testbench, coverage and mutants at every level through `signoff`, and the early constraint checks of every level; 2,348 s on a clean clone of commit 02468be, twice the 20 minutes aimed at, most of it the mutant and coverage runs |
 | `make signoff` | every level from a clean checkout to GDS, the top's hold ECO and every level's views, the sign-off command on the bank, the router and the top, then the flat timing, utilization, SLVT share, channel, scan shift and four-state scripts; it ends with a summary of every step |
 | `make LEVEL-final`, `make top-eco`, `make LEVEL-views` | one level through its layout stages, the top's hold ECO, a level's views (LEF, Liberty at each corner, netlist, SPEF, SDC) in `build/LEVEL/views/` |
 | `make signoff-flat` | flat timing across the hierarchy in both modes at SS and FF |
