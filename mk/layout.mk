@@ -17,6 +17,7 @@ router_TOP := nrx_router
 top_TOP := nrx_top
 top_BLOCKS := bank router
 top_CTS_FILES := flow/top_clock.tcl
+top_FLOORPLAN_FILES := flow/top_pdn.tcl
 
 LAYOUT_COMMON := flow/setup.tcl flow/query.tcl flow/timing.tcl
 
@@ -42,7 +43,7 @@ $(1)_SDC ?= constraints/$(1).sdc
 $(1)_LAYOUT := build/$(1)/layout
 
 $$($(1)_LAYOUT)/floorplan.hash: $$($(1)_NETLIST) $$($(1)_SDC) $(LAYOUT_COMMON) flow/floorplan.tcl \
-    flow/$(1)_floorplan.tcl flow/$(1)_pins.tcl flow/scan_swap.tcl flow/pdn.tcl \
+    flow/$(1)_floorplan.tcl flow/$(1)_pins.tcl flow/scan_swap.tcl flow/pdn.tcl $($(1)_FLOORPLAN_FILES) \
     $(foreach block,$($(1)_BLOCKS),build/$(block)/views/views.hash)
 	$$(hash_stamp)
 
