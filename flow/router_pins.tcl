@@ -23,7 +23,59 @@ set_io_pin_constraint -pin_names {link_*} -region [edge_span right 0.42 0.58]
 set_io_pin_constraint -pin_names {fwd7_* ret7_*} -region [edge_span right 0.16 0.32]
 set_io_pin_constraint -pin_names {fwd6_* ret6_*} -region [edge_span right 0.0 0.16]
 
-set_io_pin_constraint -pin_names {cluster0_* cluster1_* cluster2_* cluster3_*} -region top:*
-set_io_pin_constraint -pin_names {cluster4_* cluster5_* cluster6_* cluster7_*} -region bottom:*
+# Each cluster port takes a quarter of its edge, in the exchange's pin
+# order and two M5 tracks apart, so that the top's cluster pins stand
+# straight above or below these. A group of pins can't span the M5 straps,
+# so the tracks are counted out here, clear of the straps.
+source $flow_dir/cluster_pins.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m5 [[ord::get_db_tech] findLayer M5]
+set strap_boxes {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire getTechLayer] eq $m5} {
+        lappend strap_boxes [list [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+}
+set clearance [expr {round(0.036 * $dbu)}]
+set tracks {}
+foreach x [[$block findTrackGrid $m5] getGridX] {
+  set free 1
+  foreach box $strap_boxes {
+    if {$x > [lindex $box 0] - $clearance && $x < [lindex $box 1] + $clearance} {
+      set free 0
+      break
+    }
+  }
+  if {$free} {
+    lappend tracks $x
+  }
+}
+for {set quarter 0} {$quarter < 4} {incr quarter} {
+  set start [expr {round($quarter * $core_width / 4 * $dbu)}]
+  set end [expr {round(($quarter + 1) * $core_width / 4 * $dbu)}]
+  set slots {}
+  set last -1000000
+  foreach x $tracks {
+    if {$x > $start + $clearance && $x < $end - $clearance && $x - $last >= round(0.096 * $dbu)} {
+      lappend slots $x
+      set last $x
+    }
+  }
+  foreach {edge cluster y} [list north $quarter $core_height south [expr {$quarter + 4}] 0.0] {
+    set names [cluster_pin_order $cluster]
+    if {[llength $slots] < [llength $names]} {
+      error "cluster $cluster: [llength $slots] free M5 tracks for [llength $names] pins"
+    }
+    set first [expr {([llength $slots] - [llength $names]) / 2}]
+    foreach name $names x [lrange $slots $first [expr {$first + [llength $names] - 1}]] {
+      place_pin -pin_name $name -layer M5 -location [list [expr {double($x) / $dbu}] $y] -force_to_die_boundary
+    }
+  }
+}
 
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks

@@ -17,7 +17,8 @@ router_TOP := nrx_router
 top_TOP := nrx_top
 top_BLOCKS := bank router
 top_CTS_FILES := flow/top_clock.tcl
-top_FLOORPLAN_FILES := flow/top_pdn.tcl
+top_FLOORPLAN_FILES := flow/top_pdn.tcl flow/cluster_pins.tcl
+router_FLOORPLAN_FILES := flow/cluster_pins.tcl
 
 LAYOUT_COMMON := flow/setup.tcl flow/query.tcl flow/timing.tcl
 
