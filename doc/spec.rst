@@ -648,10 +648,59 @@ Partitions have M1 rails and M5 and M6 straps at a 5.4 um pitch, with their
 supply pins on M6. The M5 straps are counted from the west end of the rows,
 which in the bank lies beside the SRAM block, and the bank's rails are doubled
 on M2. SRAM power pins on M4 are reached by M5 straps across each macro. The
-top adds M8 and M9 straps over the whole die, joined to the partitions' M6
-straps. The 3% IR-drop limit is shared: 2% at the top and 1% in each
-partition, since their drops add. For IR analysis a 128x64 SRAM draws 1.5 mW
-and a 256x64 SRAM 2.5 mW.
+3% IR-drop limit is shared: 2% at the top and 1% in each partition, since
+their drops add. For IR analysis a 128x64 SRAM draws 1.5 mW and a 256x64 SRAM
+2.5 mW.
+
+The top's grid joins the partitions' M6 pins to the chip's bump array. The
+drop limits rest on the sign-off command's load, which adds those SRAM
+figures to each SRAM view's own power: 78.5 mW of SRAM power in each bank,
+where the figures alone give 22 mW. The whole exchange then draws 350 mW at
+TT in the sustained workload (signoff-top-1), 500 mA from 0.7 V: 120 mA in
+each bank, 16 mA in the router and 3 mA in the top's own logic. Nearly all
+of a bank's current is drawn over its SRAM columns, 71.5 x 106.92 um, at
+about 15 uA/um2.
+
+The chip must feed the exchange from its bump array over the die:
+
+- a bump of each supply every 43.2 um in both directions, VDD and VSS
+  bumps in a checkerboard, 30.5 um apart;
+- pads of 15 um, landing on every M9 strap of their supply that they cover.
+
+The array is centred on the die, which gives 40 bumps of each supply. Fed at
+the die's edge pins instead, the drop is several times the limit (see
+*Measured figures*), so the exchange can't be fed from its sides.
+
+The grid is sized from the drop allowed on each part of the path, with the
+kit's resistances (0.401 ohm a square on M7, and the same taken for M8 and
+M9; 8.2 ohm a cut on V6 and V7, 6.3 on V8):
+
+=============  ======  =================================================
+Part           Share   Design
+=============  ======  =================================================
+M8/M9 mesh     1.0%    straps 1.8 um wide, 1.4 um apart, 6.4 um pitch for
+                       each supply, on both layers
+M7             0.3%    straps 0.544 um wide every 10.8 um for each supply
+Vias           0.3%    V6 arrays at every crossing of an M7 strap with a
+                       partition's M6 pin, V7 and V8 arrays at every
+                       crossing
+Margin         0.4%
+=============  ======  =================================================
+
+The mesh's sheet resistance for each supply is 0.401 x 6.4 / 1.8 = 1.43 ohm
+a square. A bump's share of a bank's SRAM current, 27 mA over its 43.2 um
+cell, spreads from a pad of about 8.5 um radius to the cell's equivalent
+radius of 24.4 um, which drops (27 mA x 1.43 / 2 pi) x (ln(24.4 / 8.5) - 0.5)
+= 3.4 mV, 0.5% of the supply. The old mesh (1.6 um straps every 21.6 um,
+5.4 ohm a square, fed at one point a bump) dropped about four times as
+much, which the run of the first pass showed (signoff-top-1). An M7 strap
+carries 160 uA/um over the SRAMs and is fed from M8 straps 6.4 um apart, so
+it drops 160 uA x 0.737 ohm/um x 6.4^2 / 8 = 0.6 mV. A V6 array of 28 cuts (4 x 7)
+takes the current of 58 um2, 0.9 mA, and drops 0.3 mV. M8 and M9 carry only
+the grid, so they may take 56% of their tracks. The straps stay below
+1.805 um, above which the deck wants two cuts at each via, and keep the
+1.0 um spacing of wide metal. M7 keeps the straps of the first pass, so the
+channels' tracks for the top's routing are unchanged.
 
 Measured figures
 ----------------

@@ -1,0 +1,1 @@
+# no feed points: the supplies are fed at the top's edge pins
