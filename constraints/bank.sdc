@@ -69,14 +69,14 @@ proc budget {share patterns} {
 budget 0.70 {fwd* ret* cfg_* done* err* sweep_done}
 budget 0.70 {scan_en scan_in* scan_out*}
 
-# core reset from the top's synchronizer, whose rise is timed like any lane input
+# core reset from the top's synchronizer, both edges timed like any lane input
 budget 0.70 {rst_n}
 set gated [get_ports -filter "direction == output" {*_ready *valid}]
 
 # The ready and valid outputs pass an AND with rst_n. When rst_n rises, the registers behind the AND
-# stay cleared for one more edge, because they are reset by copies of rst_n one and two edges later,
+# are still cleared at the next two edges, because they are reset by a copy of rst_n two edges later,
 # so the rise has two cycles to reach these outputs. The fall may take two cycles as well, because
 # every register that takes these outputs is reset by then.
 set_multicycle_path -setup 2 -from [get_ports rst_n] -to $gated
-# the hold check of that rise stays at the launching edge
+# the hold check of both edges stays at the launching edge
 set_multicycle_path -hold 1 -from [get_ports rst_n] -to $gated

@@ -123,7 +123,7 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # resets
 # rst_n and presetn are asynchronous and reach only the first stages of the reset synchronizers,
 # so each has a bound and no hold check. rst_n crosses the die to the link pins' own synchronizer
-# and has a whole period, since the two may release a cycle apart in any case. presetn has half
+# and has a whole period, since the two may assert and release a cycle apart in any case. presetn has half
 # of its period.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
 set_max_delay -ignore_clock_latency -from [get_ports presetn] [expr {round(0.5 * $apb_period)}]
@@ -132,13 +132,13 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # core reset through the banks
 # The banks' ready and valid outputs pass an AND with their rst_n, and the registers behind it stay
 # cleared for two edges after rst_n rises, so the release has two cycles through those outputs. The
-# fall may take two cycles as well, since the router and the loader that take those outputs are
-# reset by then.
+# fall may take two cycles as well, since the router, the loader and the step and drop counters that
+# take those outputs are reset by then.
 set reset_pins [get_pins -quiet {u_bank*/rst_n}]
 set gated_pins [get_pins -quiet {u_bank*/cfg_ready u_bank*/cfg_rvalid u_bank*/ret*_valid
     u_bank*/done*_valid u_bank*/err*_valid}]
 if {[llength $reset_pins] && [llength $gated_pins]} {
     set_multicycle_path -setup 2 -through $reset_pins -through $gated_pins
-    # the hold check of that release stays at the launching edge
+    # the hold check of both edges stays at the launching edge
     set_multicycle_path -hold 1 -through $reset_pins -through $gated_pins
 }

@@ -287,12 +287,12 @@ operation is answered by exactly one ``cfg_rvalid`` pulse, in order.
 ``cfg_rvalid`` for a write means that every later operation and
 contribution sees the written word.
 
-Every output of both partitions comes from a register, apart from the ready
-and valid outputs, which also pass an AND with ``rst_n``. Every input goes to
-a register, apart from ``rst_n`` and the router's cluster and link inputs,
-whose valid and lane bits pass the ingress queue's lane decode (about ten
-gates) before its rank registers; those ports have 45% and 35% of the period
-inside the router.
+Every output of both partitions comes from a register. The bank's ready and
+valid outputs also pass an AND with ``rst_n``, and the router's pass an AND
+with its local reset register, which takes ``rst_n`` at the next edge. Every
+input goes to a register, the router's cluster inputs to the ingress queue's
+port register. Inside the router the cluster ports have 45% of the period,
+the link's valid and data inputs 50% and its other ports 35%.
 
 Bits that the partitions drive as constants: the router's ``fwdK_data[2:0]``
 (the lane number), bit 63 of every output word, and bit 62 of cluster output
