@@ -6,7 +6,7 @@ TB_FAULTS_DIR := build/tb_faults
 TB_FAULT_PATCH := tests/cases/reset_gate_async.patch
 tb_fault_bench := $(TB_FAULTS_DIR)/bench/obj/bench +verilator+seed+1 +period_ns=0.98
 
-.PHONY: tb-faults
+.PHONY: tb-faults tb-faults-bench tb-faults-async
 
 # A bad run passes this target only by failing with the message of the check that it is meant to
 # trip, so that a run that fails for another reason is not taken as a catch. The message is looked
@@ -18,9 +18,14 @@ define tb_fault_expect
 	@echo "$(3) fails as it should"
 endef
 
-tb-faults: tb/run.sh tb/nrx_tb.sv tb/nrx_tb_pkg.sv tb/nrx_tb_plans.svh tb/nrx_tb_tests.svh $(TB_FAULT_PATCH)
-	@rm -rf $(TB_FAULTS_DIR)
-	@mkdir -p $(TB_FAULTS_DIR)/async
+# the two builds of the testbench, one on the patched RTL, run side by side
+tb-faults: tb-faults-bench tb-faults-async
+
+tb_fault_sources := tb/run.sh tb/nrx_tb.sv tb/nrx_tb_pkg.sv tb/nrx_tb_plans.svh tb/nrx_tb_tests.svh
+
+tb-faults-bench: $(tb_fault_sources)
+	@rm -rf $(TB_FAULTS_DIR)/bench $(TB_FAULTS_DIR)/receivers_keep.log $(TB_FAULTS_DIR)/child_early.log
+	@mkdir -p $(TB_FAULTS_DIR)
 
 # good variants
 	NRX_BUILD=$(TB_FAULTS_DIR)/bench tb/run.sh receiver_reset early_child reset_phase
@@ -32,6 +37,9 @@ tb-faults: tb/run.sh tb/nrx_tb.sv tb/nrx_tb_pkg.sv tb/nrx_tb_plans.svh tb/nrx_tb
 	$(call tb_fault_expect,$(tb_fault_bench) +test=early_child +child_early=1,$(TB_FAULTS_DIR)/child_early.log,a child chip that starts early,false step_done)
 
 # ready and out_valid gated by the reset as it asserts
+tb-faults-async: $(tb_fault_sources) $(TB_FAULT_PATCH)
+	@rm -rf $(TB_FAULTS_DIR)/async
+	@mkdir -p $(TB_FAULTS_DIR)/async
 	cp -r rtl $(TB_FAULTS_DIR)/async/
 	patch -s -p1 -d $(TB_FAULTS_DIR)/async < $(TB_FAULT_PATCH)
 	$(call tb_fault_expect,NRX_RTL=$(TB_FAULTS_DIR)/async/rtl NRX_BUILD=$(TB_FAULTS_DIR)/async/bench tb/run.sh reset_phase,$(TB_FAULTS_DIR)/async/run.log,the asynchronous reset gate,control output changed at,$(TB_FAULTS_DIR)/async/bench/run.reset_phase.log)
