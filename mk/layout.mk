@@ -150,14 +150,18 @@ layout-check: $(foreach level,$(LAYOUT_LEVELS),build/$(level)/layout/place.odb)
 	  --layout build/$(level)/layout --flow flow \
 	  $(foreach block,$($(level)_BLOCKS),--lef build/$(block)/views/$($(block)_TOP).lef) &&) true
 
-# the landing checks seen to fail: a clock on a missing port leaves every
-# endpoint unconstrained, and a false path from a missing port matches nothing
+# the landing checks seen to fail, each with its own message: a clock on a
+# missing port leaves every endpoint unconstrained, and a false path from a
+# missing port matches nothing
 .PHONY: gate-check-faults
 gate-check-faults: build/bank/layout/place.odb
-	@for sdc in tests/cases/bank_no_clock.sdc tests/cases/bank_unmatched.sdc; do \
+	@for case in "bank_no_clock.sdc:FAIL unconstrained endpoints" "bank_unmatched.sdc:FAIL constraints that match nothing"; do \
+	  sdc=tests/cases/$${case%%:*}; message=$${case#*:}; \
 	  if $(MAKE) --no-print-directory bank-gate bank_GATE_SDC=$$sdc > build/bank/layout/gate_fault.log 2>&1; then \
 	    echo "FAIL gate check passed with $$sdc"; exit 1; \
-	  else echo "gate check fails as it should with $$sdc"; fi; \
+	  elif grep -q "$$message" build/bank/layout/gate_fault.log; then \
+	    echo "gate check fails as it should with $$sdc: $$message"; \
+	  else echo "FAIL gate check with $$sdc failed without '$$message'"; tail -5 build/bank/layout/gate_fault.log; exit 1; fi; \
 	done
 
 # views of each level for the level above and for hand-off: abstract,
