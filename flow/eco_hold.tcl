@@ -28,9 +28,10 @@ proc summary_line {line} {
 # -1.1 ps in the flat timing.
 set margin 4.0
 set port_margin 60.0
+set input_margin 20.0
 set block [ord::get_db_block]
-proc hold_ends {margin port_margin} {
-  with_output_to_variable text {report_checks -corner ff -path_delay min -format end -slack_max $port_margin \
+proc hold_ends {corner margin port_margin} {
+  with_output_to_variable text {report_checks -corner $corner -path_delay min -format end -slack_max $port_margin \
     -group_path_count 400 -endpoint_path_count 1}
   set ends {}
   foreach line [split $text "\n"] {
@@ -43,16 +44,47 @@ proc hold_ends {margin port_margin} {
   }
   return $ends
 }
-set ends [hold_ends $margin $port_margin]
-unset_case_analysis [get_ports scan_en]
-dict for {pin slack} [hold_ends $margin $port_margin] {
-  if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
-    dict set ends $pin $slack
+
+# Ends reached from an input port take a margin too: their budget counts
+# from the register nearest the mean clock arrival, which a session with
+# one corner picks apart from this one, and sign-off read a link input to
+# the link adapter's skid register 14 ps worse at FF than this session
+# (signoff-top-2). Those ends are also read at SS, where the registers by
+# the east mouth are clocked later than the mean.
+proc input_ends {corner margin} {
+  with_output_to_variable text {report_checks -corner $corner -path_delay min -format end -slack_max $margin \
+    -from [all_inputs] -group_path_count 400 -endpoint_path_count 1}
+  set ends {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+) \((\S+)\)\s+[0-9.-]+\s+[0-9.-]+\s+(-?[0-9.]+)} $line -> pin kind slack] && $kind ne "output"} {
+      dict set ends $pin $slack
+    }
+  }
+  return $ends
+}
+
+proc merge_ends {ends more} {
+  dict for {pin slack} $more {
+    if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
+      dict set ends $pin $slack
+    }
+  }
+  return $ends
+}
+
+set ends {}
+foreach scan_free {0 1} {
+  if {$scan_free} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  set ends [merge_ends $ends [hold_ends ff $margin $port_margin]]
+  foreach corner {ff ss} {
+    set ends [merge_ends $ends [input_ends $corner $input_margin]]
   }
 }
 set_case_analysis 0 [get_ports scan_en]
-summary_line [format "hold ends at FF under %.1f ps, or output ports under %.1f ps: %d" $margin $port_margin \
-  [dict size $ends]]
+summary_line [format "hold ends at FF under %.1f ps, output ports under %.1f ps, ends from input ports under %.1f ps: %d" \
+  $margin $port_margin $input_margin [dict size $ends]]
 
 proc cell_count {} {
   set count 0
@@ -128,6 +160,35 @@ if {[dict size $ends]} {
       }
     }
   }
+
+  # Scan enable nets are held constant in function mode, so repair after
+  # the tree left some that span the die with a weak driver (0.37 ns at the
+  # loader's SE pins against 0.32 at SS, signoff-top-2). With scan_en free,
+  # repair takes their slews, and every cell that it adds or resizes is
+  # placed and routed again; repair also buffers the long wires that it finds.
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  set repaired 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    incr repaired
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend touched [$iterm getNet]
+      }
+    }
+  }
+  summary_line "cells added or resized by slew repair: $repaired"
+
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
