@@ -28,7 +28,7 @@ proc summary_line {line} {
 # -1.1 ps in the flat timing.
 set margin 4.0
 set port_margin 60.0
-set input_margin 20.0
+set input_margin [dict create ss 40.0 ff 25.0]
 set block [ord::get_db_block]
 proc hold_ends {corner margin port_margin} {
   with_output_to_variable text {report_checks -corner $corner -path_delay min -format end -slack_max $port_margin \
@@ -47,10 +47,9 @@ proc hold_ends {corner margin port_margin} {
 
 # Ends reached from an input port take a margin too: their budget counts
 # from the register nearest the mean clock arrival, which a session with
-# one corner picks apart from this one, and sign-off read a link input to
-# the link adapter's skid register 14 ps worse at FF than this session
-# (signoff-top-2). Those ends are also read at SS, where the registers by
-# the east mouth are clocked later than the mean.
+# one corner and sign-off's extraction pick apart from this one. Sign-off
+# read a link input into the link adapter's skid register 26 ps worse at SS
+# and 14 ps worse at FF than this session (signoff-top-2).
 proc input_ends {corner margin} {
   with_output_to_variable text {report_checks -corner $corner -path_delay min -format end -slack_max $margin \
     -from [all_inputs] -group_path_count 400 -endpoint_path_count 1}
@@ -78,13 +77,13 @@ foreach scan_free {0 1} {
     unset_case_analysis [get_ports scan_en]
   }
   set ends [merge_ends $ends [hold_ends ff $margin $port_margin]]
-  foreach corner {ff ss} {
-    set ends [merge_ends $ends [input_ends $corner $input_margin]]
+  dict for {corner corner_margin} $input_margin {
+    set ends [merge_ends $ends [input_ends $corner $corner_margin]]
   }
 }
 set_case_analysis 0 [get_ports scan_en]
-summary_line [format "hold ends at FF under %.1f ps, output ports under %.1f ps, ends from input ports under %.1f ps: %d" \
-  $margin $port_margin $input_margin [dict size $ends]]
+summary_line [format "hold ends at FF under %.1f ps, output ports under %.1f ps, ends from input ports under %.1f ps at SS and %.1f at FF: %d" \
+  $margin $port_margin [dict get $input_margin ss] [dict get $input_margin ff] [dict size $ends]]
 
 proc cell_count {} {
   set count 0
