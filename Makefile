@@ -21,6 +21,7 @@ all: check
 -include mk/model.mk
 -include mk/layout.mk
 -include mk/checks.mk
+-include mk/eco.mk
 -include mk/signoff.mk
 -include mk/tb_faults.mk
 

@@ -1,55 +1,122 @@
-# sign-off from a clean checkout: every level to GDS and its views, the
-# sign-off command on each level, then the project's own scripts; a step
-# that fails is recorded and the run goes on, and the summary decides
+# sign-off from a clean checkout, for both revisions: the base at 0.980 ns
+# and the timing ECO at 0.943 ns. Every level goes to GDS and its views, the
+# sign-off command runs on each, then flat timing and the project's own
+# scripts. Steps go side by side as their inputs allow; a step that fails
+# leaves those after it unrun, the others go on, and the summary decides.
 
 SIGNOFF_DIR := build/signoff
+SIGNOFF_STEPS := $(SIGNOFF_DIR)/steps
 SIGNOFF_LOGS := $(SIGNOFF_DIR)/logs
 SIGNOFF_SUMMARY := $(SIGNOFF_DIR)/summary.txt
-FLAT_DIR := $(SIGNOFF_DIR)/flat
+SIGNOFF_JOBS ?= 4
+SIGNOFF_RUN_CORES ?= 4
 FLAT_THREADS ?= 4
 FLAT_MODES := func shift
 FLAT_CORNERS := ss ff
 
-# the integrator's views of each level: LEF, Liberty and SPEF
-SIGNOFF_VIEWS := $(foreach level,bank router top,build/$(level)/views/stamp)
+# databases, views, configuration and clock of each revision
+base_def_bank := build/bank/layout/final.def
+base_def_router := build/router/layout/final.def
+base_def_top := build/top/eco/final.def
+base_views = build/$(1)/views
+base_config = signoff/$(1).toml
+base_name = $(1)
+base_period := 980
+eco_def_bank := build/bank/eco943/final.def
+eco_def_router := build/router/eco943/final.def
+eco_def_top := build/top/eco943/final.def
+eco_views = build/$(1)/eco943/views
+eco_config = signoff/$(1)_eco.toml
+eco_name = $(1)_eco
+eco_period := 943
 
-# $(call signoff_step,NAME,COMMAND): one line of the summary
-signoff_step = echo "signoff step $(1)"; \
-  if { $(2); } > $(SIGNOFF_LOGS)/$(1).log 2>&1; then echo "PASS $(1)" >> $(SIGNOFF_SUMMARY); \
-  else echo "FAIL $(1), see $(SIGNOFF_LOGS)/$(1).log" >> $(SIGNOFF_SUMMARY); tail -5 $(SIGNOFF_LOGS)/$(1).log; fi
+# $(call step,NAME,COMMAND): the step's log, and its verdict in a file of its own
+step = mkdir -p $(SIGNOFF_STEPS) $(SIGNOFF_LOGS); rm -f $(SIGNOFF_STEPS)/$(1); echo "signoff step $(1)"; \
+  if { $(2); } > $(SIGNOFF_LOGS)/$(1).log 2>&1; then echo "PASS $(1)" > $(SIGNOFF_STEPS)/$(1); \
+  else echo "FAIL $(1), see $(SIGNOFF_LOGS)/$(1).log" > $(SIGNOFF_STEPS)/$(1); tail -5 $(SIGNOFF_LOGS)/$(1).log; exit 1; fi
 
-.PHONY: signoff signoff-flat signoff-utilization signoff-vt-share signoff-channels signoff-faults-own
+# The command runs with --release where signoff/pending holds no row of the
+# configuration's name.
+release_flag = $(if $(shell grep -s '^$(1):' signoff/pending),,--release)
 
-# The partitions' views must exist before the top is built, since the top is
-# placed and timed on them. Levels are built and signed off one at a time.
+SIGNOFF_ORDER := $(foreach rev,base eco,layout-$(rev)-bank layout-$(rev)-router layout-$(rev)-top \
+  signoff-$(rev)-bank signoff-$(rev)-router signoff-$(rev)-top flat-$(rev) utilization-$(rev) slvt-share-$(rev) \
+  channels-$(rev) scan-shift-$(rev)-bank scan-shift-$(rev)-router scan-shift-$(rev)-top) \
+  grid-frozen-bank grid-frozen-router grid-frozen-top fourstate
+
+.PHONY: signoff signoff-steps signoff-flat signoff-utilization signoff-vt-share signoff-channels signoff-faults-own
+
 signoff:
-	@rm -rf $(SIGNOFF_LOGS) $(SIGNOFF_SUMMARY)
-	@mkdir -p $(SIGNOFF_LOGS)
-	@$(call signoff_step,layout-bank,$(MAKE) --no-print-directory bank-final)
-	@$(call signoff_step,layout-router,$(MAKE) --no-print-directory router-final)
-	@$(call signoff_step,views-bank,$(MAKE) --no-print-directory build/bank/views/stamp)
-	@$(call signoff_step,views-router,$(MAKE) --no-print-directory build/router/views/stamp)
-	@$(call signoff_step,layout-top,$(MAKE) --no-print-directory top-eco)
-	@$(call signoff_step,views-top,$(MAKE) --no-print-directory build/top/views/stamp)
-	@$(foreach level,bank router top,$(call signoff_step,signoff-$(level),$(SIGNOFF) run signoff/$(level).toml --out $(SIGNOFF_DIR)/$(level));)
-	@$(call signoff_step,flat-timing,$(MAKE) --no-print-directory signoff-flat)
-	@$(call signoff_step,utilization,$(MAKE) --no-print-directory signoff-utilization)
-	@$(call signoff_step,slvt-share,$(MAKE) --no-print-directory signoff-vt-share)
-	@$(call signoff_step,channels,$(MAKE) --no-print-directory signoff-channels)
-	@$(foreach level,$(SCAN_LEVELS),$(call signoff_step,scan-shift-$(level),$(MAKE) --no-print-directory scan-shift-$(level) SCAN_STAGE=final);)
-	@$(call signoff_step,fourstate,$(MAKE) --no-print-directory fourstate-check)
+	@rm -rf $(SIGNOFF_STEPS) $(SIGNOFF_LOGS) $(SIGNOFF_SUMMARY)
+	-@$(MAKE) --no-print-directory --keep-going --jobs=$(SIGNOFF_JOBS) signoff-steps
+	@for name in $(SIGNOFF_ORDER); do \
+	  if [ -f $(SIGNOFF_STEPS)/$$name ]; then cat $(SIGNOFF_STEPS)/$$name; \
+	  else echo "FAIL $$name, not run: a step before it failed"; fi; \
+	done > $(SIGNOFF_SUMMARY)
 	@echo "sign-off summary"
 	@cat $(SIGNOFF_SUMMARY)
 	@if grep -q '^FAIL' $(SIGNOFF_SUMMARY); then echo "make signoff: $$(grep -c '^FAIL' $(SIGNOFF_SUMMARY)) steps failed"; exit 1; fi
 	@echo "make signoff: every step passed"
 
-# flat timing, one session for each mode and corner
-# Paths and CLK_PERIOD come from the environment (FLAT_* in flow/flat_timing.tcl).
+signoff-steps: $(addprefix step-,$(SIGNOFF_ORDER))
+
+# layouts: the partitions first, the top on their views, and the ECO of each
+# level on its base with the top's on the partitions' ECO views. Each layout
+# step walks the hashes of the levels below it, so no two that share a level
+# run at once.
+.PHONY: $(addprefix step-,$(SIGNOFF_ORDER))
+step-layout-base-bank step-layout-base-router: step-layout-base-%:
+	@$(call step,layout-base-$*,$(MAKE) --no-print-directory $*-final $*-views)
+step-layout-base-top: step-layout-base-bank step-layout-base-router
+	@$(call step,layout-base-top,$(MAKE) --no-print-directory top-eco top-views)
+step-layout-eco-bank step-layout-eco-router: step-layout-eco-%: step-layout-base-top
+	@$(call step,layout-eco-$*,$(MAKE) --no-print-directory eco-$* eco-$*-views)
+step-layout-eco-top: step-layout-base-top step-layout-eco-bank step-layout-eco-router
+	@$(call step,layout-eco-top,$(MAKE) --no-print-directory eco-top eco-top-views)
+
+# the sign-off command on each level; the top's levels check reads the
+# partitions' reports of the same revision
+define signoff_revision
+step-signoff-$(1)-bank step-signoff-$(1)-router: step-signoff-$(1)-%: step-layout-$(1)-%
+	@$$(call step,signoff-$(1)-$$*,$(SIGNOFF) run $$(call $(1)_config,$$*) $$(call release_flag,$$(call $(1)_name,$$*)) \
+	  --out $(SIGNOFF_DIR)/$$(call $(1)_name,$$*) -j $(SIGNOFF_RUN_CORES))
+step-signoff-$(1)-top: step-layout-$(1)-top step-signoff-$(1)-bank step-signoff-$(1)-router
+	@$$(call step,signoff-$(1)-top,$(SIGNOFF) run $$(call $(1)_config,top) $$(call release_flag,$$(call $(1)_name,top)) \
+	  --out $(SIGNOFF_DIR)/$$(call $(1)_name,top) -j $(SIGNOFF_RUN_CORES))
+
+step-flat-$(1): step-layout-$(1)-top
+	@$$(call step,flat-$(1),$(MAKE) --no-print-directory signoff-flat REVISION=$(1))
+step-utilization-$(1): step-layout-$(1)-bank step-layout-$(1)-router
+	@$$(call step,utilization-$(1),$(MAKE) --no-print-directory signoff-utilization REVISION=$(1))
+step-slvt-share-$(1): step-layout-$(1)-top
+	@$$(call step,slvt-share-$(1),$(MAKE) --no-print-directory signoff-vt-share REVISION=$(1))
+step-channels-$(1): step-layout-$(1)-top
+	@$$(call step,channels-$(1),$(MAKE) --no-print-directory signoff-channels REVISION=$(1))
+step-scan-shift-$(1)-bank step-scan-shift-$(1)-router: step-scan-shift-$(1)-%: step-layout-$(1)-%
+	@$$(call step,scan-shift-$(1)-$$*,$(MAKE) --no-print-directory scan-shift-$$* SCAN_STAGE=$$(if $$(filter eco,$(1)),eco943,final))
+step-scan-shift-$(1)-top: step-layout-$(1)-top
+	@$$(call step,scan-shift-$(1)-top,$(MAKE) --no-print-directory scan-shift-top SCAN_STAGE=$$(if $$(filter eco,$(1)),eco943,final))
+endef
+$(eval $(call signoff_revision,base))
+$(eval $(call signoff_revision,eco))
+
+step-grid-frozen-bank step-grid-frozen-router step-grid-frozen-top: step-grid-frozen-%: step-layout-eco-top
+	@$(call step,grid-frozen-$*,$(MAKE) --no-print-directory eco-grid-$*)
+step-fourstate:
+	@$(call step,fourstate,$(MAKE) --no-print-directory fourstate-check)
+
+# flat timing of a revision, one session for each mode and corner, with the
+# four bank placements each timed in place
+REVISION ?= base
+FLAT_DIR = $(SIGNOFF_DIR)/flat$(if $(filter eco,$(REVISION)),_eco)
 signoff-flat:
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  FLOW_THREADS=$(FLAT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_OUT=$(FLAT_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    CLK_PERIOD=$($(REVISION)_period) \
+	    $(foreach level,top bank router,FLAT_$(shell echo $(level) | tr a-z A-Z)_NETLIST=$(call $(REVISION)_views,$(level))/$($(level)_TOP).v \
+	      FLAT_$(shell echo $(level) | tr a-z A-Z)_SPEF=$(call $(REVISION)_views,$(level))/$($(level)_TOP).spef) \
 	    $(PNR) -exit flow/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
 	  cat $(FLAT_DIR)/$${mode}_$$corner/summary.txt 2>/dev/null || \
 	    { echo "FAIL flat timing $$mode $$corner left no summary, see $(FLAT_DIR)/$${mode}_$$corner.log"; status=1; }; \
@@ -58,15 +125,15 @@ signoff-flat:
 
 signoff-utilization:
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/signoff_utilization.py \
-	  --def bank=build/bank/layout/final.def --def router=build/router/layout/final.def
+	  --def bank=$($(REVISION)_def_bank) --def router=$($(REVISION)_def_router)
 
 signoff-vt-share:
-	$(PYTHON) scripts/signoff_vt_share.py --def bank=build/bank/layout/final.def \
-	  --def router=build/router/layout/final.def --def top=build/top/eco/final.def
+	$(PYTHON) scripts/signoff_vt_share.py --def bank=$($(REVISION)_def_bank) \
+	  --def router=$($(REVISION)_def_router) --def top=$($(REVISION)_def_top)
 
 signoff-channels:
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/signoff_channels.py --def build/top/eco/final.def \
-	  --lef build/bank/views/nrx_bank.lef --lef build/router/views/nrx_router.lef
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/signoff_channels.py --def $($(REVISION)_def_top) \
+	  --lef $(call $(REVISION)_views,bank)/nrx_bank.lef --lef $(call $(REVISION)_views,router)/nrx_router.lef
 
 # each own script on its bad input, where it must fail for the stated cause
 FAULT_OWN_DIR := $(SIGNOFF_DIR)/faults
