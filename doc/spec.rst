@@ -570,6 +570,20 @@ The tree stage reports, for each corner, the mean clock arrival at the top's
 registers and, for each partition, its pin arrival plus its insertion delay;
 the flat timing reads the same arrivals on the extracted layout.
 
+The top's own share of the insertion delay, from the ``clk`` pin to the
+partitions' pins, is about 273 ps at SS, and the top's registers are
+clocked at a mean of 464 ps at SS and 292 ps at FF, the partitions'
+registers within 21 ps of them (tree stage of signoff-top-2). This share is
+kept, for three reasons. No slack inside the exchange depends on it, since
+every register of every level is balanced to the same mean and the port
+budgets count from that mean. The clock has to travel from the west mouth
+to a root in the north strip and from there down the die's height to the
+southern partitions' pins, about 400 um, because no wire below M8 crosses
+the router or a bank from east to west. And the two other topologies that
+were tried, below, were worse. What the length costs is the insertion
+delay that the chip's tree must match at the exchange's ``clk`` pin, and
+its spread between SS and FF (172 ps), both given in the integration notes.
+
 Two other trees were tried on the way and left behind (top-route-1). Feed
 buffers beside each partition pin, hung on the root by one long net and
 trimmed with delay cells, matched the top's registers within 12 ps on
@@ -672,35 +686,43 @@ the die's edge pins instead, the drop is several times the limit (see
 *Measured figures*), so the exchange can't be fed from its sides.
 
 The grid is sized from the drop allowed on each part of the path, with the
-kit's resistances (0.401 ohm a square on M7, and the same taken for M8 and
-M9; 8.2 ohm a cut on V6 and V7, 6.3 on V8):
+kit's resistances (0.380 ohm a square on M6, 0.401 on M7, and the same taken
+for M8 and M9; 8.2 ohm a cut on V6 and V7, 6.3 on V8):
 
-=============  ======  =================================================
-Part           Share   Design
-=============  ======  =================================================
-M8/M9 mesh     1.0%    straps 1.8 um wide, 1.4 um apart, 6.4 um pitch for
-                       each supply, on both layers
-M7             0.3%    straps 0.544 um wide every 10.8 um for each supply
-Vias           0.3%    V6 arrays at every crossing of an M7 strap with a
-                       partition's M6 pin, V7 and V8 arrays at every
-                       crossing
-Margin         0.4%
-=============  ======  =================================================
+===============  ======  ===============================================
+Part             Share   Design
+===============  ======  ===============================================
+M8/M9 mesh       0.5%    straps 1.8 um wide, 1.4 um apart, 6.4 um pitch
+                         for each supply, on both layers
+M7 and M6 pins   1.3%    straps 0.544 um wide every 10.8 um for each
+                         supply, joined to every partition M6 pin that
+                         they cross
+Vias             0.1%    V6 arrays of 28 cuts at every crossing of an M7
+                         strap with a partition's M6 pin, V7 and V8
+                         arrays at every crossing
+Margin           0.1%
+===============  ======  ===============================================
 
 The mesh's sheet resistance for each supply is 0.401 x 6.4 / 1.8 = 1.43 ohm
 a square. A bump's share of a bank's SRAM current, 27 mA over its 43.2 um
 cell, spreads from a pad of about 8.5 um radius to the cell's equivalent
 radius of 24.4 um, which drops (27 mA x 1.43 / 2 pi) x (ln(24.4 / 8.5) - 0.5)
 = 3.4 mV, 0.5% of the supply. The old mesh (1.6 um straps every 21.6 um,
-5.4 ohm a square, fed at one point a bump) dropped about four times as
-much, which the run of the first pass showed (signoff-top-1). An M7 strap
-carries 160 uA/um over the SRAMs and is fed from M8 straps 6.4 um apart, so
-it drops 160 uA x 0.737 ohm/um x 6.4^2 / 8 = 0.6 mV. A V6 array of 28 cuts (4 x 7)
-takes the current of 58 um2, 0.9 mA, and drops 0.3 mV. M8 and M9 carry only
-the grid, so they may take 56% of their tracks. The straps stay below
-1.805 um, above which the deck wants two cuts at each via, and keep the
-1.0 um spacing of wide metal. M7 keeps the straps of the first pass, so the
-channels' tracks for the top's routing are unchanged.
+5.4 ohm a square, fed at one point a bump) dropped about four times as much
+(signoff-top-1). M8 and M9 carry only the grid, so they may take 56% of
+their tracks. The straps stay below 1.805 um, above which the deck wants two
+cuts at each via, and keep the 1.0 um spacing of wide metal.
+
+The sign-off analysis draws a partition's current at the middle of each of
+its M6 pins, about 3 mA a pin of each supply in a bank. An M6 pin of
+0.288 um has 1.32 ohm/um, so the segment between the nearest M7 strap and
+that point is the largest part of the drop: at the worst pin of bank 3, 2.1
+mA over 2.9 um of VSS pin, 8.0 mV (top-grid-1). M7 keeps the pitch of the
+first pass. Pitches that put a strap pair over every partition's middle
+would halve that segment, but each of the three that were tried changed the
+top's clock tree and routing enough to break its timing or its routing
+(top-grid-1), and M7 carries the top's own routing in the channels. A V6
+array takes the current of 58 um2 of a bank, 0.9 mA, and drops 0.3 mV.
 
 Measured figures
 ----------------

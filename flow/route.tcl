@@ -67,6 +67,23 @@ report_stage global_repaired
 report_checks -corner ss -path_delay max -group_path_count 5 -format end >> $report_file
 report_checks -corner ff -path_delay min -group_path_count 5 -format end >> $report_file
 
+# The incremental global route above starts after the repair, so the nets
+# of the repair's own buffers keep no route. Where that leaves a miss, the
+# repair runs again with the router following each change: the top's hold
+# repair added 1,915 buffers on the shift paths and read -64 ps at FF
+# afterwards (top-grid-1).
+if {[worst_slack -max -corner ss] < -30 || [worst_slack -min -corner ff] < -10} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 8
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_stage global_repaired_2
+}
+
 # Detailed routing is started only near closure; a miss of more than 3%
 # of the period is left for repair on the placement instead.
 if {[worst_slack -max -corner ss] < -30 || [worst_slack -min -corner ff] < -10} {

@@ -41,7 +41,7 @@ router,power_mw,10.8817
 router,setup_slack_ns,0.021589
 router,synth_cells,23150
 router,timed_endpoints,45942
-router,wire_length_um,328014
+router,wire_length_um,336188
 top,bench_contributions_per_cycle,8
 top,bench_keeper_rate,0.515
 top,bench_keeper_spread_rate,0.601
