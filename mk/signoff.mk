@@ -42,7 +42,7 @@ release_flag = $(if $(shell grep -s '^$(1):' signoff/pending),,--release)
 SIGNOFF_ORDER := $(foreach rev,base eco,layout-$(rev)-bank layout-$(rev)-router layout-$(rev)-top \
   signoff-$(rev)-bank signoff-$(rev)-router signoff-$(rev)-top flat-$(rev) utilization-$(rev) slvt-share-$(rev) \
   channels-$(rev) scan-shift-$(rev)-bank scan-shift-$(rev)-router scan-shift-$(rev)-top) \
-  grid-frozen-bank grid-frozen-router grid-frozen-top fourstate
+  grid-frozen-bank grid-frozen-router grid-frozen-top eco-faults fourstate
 
 .PHONY: signoff signoff-steps signoff-flat signoff-utilization signoff-vt-share signoff-channels signoff-faults-own
 
@@ -102,6 +102,10 @@ $(eval $(call signoff_revision,eco))
 
 step-grid-frozen-bank step-grid-frozen-router step-grid-frozen-top: step-grid-frozen-%: step-layout-eco-top
 	@$(call step,grid-frozen-$*,$(MAKE) --no-print-directory eco-grid-$*)
+# the ECO's own checks on their bad inputs: a moved strap, and a cap that
+# the round exceeds
+step-eco-faults: step-layout-eco-top
+	@$(call step,eco-faults,$(MAKE) --no-print-directory eco-grid-fault eco-cap-fault)
 step-fourstate:
 	@$(call step,fourstate,$(MAKE) --no-print-directory fourstate-check)
 

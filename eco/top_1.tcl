@@ -1,0 +1,11 @@
+source [file join [file dirname [file normalize [info script]]] start.tcl]
+
+# the top on the partitions' ECO views: setup by sizes, threshold swaps and
+# buffers alone, and hold only where it misses
+repair_timing -setup -setup_margin 10 -sequence size,vt_swap,buffer -skip_last_gasp
+
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 2 -hold_missed_only -skip_cell_moves
+set_case_analysis 0 [get_ports scan_en]
+
+source $eco_dir/finish.tcl
