@@ -23,6 +23,7 @@ all: check
 -include mk/checks.mk
 -include mk/eco.mk
 -include mk/signoff.mk
+-include mk/handoff.mk
 -include mk/tb_faults.mk
 
 # $(call logged,NAME,COMMAND): the command's output goes to its own log, and

@@ -1,0 +1,57 @@
+# hand-off of both revisions to the chip team, from the signed-off builds:
+# every level's routed database and GDS, abstract, Liberty at SS, TT and
+# FF, netlist, SPEF of each corner and the SDC of each mode, with a
+# manifest of every file, its revision, the commit and the sign-off run
+# behind it; nothing here is committed
+
+HANDOFF_DIR := build/handoff
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST.txt
+
+base_db = $(if $(filter top,$(1)),build/top/eco,build/$(1)/layout)
+eco_db = build/$(1)/eco943
+
+# $(call handoff_level,REVISION,LEVEL): one level's files and its lines of the manifest
+define handoff_level
+.PHONY: handoff-$(1)-$(2)
+handoff-$(1)-$(2): handoff-clean
+	@mkdir -p $(HANDOFF_DIR)/$(1)/$(2)
+	@test -f $(SIGNOFF_DIR)/$(call $(1)_name,$(2))/report.json || \
+	  { echo "FAIL hand-off: no sign-off report for $(call $(1)_name,$(2))"; exit 1; }
+	@verdict=$$$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	    $(SIGNOFF_DIR)/$(call $(1)_name,$(2))/report.json); \
+	for file in $(call $(1)_db,$(2))/final.odb $(call $(1)_db,$(2))/final.gds \
+	    $(call $(1)_views,$(2))/$($(2)_TOP).lef $(call $(1)_views,$(2))/$($(2)_TOP).v \
+	    $(foreach corner,slow typical fast,$(call $(1)_views,$(2))/$($(2)_TOP)_$(corner).lib) \
+	    $(call $(1)_views,$(2))/$($(2)_TOP).spef \
+	    $(foreach corner,SS FF,$(SIGNOFF_DIR)/$(call $(1)_name,$(2))/parasitics/$(corner).spef) \
+	    $($(2)_SDC) \
+	    $(foreach mode,func shift,$(SIGNOFF_DIR)/$(call $(1)_name,$(2))/timing/$(mode)/SS/effective.sdc); do \
+	  test -f $$$$file || { echo "FAIL hand-off: $$$$file is missing"; exit 1; }; \
+	  case $$$$file in \
+	    */parasitics/*.spef) target=$($(2)_TOP)_$$$$(basename $$$$file .spef).spef ;; \
+	    */timing/*/effective.sdc) target=$($(2)_TOP)_$$$$(basename $$$$(dirname $$$$(dirname $$$$file))).sdc ;; \
+	    *.spef) target=$($(2)_TOP)_typical.spef ;; \
+	    *) target=$$$$(basename $$$$file) ;; \
+	  esac; \
+	  cp -f $$$$file $(HANDOFF_DIR)/$(1)/$(2)/$$$$target; \
+	  echo "$(1)/$(2)/$$$$target $(1) $$$$(git rev-parse --short HEAD) $(SIGNOFF_DIR)/$(call $(1)_name,$(2)) $$$$verdict"; \
+	done > $(HANDOFF_DIR)/$(1)/$(2)/manifest.part
+endef
+
+$(foreach rev,base eco,$(foreach level,bank router top,$(eval $(call handoff_level,$(rev),$(level)))))
+
+.PHONY: handoff handoff-clean
+# From a clean checkout the sign-off is run first; its summary says what
+# passed, and the manifest gives each level's verdict.
+handoff-clean:
+	@test -f $(SIGNOFF_SUMMARY) || $(MAKE) --no-print-directory signoff || true
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)
+
+handoff: $(foreach rev,base eco,$(foreach level,bank router top,handoff-$(rev)-$(level)))
+	@{ echo "# file, revision, commit, sign-off run and its verdict; base at 0.980 ns, eco at 0.943 ns"; \
+	  echo "# the typical SPEF is the layout flow's extraction, SS and FF the sign-off command's"; \
+	  cat $(foreach rev,base eco,$(foreach level,bank router top,$(HANDOFF_DIR)/$(rev)/$(level)/manifest.part)); \
+	  if git status --porcelain --untracked-files=no | grep -q .; then \
+	    echo "# the working tree differs from commit $$(git rev-parse --short HEAD)"; fi; } > $(HANDOFF_MANIFEST)
+	@echo "hand-off: $$(grep -vc '^#' $(HANDOFF_MANIFEST)) files in $(HANDOFF_DIR), listed in $(HANDOFF_MANIFEST)"
