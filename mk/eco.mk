@@ -53,6 +53,8 @@ build/$(1)/eco943/views/stamp: build/$(1)/eco943/final.odb flow/views.tcl constr
 
 eco-grid-$(1): build/$(1)/eco943/final.def scripts/check_grid_frozen.py
 	$(PYTHON) scripts/check_grid_frozen.py --base $($(1)_ECO_BASE)/final.def --eco build/$(1)/eco943/final.def
+	@if cmp -s $($(1)_ECO_BASE)/final.def build/$(1)/eco943/final.def; then \
+	  echo "the ECO layout of $(1) equals its base, so every frozen item is unchanged"; fi
 
 .PHONY: eco-$(1) eco-$(1)-views eco-grid-$(1)
 eco-$(1): build/$(1)/eco943/final.odb

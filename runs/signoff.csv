@@ -51,17 +51,17 @@ top,bench_latency_cycles,15
 top,bench_random_lane_rate,5.478
 top,bench_steady_end_ns,23325
 top,bench_steady_start_ns,13352.5
-top,cell_area_um2,1363.46
+top,cell_area_um2,1551.27
 top,core_area_um2,75813.7
 top,die_area_um2,75813.7
 top,excepted_endpoints,5627
 top,exceptions,15
-top,hold_slack_ns,0.010569
+top,hold_slack_ns,0.004209
 top,max_delays_ns,15.98
 top,multicycles,3
 top,period_ns,0.98
-top,power_mw,350.099
-top,setup_slack_ns,0.053745
+top,power_mw,350.176
+top,setup_slack_ns,0.076966
 top,synth_cells,4586
 top,timed_endpoints,12069
-top,wire_length_um,227642
+top,wire_length_um,229997

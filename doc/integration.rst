@@ -1,0 +1,347 @@
+Pyroxene-NRX integration notes
+==============================
+
+The exchange is delivered as one hard macro, ``nrx_top``, of 339.12 x
+223.56 um (top-route-1). It holds four placements of the bank partition, the
+router partition and the top's own logic, and it contains every metal layer
+up to M9: signals use M1 to M7, and M8 and M9 carry the supplies only, so
+the chip routes no signal over the macro. The ports, words and registers are
+given in *Pyroxene-NRX interface*, and the function behind them in
+*Pyroxene-NRX specification*. This document gives what the chip needs to
+place, clock, reset, feed and test the macro.
+
+Pins
+----
+
+Each interface has its pins in one region of one edge, in a fixed order.
+The cluster pins stand over the router, each straight above or below the
+router's own pin, and the other pins at the mouths of the horizontal
+channels between the bank placements (specification, *Floorplan*).
+Coordinates are from the macro's lower left corner, and the order runs west
+to east on the north and south edges and south to north on the east and
+west edges. Pins stand at least one track apart, the cluster pins two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge
+     - Layer
+     - Span (um)
+     - Order
+   * - Clusters 0 to 3
+     - 4 x 132
+     - north
+     - M5
+     - x 140.27 to 199.12
+     - cluster 0 to 3, each as below
+   * - Clusters 4 to 7
+     - 4 x 132
+     - south
+     - M5
+     - x 140.27 to 199.12
+     - cluster 4 to 7, each as below
+   * - Link
+     - 67 + 67
+     - east
+     - M4
+     - y 108.92 to 116.56
+     - ``link_in_valid``, ``link_in_ready[1:0]``, ``link_in_data[0]`` to
+       ``[63]``, then ``link_out_credit[1:0]``, ``link_out_valid``,
+       ``link_out_data[0]`` to ``[63]``
+   * - Scan, step, status, APB inputs
+     - 70
+     - west
+     - M6
+     - y 109.14 to 113.55
+     - ``scan_in[0..8]``, ``scan_out[0..8]``, ``scan_en``, ``step_done``,
+       ``step_tag[1:0]``, ``status_irq``, ``apb_paddr[0..11]``,
+       ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[0..31]``
+   * - APB outputs, clocks, resets
+     - 38
+     - west
+     - M4
+     - y 111.32 to 113.10
+     - ``apb_prdata[0..31]``, ``apb_pready``, ``apb_pslverr``, ``pclk``,
+       ``presetn``, ``clk``, ``rst_n``
+   * - Supplies
+     - straps
+     - all
+     - M9, M8
+     - over the die
+     - see *Power*
+
+Each cluster port's 132 pins run ``clusterN_in_valid``,
+``clusterN_in_ready``, ``clusterN_in_data[0]`` to ``[63]``,
+``clusterN_out_credit``, ``clusterN_out_valid``, ``clusterN_out_data[0]`` to
+``[63]``, over 13.1 um of a quarter of the router's width
+(``flow/cluster_pins.tcl``). The abstract gives the place of every pin, and
+pins and their order are frozen with the outline for the timing ECO.
+
+Clocks
+------
+
+``clk`` is the core clock: 0.980 ns in the base layout and 0.943 ns after
+the timing ECO. ``pclk`` is the APB clock, 10 ns. The two are asynchronous,
+and the macro's own crossings are the only paths between them. In scan
+shift both run at 10 ns. The macro was timed with 25 ps of setup and 8 ps of
+hold uncertainty on each clock and 5% on-chip variation.
+
+The ``clk`` tree has a designed root: ``clk_root``, a BUFx12f beside the
+``clk`` pin, drives ``clk_centre``, a BUFx12f in the logic strip above the
+router, from which the tree reaches the top's registers and the five
+partition clock pins. Each partition has its own tree below its pin, and
+the top's tree reaches each pin early by that tree's insertion delay. The
+root and topology are frozen for the timing ECO. ``pclk`` has a plain tree
+from its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, from the clock pin
+     - SS
+     - FF
+   * - ``clk``, mean arrival at the top's registers
+     - 459 ps (signoff-top-1), 444.3 ps (flat-1)
+     - 274.0 ps (flat-1)
+   * - ``clk``, mean arrival at each partition's port registers
+     - 432.0 to 437.3 ps (flat-1)
+     - 269.0 to 270.5 ps (flat-1)
+   * - Spread of those means
+     - 12.3 ps (flat-1)
+     - 4.9 ps (flat-1)
+   * - ``clk`` skew at the top's registers
+     - 77.7 ps, and 54.1 ps among the registers on port paths (signoff-top-1)
+     -
+   * - ``pclk`` registers
+     -
+     - spread over 67 ps (top-route-1)
+
+Port budgets count from the mean clock arrival at the macro's registers,
+not from the clock pin. The constraints refer each budget to the register
+whose clock arrives nearest that mean, at every corner. An input delay of
+40% therefore means that the chip's launching register and its wire may use
+40% of the period after the clock edge reaches the macro's registers, and
+the macro uses the rest. Hold is checked with a minimum delay of 0 from the
+same reference. The chip's port registers must thus be clocked with the
+macro's insertion delay for the budgets to add up.
+
+===============  ===================  ========  ========  ============
+Ports            Function mode        0.980 ns  0.943 ns  Shift
+===============  ===================  ========  ========  ============
+Clusters         40% of ``clk``       392 ps    377 ps    50% of 10 ns
+Link             50% of ``clk``       490 ps    472 ps    50% of 10 ns
+Step and status  45% of ``clk``       441 ps    424 ps    50% of 10 ns
+APB              50% of ``pclk``      5 ns      5 ns      50% of 10 ns
+===============  ===================  ========  ========  ============
+
+Inputs are timed as driven by a BUFx2 cell and outputs as loaded by 10 fF,
+with at most 80 ps of transition at an output. The scan ports are given in
+*Scan*.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB side. Both are
+asynchronous and active low, and the macro synchronizes each in its own
+domain through two flops, at both edges, so the chip needs no synchronizer
+of its own. ``rst_n`` reaches two synchronizers, one near the west pins and
+one in the link adapter beside the link pins, which may assert and release a
+cycle apart. ``rst_n`` must be held low for at least four ``clk`` edges.
+From power-up every output is undefined until ``rst_n`` has been low for
+four ``clk`` edges after ``clk`` starts.
+
+A core reset clears every pipeline, queue, credit counter and core
+register, and then sweeps every partial and descriptor to the unconfigured
+state. In the sequence below the ready and valid outputs are
+``clusterN_in_ready``, ``link_in_ready`` and every ``*_out_valid``.
+
+======================  =====================================================
+Event                   Time
+======================  =====================================================
+``rst_n`` falls         any time
+Ready and valid fall    at a ``clk`` edge two or three edges after ``rst_n``
+                        falls, never inside a setup window
+``rst_n`` rises         at least four ``clk`` edges after it fell
+Synchronized release    two ``clk`` edges later
+Sweep ends              258 cycles after the synchronized release, in every
+                        bank
+Ready outputs rise      two edges after the sweep ends
+======================  =====================================================
+
+A word that a port transfers between the fall of ``rst_n`` and the fall of
+ready is discarded with everything else. After a core reset the descriptors
+must be loaded again, and ``CORE_STATUS`` bit 0 reads 1 once every bank
+has swept. An APB access to a core register during a core reset
+completes at once with ``apb_pslverr``, and ``APB_STATUS`` bit 0 tells
+software that the core is in reset.
+
+An APB reset alone leaves core traffic and the core registers as they are.
+The APB slave leaves reset two ``pclk`` edges after ``presetn`` rises, and a
+loader command already taken by the core completes.
+
+Integration rules
+-----------------
+
+The exchange is correct only if the chip and the system keep these rules.
+The first four answer failing cases of the design review, and the section
+of the specification named with each gives the reason.
+
+#. The chip-link layer keeps the up class (final flag clear) and the down
+   class (final flag set) apart in its own buffers, and returns credits of
+   each class on its own bit of ``link_out_credit`` (design review R1,
+   *Traffic classes*).
+#. Partials go up between chips in one order that holds for every group. A
+   chip sends partials only to chips above it in that order, and the root of
+   each group (descriptor ``root`` 1) is the highest chip that drives it
+   (design review R16, *Traffic classes*).
+#. No chip starts step s+1 of any group until ``step_done`` for step s has
+   been pulsed on every chip of the system. The chip-link layer or the
+   system software keeps this barrier, and it holds the clusters before they
+   send, never words already sent (design review R17, *Steps and completion
+   counting*).
+#. A core reset of the exchange also resets the receive buffers and the
+   credit logic of every cluster output and of the chip-link layer's
+   receiver for each class, and no credit is returned for a word that it
+   discards (design review R19, *Reset*).
+#. Every receiver returns one credit pulse for each word that it consumes
+   and never more credits than words. The reset credit count is 6 for each
+   cluster output and 8 for each class of the link output. Clusters return
+   credits without waiting for their own contributions to be accepted
+   (*Pyroxene-NRX interface*, *Output transfers*).
+#. No contribution is sent to a group while the loader loads that group
+   (*Pyroxene-NRX interface*, *Output transfers*).
+
+Power
+-----
+
+The macro has one supply domain, ``VDD`` and ``VSS``. Its grid has M1 and M2
+rails and M5 and M6 straps in the top's own rows, M7 straps (0.544 um every
+10.8 um for each supply) that join these and the partitions' M6 supply
+pins, and M8 and M9 meshes over the whole die (1.8 um straps every 6.4 um
+for each supply), M8 running east to west and M9 north to south. The M8
+straps end in supply pins at the east and west edges, and the M9 straps take
+the chip's bumps. The grid is written by ``flow/pdn.tcl`` for the partitions
+and ``flow/top_pdn.tcl`` for the top.
+
+The chip must feed the macro from its bump array: a bump of each supply
+every 43.2 um in both directions, VDD and VSS in a checkerboard, with pads
+of 15 um on the M9 straps of their supply (specification, *Power*). In
+sign-off each supply is fed where an M9 strap under a pad crosses an M8
+strap of the same supply, 220 points for VDD and 216 for VSS
+(``scripts/bump_sources.py``, written into ``signoff/top_feed_bumps.toml``).
+
+===========================  ===========  ===========  ==============
+Feed                         VDD drop     VSS drop     Run
+===========================  ===========  ===========  ==============
+Bump array, 0.980 ns         1.92%        1.99%        top-grid-1
+Edge pins only, 0.980 ns     3.47%        3.75%        top-grid-1
+===========================  ===========  ===========  ==============
+
+The top's share of the 3% limit is 2%, so the macro can't be fed from its
+edge pins alone. Each partition stays within its 1%: 0.37% on VDD and 0.38%
+on VSS in the bank (signoff-bank-4), 0.28% and 0.23% in the router
+(signoff-router-2).
+
+The drop analysis loads each SRAM with the power of its view plus the
+specification's figures, 1.5 mW for each 128x64 SRAM and 2.5 mW for each
+256x64 SRAM. The figures alone give 22 mW a bank. Sign-off adds them to the
+view's own power, so it draws 78.5 mW of SRAM power in each bank, 84.3 mW for
+the whole bank (signoff-bank-4). The router draws 10.8 mW (signoff-router-2)
+and the whole macro 350 mW at TT in the sustained workload at 0.980 ns. The
+chip's SRAMs must draw no more than that SRAM power for the drop figures to
+hold.
+
+Scan
+----
+
+Every flip-flop is a scan flop except the stages of the data synchronizers
+between ``clk`` and ``pclk``. The stages of the reset synchronizers are scan
+flops and lie on the chains. There are nine chains, and none mixes ``clk``
+and ``pclk`` flops:
+
+======  ========  ===========================================================
+Chain   Clock     From ``scan_in`` to ``scan_out``
+======  ========  ===========================================================
+0 to 7  ``clk``   a segment of the top's own ``clk`` flops, router chain c,
+                  then chains 2(c mod 2) and 2(c mod 2) + 1 of bank c/2, for
+                  chain c
+8       ``pclk``  the top's ``pclk`` flops
+======  ========  ===========================================================
+
+In shift, ``scan_en`` is 1 and both clocks run at 10 ns. Every clock gate has
+its test enable tied to ``scan_en``, so every flop shifts. The ASAP7 scan
+flop has only an inverted output, so a chain inverts once per flop.
+``scripts/scan_chains.py`` traces each chain in the final netlist and prints
+its length and whether ``scan_out`` carries the complement of ``scan_in``.
+In function mode ``scan_en`` must be held at 0.
+
+Each scan port has half of the 10 ns period in shift. ``scan_in[7:0]`` and
+``scan_out[7:0]`` are timed against ``clk``, ``scan_in[8]`` and
+``scan_out[8]`` against ``pclk``, and ``scan_en`` against both. Flat across
+the hierarchy, shift mode has +2,563.8 ps of setup at SS and +7.1 ps of hold
+at FF (flat-1). The shift simulation passed every chain of the placed
+netlists of place-3, before the RTL freeze (checks-1). Capture was not
+simulated.
+
+Scan shifting leaves the reset synchronizers in whatever state the pattern
+gives them, so both resets must be applied as at power-up before function
+mode resumes.
+
+SRAM views
+----------
+
+The SRAMs are the ASAP7 platform's ``fakeregfile_128x64`` and
+``fakeram_256x64``. Each has a LEF, a Liberty view at the typical corner
+alone and no layout. Every timing session reads that one view at SS and at
+FF, and the bank's constraints derate the SRAM cell delays by 10% early and
+late, against 5% on the other cells. The top's constraints do the same when
+the SRAM cells are present, as in the flat timing. These rest on the typical
+views and are estimates:
+
+- timing inside the bank into and out of the SRAMs (clock to output 218 ps,
+  every output registered before any logic);
+- the SRAM power in the drop analysis (see *Power*);
+- the SRAMs' place in the GDS, where each is an empty cell with the LEF's
+  outline and pins, all on M4 at the left edge, so DRC and LVS saw no SRAM
+  contents.
+
+The bank's ports are all registered apart from the reset gate, so no arc of
+the bank's timing view and no port budget of the macro passes through an
+SRAM. A chip that puts real SRAMs in their place must keep the LEF's
+outline and pins and time the bank again with the SRAMs' views of each
+corner.
+
+Timing models
+-------------
+
+``make bank-views router-views top-views`` writes each level's views into
+``build/LEVEL/views/``: the abstract (LEF), the netlist, the SPEF of the
+signed-off layout, the constraints and a Liberty view for each of the slow,
+typical and fast corners (``flow/views.tcl``). The top's GDS,
+``build/top/eco/final.gds``, holds the partitions' layouts.
+
+- The abstract's obstructions are clipped to the outline. Bloated past it,
+  they shut in every edge pin, and the top's detailed routing shorted each
+  wire into a pin (top-route-1).
+- Each Liberty view is written in a session with that one corner loaded.
+  With two corners in one session the fast view takes the slow corner's
+  clock to output times, which hides hold misses at the level above.
+- The views are written from the level's function-mode constraints at
+  0.943 ns, with the port driving cells removed, since a driving cell at the
+  clock port is counted into every arc of the view.
+- The Liberty view carries the level's clock tree delay, which the top's
+  tree uses to reach the partition's pin early.
+
+The views were checked against flat timing, in which the three levels' final
+netlists are linked with each level's own SPEF (flat-1). The top timed on
+the partitions' views has +53.7 ps of setup at SS and +10.6 ps of hold at FF
+(signoff-top-1). Flat, the same layouts have +61.8 ps and +7.1 ps, and the
+worst flat hold path lies between two of the top's own registers. Hold
+inside the partitions is no worse flat than alone (bank +7.4 ps, router
++8.4 ps at FF). An output
+port's hold can differ between sessions, because a session of one corner
+refers the budget to another register of the ``pclk`` tree: ``apb_pslverr``
+read +48.5 ps in the flow and -1.1 ps flat before the hold ECO, which now
+gives every output port 60 ps of margin in the flow (top-route-1).
