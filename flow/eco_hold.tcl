@@ -28,7 +28,7 @@ proc summary_line {line} {
 # -1.1 ps in the flat timing.
 set margin 4.0
 set port_margin 60.0
-set input_margin [dict create ss 40.0 ff 25.0]
+set input_margin [dict create ss 50.0 ff 40.0]
 set block [ord::get_db_block]
 proc hold_ends {corner margin port_margin} {
   with_output_to_variable text {report_checks -corner $corner -path_delay min -format end -slack_max $port_margin \
@@ -49,7 +49,8 @@ proc hold_ends {corner margin port_margin} {
 # from the register nearest the mean clock arrival, which a session with
 # one corner and sign-off's extraction pick apart from this one. Sign-off
 # read a link input into the link adapter's skid register 26 ps worse at SS
-# and 14 ps worse at FF than this session (signoff-top-2).
+# and 14 ps worse at FF than this session, and flat timing, whose mean takes
+# the partitions' registers too, 1 ps worse again (signoff-top-2).
 proc input_ends {corner margin} {
   with_output_to_variable text {report_checks -corner $corner -path_delay min -format end -slack_max $margin \
     -from [all_inputs] -group_path_count 400 -endpoint_path_count 1}
@@ -72,13 +73,16 @@ proc merge_ends {ends more} {
 }
 
 set ends {}
+set input_pins {}
 foreach scan_free {0 1} {
   if {$scan_free} {
     unset_case_analysis [get_ports scan_en]
   }
   set ends [merge_ends $ends [hold_ends ff $margin $port_margin]]
   dict for {corner corner_margin} $input_margin {
-    set ends [merge_ends $ends [input_ends $corner $corner_margin]]
+    set more [input_ends $corner $corner_margin]
+    set ends [merge_ends $ends $more]
+    set input_pins [merge_ends $input_pins $more]
   }
 }
 set_case_analysis 0 [get_ports scan_en]
@@ -123,6 +127,17 @@ if {[dict size $ends]} {
     } else {
       set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
         -buffer_name hold_eco -net_name hold_eco_net]
+      # Flat timing read an input end 52 ps worse than this session, so an
+      # end from an input port under 20 ps here takes a second buffer.
+      if {[dict exists $input_pins $pin] && $slack < 20.0} {
+        foreach iterm [[[ord::get_db_block] findInst [get_full_name $buffer]] getITerms] {
+          if {[$iterm getNet] ne "NULL"} {
+            lappend touched [$iterm getNet]
+          }
+        }
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
+          -buffer_name hold_eco -net_name hold_eco_net]
+      }
     }
     summary_line [format "  %s %.1f ps: %s" $pin $slack [get_full_name $buffer]]
     foreach iterm [[[ord::get_db_block] findInst [get_full_name $buffer]] getITerms] {
