@@ -21,6 +21,28 @@ bank,setup_slack_ns,0.023431
 bank,synth_cells,10760
 bank,timed_endpoints,26342
 bank,wire_length_um,161097
+bank_eco,bench_contributions_per_cycle,8
+bank_eco,bench_keeper_rate,0.515
+bank_eco,bench_keeper_spread_rate,0.601
+bank_eco,bench_keeper_write_rate0,0.6
+bank_eco,bench_keeper_write_rate1,0.6
+bank_eco,bench_latency_cycles,15
+bank_eco,bench_random_lane_rate,5.478
+bank_eco,bench_steady_end_ns,23325
+bank_eco,bench_steady_start_ns,13352.5
+bank_eco,cell_area_um2,2691.47
+bank_eco,core_area_um2,6304.86
+bank_eco,die_area_um2,13949.2
+bank_eco,excepted_endpoints,32
+bank_eco,exceptions,3
+bank_eco,hold_slack_ns,0.007871
+bank_eco,multicycles,3
+bank_eco,period_ns,0.943
+bank_eco,power_mw,86.6793
+bank_eco,setup_slack_ns,0.020278
+bank_eco,synth_cells,10760
+bank_eco,timed_endpoints,26342
+bank_eco,wire_length_um,161112
 router,bench_contributions_per_cycle,8
 router,bench_keeper_rate,0.515
 router,bench_keeper_spread_rate,0.601
@@ -42,6 +64,27 @@ router,setup_slack_ns,0.021589
 router,synth_cells,23150
 router,timed_endpoints,45942
 router,wire_length_um,336188
+router_eco,bench_contributions_per_cycle,8
+router_eco,bench_keeper_rate,0.515
+router_eco,bench_keeper_spread_rate,0.601
+router_eco,bench_keeper_write_rate0,0.6
+router_eco,bench_keeper_write_rate1,0.6
+router_eco,bench_latency_cycles,15
+router_eco,bench_random_lane_rate,5.478
+router_eco,bench_steady_end_ns,23325
+router_eco,bench_steady_start_ns,13352.5
+router_eco,cell_area_um2,5662.76
+router_eco,core_area_um2,10459.8
+router_eco,die_area_um2,10459.8
+router_eco,excepted_endpoints,0
+router_eco,exceptions,1
+router_eco,hold_slack_ns,0.008769
+router_eco,period_ns,0.943
+router_eco,power_mw,11.253
+router_eco,setup_slack_ns,0.015818
+router_eco,synth_cells,23150
+router_eco,timed_endpoints,45942
+router_eco,wire_length_um,336188
 top,bench_contributions_per_cycle,8
 top,bench_keeper_rate,0.515
 top,bench_keeper_spread_rate,0.601
@@ -51,17 +94,40 @@ top,bench_latency_cycles,15
 top,bench_random_lane_rate,5.478
 top,bench_steady_end_ns,23325
 top,bench_steady_start_ns,13352.5
-top,cell_area_um2,1551.27
+top,cell_area_um2,1563.01
 top,core_area_um2,75813.7
 top,die_area_um2,75813.7
 top,excepted_endpoints,5627
 top,exceptions,15
-top,hold_slack_ns,0.004209
+top,hold_slack_ns,0.010019
 top,max_delays_ns,15.98
 top,multicycles,3
 top,period_ns,0.98
 top,power_mw,350.176
-top,setup_slack_ns,0.076966
+top,setup_slack_ns,0.078009
 top,synth_cells,4586
 top,timed_endpoints,12069
-top,wire_length_um,229997
+top,wire_length_um,230056
+top_eco,bench_contributions_per_cycle,8
+top_eco,bench_keeper_rate,0.515
+top_eco,bench_keeper_spread_rate,0.601
+top_eco,bench_keeper_write_rate0,0.6
+top_eco,bench_keeper_write_rate1,0.6
+top_eco,bench_latency_cycles,15
+top_eco,bench_random_lane_rate,5.478
+top_eco,bench_steady_end_ns,23325
+top_eco,bench_steady_start_ns,13352.5
+top_eco,cell_area_um2,1563.01
+top_eco,core_area_um2,75813.7
+top_eco,die_area_um2,75813.7
+top_eco,excepted_endpoints,5627
+top_eco,exceptions,15
+top_eco,hold_slack_ns,0.010019
+top_eco,max_delays_ns,15.943
+top_eco,multicycles,3
+top_eco,period_ns,0.943
+top_eco,power_mw,360.044
+top_eco,setup_slack_ns,0.044328
+top_eco,synth_cells,4586
+top_eco,timed_endpoints,12069
+top_eco,wire_length_um,230056
