@@ -171,12 +171,16 @@ run measured its clean runs at ``-j 6`` beside the layout, IR and DRC
 checks, so its limits and its proofs ran under other times than a run of
 the mutants group alone.
 
-The cause is therefore not shown. With the same RTL, testbench,
-configuration and draw, only a timed verdict can have moved one control
-mutant, but the whole run's mutants.csv is not kept, and a run at ``-j 6``
-was not made here. The next whole run should keep its
-mutants/mutants.csv beside the record, so that the two lists can be
-compared line by line.
+The landing checks on a clean clone (checks-2) then ran the top's mutants
+group at ``-j 4`` beside the clean sign-off run and caught 18 of 20 control
+mutants: control mutant 90 (``'!request_sync' stuck at 1`` in the
+``busy`` logic of ``u_cdc_core``) survived there, with no run of the bench
+failing, where the runs of this record counted it as hung. Its verdict
+follows the load on the machine, which sets how far the mutated bench gets
+within its CPU limit. That is the cause of the difference: a control
+mutant that no check of the bench catches, counted as hung or not by the
+time it was given. Mutant 90 needs a check of the busy flag's fall at the
+end of an access; it was not written in this pass, and stays listed.
 
 Open items
 ----------
@@ -186,3 +190,5 @@ Open items
 - Coverage and the gate-level runs were not run again on the new
   testbench.
 - Top 106 stays a survivor, with the argument above and no proof.
+- Top control mutant 90 is caught only when its bench runs past the CPU
+  limit; no check catches it (checks-2).
