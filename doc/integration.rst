@@ -334,14 +334,28 @@ typical and fast corners (``flow/views.tcl``). The top's GDS,
 - The Liberty view carries the level's clock tree delay, which the top's
   tree uses to reach the partition's pin early.
 
-The views were checked against flat timing, in which the three levels' final
-netlists are linked with each level's own SPEF (flat-1). The top timed on
-the partitions' views has +53.7 ps of setup at SS and +10.6 ps of hold at FF
-(signoff-top-1). Flat, the same layouts have +61.8 ps and +7.1 ps, and the
-worst flat hold path lies between two of the top's own registers. Hold
-inside the partitions is no worse flat than alone (bank +7.4 ps, router
-+8.4 ps at FF). An output
-port's hold can differ between sessions, because a session of one corner
-refers the budget to another register of the ``pclk`` tree: ``apb_pslverr``
-read +48.5 ps in the flow and -1.1 ps flat before the hold ECO, which now
-gives every output port 60 ps of margin in the flow (top-route-1).
+The partitions' views were checked against flat timing, in which the three
+levels' final netlists are linked with each level's own SPEF (flat-1, and
+signoff-1 for this release): the top timed on the partitions' views and the
+flat netlist agree on every partition port within a few ps, and hold inside
+the partitions is no worse flat than alone.
+
+The top's own view is checked against its layout (``make top-model-check
+REVISION=base`` or ``eco``): both are timed at SS with the same plain
+constraints, every core-clock port from the ``clk`` pin with no budget, and
+each port's setup and hold slack is compared. The view may be more
+pessimistic than the layout, but no port may read more than 5 ps more slack
+in the view; the fast view set against the slow layout fails that check.
+
+===================================  ==================  ==================
+Ports                                Setup, view less    Hold, view less
+                                     layout              layout
+===================================  ==================  ==================
+Cluster and link outputs, step,      -1.6 to 0.0 ps      -0.6 to 0.0 ps
+status
+Cluster inputs                       -16.4 to -12.8 ps   -16.5 to -13.2 ps
+Link inputs                          -30.5 to -20.5 ps   -29.7 to -25.4 ps
+===================================  ==================  ==================
+
+The view is thus exact on outputs and 13 to 31 ps pessimistic on inputs, for
+setup and hold alike (base revision, signoff-1).

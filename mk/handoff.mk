@@ -55,3 +55,27 @@ handoff: $(foreach rev,base eco,$(foreach level,bank router top,handoff-$(rev)-$
 	  if git status --porcelain --untracked-files=no | grep -q .; then \
 	    echo "# the working tree differs from commit $$(git rev-parse --short HEAD)"; fi; } > $(HANDOFF_MANIFEST)
 	@echo "hand-off: $$(grep -vc '^#' $(HANDOFF_MANIFEST)) files in $(HANDOFF_DIR), listed in $(HANDOFF_MANIFEST)"
+
+# the top's timing model against its own layout at SS, for each revision;
+# the fast model set against the slow layout must fail
+MODEL_CHECK_DIR = build/top/model_check_$(REVISION)
+model_check_env = FLOW_LEVEL=top FLOW_TOP=nrx_top FLOW_OUT=$(MODEL_CHECK_DIR) FLOW_THREADS=$(LAYOUT_THREADS) \
+  PLATFORM_DIR=$(PLATFORM_DIR) MODEL_CORNER=ss \
+  FLOW_BLOCK_LEFS="$(foreach block,bank router,$(call $(REVISION)_views,$(block))/$($(block)_TOP).lef)" \
+  FLOW_BLOCK_LIBS_SS="$(foreach block,bank router,$(call $(REVISION)_views,$(block))/$($(block)_TOP)_slow.lib)" \
+  FLOW_BLOCK_LIBS_FF="$(foreach block,bank router,$(call $(REVISION)_views,$(block))/$($(block)_TOP)_fast.lib)"
+
+.PHONY: top-model-check top-model-check-fault
+top-model-check top-model-check-fault: top-model-check%:
+	@mkdir -p $(MODEL_CHECK_DIR)
+	$(PYTHON) scripts/model_wrapper.py $(call $(REVISION)_views,top)/nrx_top.v --top nrx_top --out $(MODEL_CHECK_DIR)/wrapper.v
+	$(model_check_env) MODEL_SIDE=model MODEL_WRAPPER=$(MODEL_CHECK_DIR)/wrapper.v \
+	  MODEL_LIB=$(call $(REVISION)_views,top)/nrx_top_$(if $*,fast,slow).lib \
+	  $(PNR) -exit flow/model_check.tcl > $(MODEL_CHECK_DIR)/model.log 2>&1 || { tail -5 $(MODEL_CHECK_DIR)/model.log; exit 1; }
+	$(model_check_env) MODEL_SIDE=layout FLOW_LAYOUT=$(patsubst %/,%,$(dir $($(REVISION)_def_top))) \
+	  $(PNR) -exit flow/model_check.tcl > $(MODEL_CHECK_DIR)/layout.log 2>&1 || { tail -5 $(MODEL_CHECK_DIR)/layout.log; exit 1; }
+	@if [ -n "$*" ]; then \
+	  if $(PYTHON) scripts/compare_model.py --model $(MODEL_CHECK_DIR)/model_ss.txt --layout $(MODEL_CHECK_DIR)/layout_ss.txt \
+	      > $(MODEL_CHECK_DIR)/fault.log; then echo "FAIL the fast model passed against the slow layout"; exit 1; \
+	  else grep -m 1 "^FAIL" $(MODEL_CHECK_DIR)/fault.log; echo "model check fails as it should on the fast model"; fi; \
+	else $(PYTHON) scripts/compare_model.py --model $(MODEL_CHECK_DIR)/model_ss.txt --layout $(MODEL_CHECK_DIR)/layout_ss.txt; fi
