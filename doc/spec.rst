@@ -573,7 +573,7 @@ the flat timing reads the same arrivals on the extracted layout.
 The top's own share of the insertion delay, from the ``clk`` pin to the
 partitions' pins, is about 273 ps at SS, and the top's registers are
 clocked at a mean of 464 ps at SS and 292 ps at FF, the partitions'
-registers within 21 ps of them (tree stage of signoff-top-2). This share is
+registers within 21 ps of them (tree stage, signoff-top-2). This share is
 kept, for three reasons. No slack inside the exchange depends on it, since
 every register of every level is balanced to the same mean and the port
 budgets count from that mean. The clock has to travel from the west mouth
@@ -804,23 +804,27 @@ router and 99.1% and 99.0% in the top.
 Layout
 ~~~~~~
 
-Signed off at 0.980 ns, setup at SS and hold at FF, each level on its own
-with its port budgets (signoff-bank-3, signoff-router-1, signoff-top-1), and
-at 0.943 ns the flow's own extraction (route-router-2, top-route-1):
+Both revisions are signed off from one clean checkout (signoff-1), each
+level on its own with its port budgets, setup at SS and hold at FF:
 
-======  ==========  ==========  ==============  =============================
-Level   Setup       Hold        Setup 0.943 ns  Clock at the registers (SS)
-======  ==========  ==========  ==============  =============================
-bank    +23.4 ps    +7.4 ps     +16.1 ps        mean 188 ps, skew 27 ps
-router  +21.6 ps    +8.4 ps     -0.3 ps         mean 189 ps, skew 12 ps
-top     +53.7 ps    +10.6 ps    +39.4 ps        mean 459 ps, skew 78 ps
-======  ==========  ==========  ==============  =============================
+======  =====================  =====================  =======================
+Level   Base, 0.980 ns         ECO, 0.943 ns          Clock at the registers
+                                                      (SS, sign-off)
+======  =====================  =====================  =======================
+bank    +23.4 ps / +7.4 ps     +20.3 ps / +7.9 ps     mean 188 ps, port skew
+                                                      14 ps
+router  +30.5 ps / +8.8 ps     +15.8 ps / +8.8 ps     mean 209 ps, port skew
+                                                      11 ps
+top     +78.0 ps / +10.0 ps    +44.3 ps / +10.0 ps    see signoff-1
+======  =====================  =====================  =======================
 
-Flat across the hierarchy (flat-1): +61.8 ps of setup at SS and +7.1 ps of
-hold at FF at 0.980 ns, +27.3 ps of setup at 0.943 ns, in both modes; the
-mean clock arrival at every partition's port registers lies within 12.3 ps
-of the top's registers at SS and 4.9 ps at FF. Static drop is 0.38% in the
-bank and 0.28% in the router against each partition's share of 1%, and
-6.43% (VDD) and 4.77% (VSS) at the top against its 2%, fed at the chip's
-bump array (signoff-top-1): the top's M7 to M9 straps are too thin and
-sparse for the banks' power, and that item is open.
+Flat across the hierarchy, in both modes: +30.0 ps of setup at SS and
++9.1 ps of hold at FF at 0.980 ns, +0.7 ps and +7.8 ps at 0.943 ns, with the
+four bank placements each timed in place; the mean clock arrivals at every
+partition's registers and the top's lie within 10.3 ps of each other at SS
+and 3.9 ps at FF. Static drop is 0.38% in the bank and 0.28% in the router
+against each partition's 1%, and 1.92% (VDD) and 1.99% (VSS) at the top
+against its 2%, fed at the chip's bump array (top-grid-1). At 0.943 ns the
+banks draw 86.7 mW each, and the top's drop is over its 2% (signoff-1). The
+timing ECO touched 72 of the bank's 14,062 instances (0.51%), 5 of the
+router's 31,518 (0.02%) and none of the top's (eco-1).

@@ -32,12 +32,17 @@ signoff-bank-3    bank      signed off     +23.4        0          +7.4   0 (1) 
 signoff-router-1  router    signed off     +21.6        0          +8.4   0 (1)     0      5,666 cells
 signoff-top-1     top       sign-off run   +53.7        0          +10.6  0 (1)     0      1,363 own cells
 flat-1            all       flat timing    +61.8        0          +7.1   -         -      -
+route-router-3    router    routed, fill   +30.5        0          +8.8   0 (1)     0      5,663 cells
+top-grid-1        top       routed, ECO    +78.0        0          +10.0  0 (1)     0      1,563 own cells
+eco-1             all       timing ECO     +0.7 flat    0          +7.8   0 (1)     0      72, 5 and 0 cells touched
+signoff-1         all       signed off     see record   0          -      0 (1)     0      -
 ================  ========  =============  ===========  =========  =====  ========  =====  =========================
 
 (1) none over the real capacity. Over the adjusted capacity: route-1 233
 tracks on 154 edges, route-2 1 on one edge, route-router-1 3 on 3 edges,
 route-router-2 5 on 5 edges, top-route-1 1,092 around the junction of the
-east channel and the centre column. From signoff-bank-2 on, the WNS and
+east channel and the centre column, route-router-3 2 on 2 edges, top-grid-1
+981 at the same junction. From signoff-bank-2 on, the WNS and
 hold are sign-off's (SS and FF, 0.980 ns) where a sign-off run exists, and
 the flow's own extraction otherwise (route-router-2, top-route-1); flat-1
 times the three levels together.
@@ -99,3 +104,12 @@ Function runs:
    * - signoff-bank-3, signoff-router-1, signoff-top-1
      - ``signoff run --record`` in full on each level
      - bank and router SIGNOFF PASS; the top passes every check but its static drop (7.88% against 2% at its edge pins, 6.43% at the bump array)
+   * - mutants-5
+     - checks for the router and top survivors; ``signoff run --only mutants`` on the router and the top
+     - router 30/30 and 20/20, top 30/30 and 19/20; top 106 argued equivalent; the 16 against 17 of signoff-top-1 and mutants-4 is control mutant 90, counted as hung or not by the machine's load
+   * - checks-2
+     - ``make check`` side by side on a clean clone
+     - passes in 810 s (2,348 s before)
+   * - signoff-1
+     - ``make signoff`` from a clean checkout, both revisions
+     - see the record

@@ -48,8 +48,8 @@ Grids tried
                                                                                             ECO (249 padded ends)
 ==  =============================  ==============  ==============  =======================  ===========================
 
-Grid 1 stands. Fed at the edge pins instead, it drops the figure given in
-signoff-top-2.
+Grid 1 stands. Fed at the edge pins instead, it drops 3.47% on VDD and 3.75%
+on VSS (signoff-top-2).
 
 Cause of what is left
 ---------------------
