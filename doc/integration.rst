@@ -99,24 +99,24 @@ from its pin.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, from the clock pin
+   * - Figure, from the clock pin, flat
      - SS
      - FF
    * - ``clk``, mean arrival at the top's registers
-     - 459 ps (signoff-top-1), 444.3 ps (flat-1)
-     - 274.0 ps (flat-1)
-   * - ``clk``, mean arrival at each partition's port registers
-     - 432.0 to 437.3 ps (flat-1)
-     - 269.0 to 270.5 ps (flat-1)
+     - 433.7 ps
+     - 263.9 ps
+   * - ``clk``, mean arrival at each partition's registers
+     - 423.4 to 424.8 ps
+     - 260.4 to 264.2 ps
    * - Spread of those means
-     - 12.3 ps (flat-1)
-     - 4.9 ps (flat-1)
-   * - ``clk`` skew at the top's registers
-     - 77.7 ps, and 54.1 ps among the registers on port paths (signoff-top-1)
-     -
-   * - ``pclk`` registers
-     -
-     - spread over 67 ps (top-route-1)
+     - 10.3 ps
+     - 3.9 ps
+
+The figures are the flat timing of the base revision at 0.980 ns
+(signoff-1); the ECO revision's are within 0.1 ps of them, since its tree
+is the base's. The top's tree is built to balance every register of every
+level, so a chip's tree must reach the exchange's ``clk`` pin about 434 ps
+(SS) and 264 ps (FF) ahead of its own registers that talk to the exchange.
 
 Port budgets count from the mean clock arrival at the macro's registers,
 not from the clock pin. The constraints refer each budget to the register
@@ -280,10 +280,12 @@ In function mode ``scan_en`` must be held at 0.
 Each scan port has half of the 10 ns period in shift. ``scan_in[7:0]`` and
 ``scan_out[7:0]`` are timed against ``clk``, ``scan_in[8]`` and
 ``scan_out[8]`` against ``pclk``, and ``scan_en`` against both. Flat across
-the hierarchy, shift mode has +2,563.8 ps of setup at SS and +7.1 ps of hold
-at FF (flat-1). The shift simulation passed every chain of the placed
-netlists of place-3, before the RTL freeze (checks-1). Capture was not
-simulated.
+the hierarchy, shift mode has +967.1 ps of setup at SS and +9.1 ps of hold
+at FF in the base revision (signoff-1). Chains 0 to 7 hold 3,693 to 3,702
+flops each (204 of the top's own, 1,081 or 1,084 of the router's and two
+bank chains of 1,204 or 1,207), and chain 8 holds 77. The shift simulation
+passed every chain of the final netlists of both revisions (signoff-1).
+Capture was not simulated.
 
 Scan shifting leaves the reset synchronizers in whatever state the pattern
 gives them, so both resets must be applied as at power-up before function
