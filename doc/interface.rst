@@ -162,8 +162,9 @@ Registers
 
 The APB slave has no wait states for the two APB registers and waits for the
 crossing on every other address. Every access completes with ``apb_pready``
-1 for one cycle. Core registers are accessed through the crossing, so an
-access takes about eight ``pclk`` cycles, and a loader command as long as the
+1 for one cycle. Core registers are accessed through the crossing: an
+access to one other than ``CMD`` ends at most six ``pclk`` cycles into its
+access phase (four at most edges), and a loader command takes as long as the
 bank takes to execute it. An access to a core register while the core is in
 reset completes at once with ``apb_pslverr`` 1 and no effect. An access to
 an address that is not listed completes with ``apb_pslverr`` 1 and reads 0.
