@@ -110,6 +110,9 @@ Function runs:
    * - checks-2
      - ``make check`` side by side on a clean clone
      - passes in 810 s (2,348 s before)
+   * - mutants-6
+     - a bound on the length of a core register access, for the top's control mutant 90
+     - top 30/30 and 19/20; mutant 90 caught by ``latency``
    * - signoff-1
      - ``make signoff`` from a clean checkout, both revisions
      - see the record

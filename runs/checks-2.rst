@@ -43,3 +43,7 @@ sets the whole. At four jobs it stays under the 20 minutes aimed at.
 
 The top's mutant run here caught 18 of 20 control mutants: control mutant
 90 survived, where the runs of mutants-5 counted it as hung (mutants-5).
+
+The same command on a clean clone of commit 75a0d1f, with the check of
+mutants-6, passed in 800 s while the clean sign-off run's DRC went on
+beside it.

@@ -179,8 +179,8 @@ failing, where the runs of this record counted it as hung. Its verdict
 follows the load on the machine, which sets how far the mutated bench gets
 within its CPU limit. That is the cause of the difference: a control
 mutant that no check of the bench catches, counted as hung or not by the
-time it was given. Mutant 90 needs a check of the busy flag's fall at the
-end of an access; it was not written in this pass, and stays listed.
+time it was given. Mutant 90 needs a check of the access's length; it
+followed in mutants-6.
 
 Open items
 ----------
@@ -191,4 +191,4 @@ Open items
   testbench.
 - Top 106 stays a survivor, with the argument above and no proof.
 - Top control mutant 90 is caught only when its bench runs past the CPU
-  limit; no check catches it (checks-2).
+  limit; no check caught it here (checks-2). A check followed in mutants-6.
