@@ -32,7 +32,9 @@ eco_period := 943
 
 # $(call step,NAME,COMMAND): the step's log, and its verdict in a file of its own
 step = mkdir -p $(SIGNOFF_STEPS) $(SIGNOFF_LOGS); rm -f $(SIGNOFF_STEPS)/$(1); echo "signoff step $(1)"; \
-  if { $(2); } > $(SIGNOFF_LOGS)/$(1).log 2>&1; then echo "PASS $(1)" > $(SIGNOFF_STEPS)/$(1); \
+  if { $(2); } > $(SIGNOFF_LOGS)/$(1).log 2>&1; then \
+    if grep -q '^SIGNOFF OPEN' $(SIGNOFF_LOGS)/$(1).log; then echo "OPEN $(1), on signoff/pending" > $(SIGNOFF_STEPS)/$(1); \
+    else echo "PASS $(1)" > $(SIGNOFF_STEPS)/$(1); fi; \
   else echo "FAIL $(1), see $(SIGNOFF_LOGS)/$(1).log" > $(SIGNOFF_STEPS)/$(1); tail -5 $(SIGNOFF_LOGS)/$(1).log; exit 1; fi
 
 # The command runs with --release where signoff/pending holds no row of the
@@ -56,7 +58,8 @@ signoff:
 	@echo "sign-off summary"
 	@cat $(SIGNOFF_SUMMARY)
 	@if grep -q '^FAIL' $(SIGNOFF_SUMMARY); then echo "make signoff: $$(grep -c '^FAIL' $(SIGNOFF_SUMMARY)) steps failed"; exit 1; fi
-	@echo "make signoff: every step passed"
+	@if grep -q '^OPEN' $(SIGNOFF_SUMMARY); then echo "make signoff: no step failed; $$(grep -c '^OPEN' $(SIGNOFF_SUMMARY)) open on signoff/pending"; \
+	else echo "make signoff: every step passed"; fi
 
 signoff-steps: $(addprefix step-,$(SIGNOFF_ORDER))
 
