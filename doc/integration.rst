@@ -241,14 +241,13 @@ Edge pins only, 0.980 ns     3.47%        3.75%        top-grid-1
 
 The top's share of the 3% limit is 2%, so the macro can't be fed from its
 edge pins alone. Each partition stays within its 1%: 0.37% on VDD and 0.38%
-on VSS in the bank (signoff-bank-4), 0.28% and 0.23% in the router
-(signoff-router-2).
+on VSS in the bank, 0.23% and 0.25% in the router (signoff-1).
 
 The drop analysis loads each SRAM with the power of its view plus the
 specification's figures, 1.5 mW for each 128x64 SRAM and 2.5 mW for each
 256x64 SRAM. The figures alone give 22 mW a bank. Sign-off adds them to the
 view's own power, so it draws 78.5 mW of SRAM power in each bank, 84.3 mW for
-the whole bank (signoff-bank-4). The router draws 10.8 mW (signoff-router-2)
+the whole bank (signoff-1). The router draws 10.8 mW (signoff-1)
 and the whole macro 350 mW at TT in the sustained workload at 0.980 ns. The
 chip's SRAMs must draw no more than that SRAM power for the drop figures to
 hold.

@@ -822,7 +822,7 @@ Flat across the hierarchy, in both modes: +30.0 ps of setup at SS and
 +9.1 ps of hold at FF at 0.980 ns, +0.7 ps and +7.8 ps at 0.943 ns, with the
 four bank placements each timed in place; the mean clock arrivals at every
 partition's registers and the top's lie within 10.3 ps of each other at SS
-and 3.9 ps at FF. Static drop is 0.38% in the bank and 0.28% in the router
+and 3.9 ps at FF. Static drop is 0.38% in the bank and 0.25% in the router
 against each partition's 1%, and 1.92% (VDD) and 1.99% (VSS) at the top
 against its 2%, fed at the chip's bump array (top-grid-1). At 0.943 ns the
 banks draw 86.7 mW each, and the top's drop is over its 2% (signoff-1). The
