@@ -21,9 +21,15 @@ FLOW_BLOCK_LIBS_FF="$(foreach block,$($(1)_BLOCKS),build/$(block)/eco943/views/$
 FLOW_BLOCK_GDS="$(foreach block,$($(1)_BLOCKS),build/$(block)/eco943/final.gds)"
 endef
 
-# $(call eco_round,LEVEL,ROUND,SOURCE): one round on SOURCE/final.odb
+# A round runs again when the hash of its inputs changes: its script, the
+# constraints, its source's hash and the hash of the views it is built on.
+# $(call eco_round,LEVEL,ROUND,SOURCE,SOURCE_HASH): one round on SOURCE/final.odb
 define eco_round
-build/$(1)/eco943/round_$(2)/final.odb: $(3)/final.odb eco/$(1)_$(2).tcl $(ECO_COMMON) constraints/$(1).sdc \
+build/$(1)/eco943/round_$(2)/round.hash: eco/$(1)_$(2).tcl $(ECO_COMMON) constraints/$(1).sdc $(4) \
+    $(foreach block,$($(1)_BLOCKS),build/$(block)/eco943/views/views.hash)
+	$$(hash_stamp)
+
+build/$(1)/eco943/round_$(2)/final.odb: build/$(1)/eco943/round_$(2)/round.hash $(3)/final.odb \
     $(foreach block,$($(1)_BLOCKS),build/$(block)/eco943/views/stamp)
 	@mkdir -p $$(@D)
 	$(call eco_environment,$(1)) FLOW_OUT=$$(@D) ECO_SOURCE=$(3) ECO_ROUND=$(2) \
@@ -32,7 +38,24 @@ build/$(1)/eco943/round_$(2)/final.odb: $(3)/final.odb eco/$(1)_$(2).tcl $(ECO_C
 	@cat $$(@D)/eco_summary.txt
 endef
 
-# $(call eco_level,LEVEL,LAST): the ECO database, its views and checks
+# $(call eco_census,LEVEL,ROUND,SOURCE,SOURCE_HASH): the round's source
+# timed in one session for each corner, as sign-off and flat timing time it
+ECO_CENSUS_ROUNDS := top_2
+define eco_census
+build/$(1)/eco943/round_$(2)/census.hash: eco/census.tcl constraints/$(1).sdc $(4) \
+    $(foreach block,$($(1)_BLOCKS),build/$(block)/eco943/views/views.hash)
+	$$(hash_stamp)
+
+build/$(1)/eco943/round_$(2)/census_%.txt: build/$(1)/eco943/round_$(2)/census.hash $(3)/final.odb \
+    $(foreach block,$($(1)_BLOCKS),build/$(block)/eco943/views/stamp)
+	@mkdir -p $$(@D)
+	$(call eco_environment,$(1)) FLOW_OUT=$$(@D) ECO_SOURCE=$(3) ECO_CORNER=$$* \
+	  $$(PNR) -exit eco/census.tcl > $$(@D)/census_$$*.log 2>&1 || { tail -20 $$(@D)/census_$$*.log; exit 1; }
+
+build/$(1)/eco943/round_$(2)/final.odb: build/$(1)/eco943/round_$(2)/census_ss.txt build/$(1)/eco943/round_$(2)/census_ff.txt
+endef
+
+# $(call eco_level,LEVEL,LAST,LAST_HASH): the ECO database, its views and checks
 define eco_level
 build/$(1)/eco943/final.odb: $(2)/final.odb
 	cp -f $(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.gds $(2)/final.spef $$(@D)/
@@ -40,7 +63,10 @@ build/$(1)/eco943/final.odb: $(2)/final.odb
 build/$(1)/eco943/final.def build/$(1)/eco943/final.v build/$(1)/eco943/final.gds build/$(1)/eco943/final.spef: \
     build/$(1)/eco943/final.odb ;
 
-build/$(1)/eco943/views/stamp: build/$(1)/eco943/final.odb flow/views.tcl constraints/$(1).sdc
+build/$(1)/eco943/views/views.hash: $(3) flow/views.tcl constraints/$(1).sdc
+	$$(hash_stamp)
+
+build/$(1)/eco943/views/stamp: build/$(1)/eco943/views/views.hash build/$(1)/eco943/final.odb
 	@mkdir -p $$(@D)
 	@for corner in slow typical fast; do \
 	  echo "$(1) ECO view $$$$corner"; \
@@ -63,10 +89,13 @@ endef
 
 $(foreach level,$(ECO_LEVELS), \
   $(eval eco_source := $($(level)_ECO_BASE)) \
+  $(eval eco_hash := $($(level)_ECO_BASE)/final.hash) \
   $(foreach round,$(call eco_rounds,$(level)), \
-    $(eval $(call eco_round,$(level),$(round),$(eco_source))) \
-    $(eval eco_source := build/$(level)/eco943/round_$(round))) \
-  $(if $(call eco_rounds,$(level)),$(eval $(call eco_level,$(level),$(eco_source)))))
+    $(eval $(call eco_round,$(level),$(round),$(eco_source),$(eco_hash))) \
+    $(if $(filter $(level)_$(round),$(ECO_CENSUS_ROUNDS)),$(eval $(call eco_census,$(level),$(round),$(eco_source),$(eco_hash)))) \
+    $(eval eco_source := build/$(level)/eco943/round_$(round)) \
+    $(eval eco_hash := build/$(level)/eco943/round_$(round)/round.hash)) \
+  $(if $(call eco_rounds,$(level)),$(eval $(call eco_level,$(level),$(eco_source),$(eco_hash)))))
 
 # the grid check on its bad input: the bank's base with one M5 strap moved
 # sideways must fail
