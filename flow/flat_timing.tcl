@@ -235,6 +235,51 @@ report_checks -path_delay min -group_path_count 20 -format end >> $report_file
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} >> $report_file
 report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} >> $report_file
 
+# port budgets and the register they count from
+# A port's figure moves with the register that a session picks near the
+# mean arrival, and with the clock path that it shares with the launch
+# (the reconvergence credit), so both are listed for the worst ports.
+write_sdc $out_dir/constraints.sdc
+set channel [open $out_dir/constraints.sdc]
+set written [read $channel]
+close $channel
+foreach clock {clk pclk} {
+  set pattern [format {set_output_delay [^\n]*-clock \[get_clocks \{%s\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $clock]
+  if {![regexp $pattern $written -> reference]} {
+    fail "no reference pin of $clock in the constraints as read, see $out_dir/constraints.sdc"
+    continue
+  }
+  with_output_to_variable text {report_arrival -digits 3 [get_pins $reference]}
+  if {![regexp [format {\(%s \^\) r\s+(-?[0-9.]+):(-?[0-9.]+)} $clock] $text -> early late]} {
+    fail "no $clock arrival at the reference $reference"
+    continue
+  }
+  summary_line [format "reference %-4s %s  arrival_ps %.2f" $clock $reference [expr {($early + $late) / 2.0}]]
+}
+proc port_ends {kind args} {
+  with_output_to_variable text {report_checks -path_delay $kind -format end -group_path_count 5 \
+    -endpoint_path_count 1 {*}$args}
+  set ends {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+) \((\S+)\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)} $line -> pin cell slack]} {
+      lappend ends $pin $slack
+    }
+  }
+  return $ends
+}
+foreach kind {max min} {
+  set check [expr {$kind eq "max" ? "setup" : "hold"}]
+  foreach {from ends} [list output [port_ends $kind -to [all_outputs]] input [port_ends $kind -from [all_inputs]]] {
+    foreach {pin slack} $ends {
+      set through [expr {$from eq "output" ? [list -to [get_ports $pin]] : [list -from [all_inputs] -to [get_pins $pin]]}]
+      with_output_to_variable text {report_checks -path_delay $kind {*}$through -format full -digits 2}
+      set credit 0.0
+      regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> credit
+      summary_line [format "port %-6s %-5s %-48s slack_ps %7.2f  credit_ps %6.2f" $from $check $pin $slack [expr {abs($credit)}]]
+    }
+  }
+}
+
 # clock arrival at the port registers
 # A partition's port registers are those that its input pins reach and
 # those that drive its output pins. The clock, scan enable and reset inputs
