@@ -14,6 +14,36 @@ if {$side eq "layout"} {
   read_db $::env(FLOW_LAYOUT)/final.odb
   read_spef -corner $model_corner $::env(FLOW_LAYOUT)/final.spef
   set scene [list -corner $model_corner]
+} elseif {$side eq "flat"} {
+  # the three levels' netlists, each with the wires of its own extraction,
+  # as the flat timing reads them
+  set platform_dir $::env(PLATFORM_DIR)
+  set_thread_count $::env(FLOW_THREADS)
+  set lef_dir $platform_dir/lef
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  # the cells' Liberty first, since the first file read sets the time unit
+  set tag [string toupper $model_corner]
+  foreach vt {RVT LVT SLVT} {
+    foreach family {AO OA INVBUF SIMPLE SEQ} {
+      read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_2*.lib*] 0]
+    }
+  }
+  foreach master {fakeregfile_128x64 fakeram_256x64} {
+    read_lef $lef_dir/$master.lef
+    read_liberty $platform_dir/lib/NLDM/$master.lib
+  }
+  foreach level {top bank router} {
+    read_verilog $::env(MODEL_[string toupper $level]_NETLIST)
+  }
+  link_design -hier $top
+  read_spef $::env(MODEL_TOP_SPEF)
+  foreach {instance level} {u_bank0 BANK u_bank1 BANK u_bank2 BANK u_bank3 BANK u_router ROUTER} {
+    read_spef -path $instance $::env(MODEL_${level}_SPEF)
+  }
+  set scene {}
 } else {
   set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
   read_liberty $::env(MODEL_LIB)

@@ -79,3 +79,27 @@ top-model-check top-model-check-fault: top-model-check%:
 	      > $(MODEL_CHECK_DIR)/fault.log; then echo "FAIL the fast model passed against the slow layout"; exit 1; \
 	  else grep -m 1 "^FAIL" $(MODEL_CHECK_DIR)/fault.log; echo "model check fails as it should on the fast model"; fi; \
 	else $(PYTHON) scripts/compare_model.py --model $(MODEL_CHECK_DIR)/model_ss.txt --layout $(MODEL_CHECK_DIR)/layout_ss.txt; fi
+
+# the top's timing model against flat timing of the three levels, at SS and
+# FF, with the same plain constraints: the chip times the exchange from the
+# model, so no port may read more slack there than in flat timing
+.PHONY: top-flat-model-check
+top-flat-model-check:
+	@mkdir -p $(MODEL_CHECK_DIR)
+	$(PYTHON) scripts/model_wrapper.py $(call $(REVISION)_views,top)/nrx_top.v --top nrx_top --out $(MODEL_CHECK_DIR)/wrapper.v
+	@status=0; for corner in ss ff; do \
+	  lib=$$(if [ $$corner = ss ]; then echo slow; else echo fast; fi); \
+	  $(model_check_env) MODEL_CORNER=$$corner MODEL_SIDE=model MODEL_WRAPPER=$(MODEL_CHECK_DIR)/wrapper.v \
+	    MODEL_LIB=$(call $(REVISION)_views,top)/nrx_top_$$lib.lib \
+	    $(PNR) -exit flow/model_check.tcl > $(MODEL_CHECK_DIR)/model_$$corner.log 2>&1 || \
+	    { tail -5 $(MODEL_CHECK_DIR)/model_$$corner.log; exit 1; }; \
+	  $(model_check_env) MODEL_CORNER=$$corner MODEL_SIDE=flat \
+	    $(foreach level,top bank router,MODEL_$(shell echo $(level) | tr a-z A-Z)_NETLIST=$(call $(REVISION)_views,$(level))/$($(level)_TOP).v \
+	      MODEL_$(shell echo $(level) | tr a-z A-Z)_SPEF=$(call $(REVISION)_views,$(level))/$($(level)_TOP).spef) \
+	    $(PNR) -exit flow/model_check.tcl > $(MODEL_CHECK_DIR)/flat_$$corner.log 2>&1 || \
+	    { tail -5 $(MODEL_CHECK_DIR)/flat_$$corner.log; exit 1; }; \
+	  echo "top model against flat timing at $$corner"; \
+	  $(PYTHON) scripts/compare_model.py --against flat --model $(MODEL_CHECK_DIR)/model_$$corner.txt \
+	    --layout $(MODEL_CHECK_DIR)/flat_$$corner.txt || status=1; \
+	done; exit $$status
+

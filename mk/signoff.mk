@@ -42,7 +42,7 @@ step = mkdir -p $(SIGNOFF_STEPS) $(SIGNOFF_LOGS); rm -f $(SIGNOFF_STEPS)/$(1); e
 release_flag = $(if $(shell grep -s '^$(1):' signoff/pending),,--release)
 
 SIGNOFF_ORDER := $(foreach rev,base eco,layout-$(rev)-bank layout-$(rev)-router layout-$(rev)-top \
-  signoff-$(rev)-bank signoff-$(rev)-router signoff-$(rev)-top flat-$(rev) utilization-$(rev) slvt-share-$(rev) \
+  signoff-$(rev)-bank signoff-$(rev)-router signoff-$(rev)-top flat-$(rev) model-flat-$(rev) utilization-$(rev) slvt-share-$(rev) \
   channels-$(rev) scan-shift-$(rev)-bank scan-shift-$(rev)-router scan-shift-$(rev)-top) \
   grid-frozen-bank grid-frozen-router grid-frozen-top eco-faults fourstate
 
@@ -89,6 +89,8 @@ step-signoff-$(1)-top: step-layout-$(1)-top step-signoff-$(1)-bank step-signoff-
 
 step-flat-$(1): step-layout-$(1)-top
 	@$$(call step,flat-$(1),$(MAKE) --no-print-directory signoff-flat REVISION=$(1))
+step-model-flat-$(1): step-layout-$(1)-top
+	@$$(call step,model-flat-$(1),$(MAKE) --no-print-directory top-flat-model-check REVISION=$(1))
 step-utilization-$(1): step-layout-$(1)-bank step-layout-$(1)-router
 	@$$(call step,utilization-$(1),$(MAKE) --no-print-directory signoff-utilization REVISION=$(1))
 step-slvt-share-$(1): step-layout-$(1)-top

@@ -26,6 +26,7 @@ def main():
     parser.add_argument("--model", required=True)
     parser.add_argument("--layout", required=True)
     parser.add_argument("--optimistic-ps", type=float, default=5.0)
+    parser.add_argument("--against", default="layout", help="name of the side that the model is held to")
     args = parser.parse_args()
     model = load(args.model)
     layout = load(args.layout)
@@ -43,10 +44,10 @@ def main():
         difference = model[key] - layout[key]
         groups[(group, key[1])].append(difference)
         if difference > args.optimistic_ps:
-            failures.append(f"{key[0]} {key[1]}: the model reads {difference:+.1f} ps more slack than the layout")
+            failures.append(f"{key[0]} {key[1]}: the model reads {difference:+.1f} ps more slack than the {args.against}")
     for (group, check), values in sorted(groups.items()):
         print(f"{group:24s} {'setup' if check == 'max' else 'hold':5s} {len(values):4d} ports, "
-              f"model less layout {min(values):+7.1f} to {max(values):+7.1f} ps")
+              f"model less {args.against} {min(values):+7.1f} to {max(values):+7.1f} ps")
     if not groups:
         failures.append("no port was timed on both sides")
     for failure in failures[:20]:
@@ -54,7 +55,7 @@ def main():
     if failures:
         print(f"MODEL CHECK FAIL: {len(failures)} faults")
         return 1
-    print(f"MODEL CHECK PASS: no port more than {args.optimistic_ps} ps more optimistic in the model")
+    print(f"MODEL CHECK PASS: no port more than {args.optimistic_ps} ps more optimistic in the model than the {args.against}")
     return 0
 
 
