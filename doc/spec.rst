@@ -661,10 +661,26 @@ Power
 Partitions have M1 rails and M5 and M6 straps at a 5.4 um pitch, with their
 supply pins on M6. The M5 straps are counted from the west end of the rows,
 which in the bank lies beside the SRAM block, and the bank's rails are doubled
-on M2. SRAM power pins on M4 are reached by M5 straps across each macro. The
-3% IR-drop limit is shared: 2% at the top and 1% in each partition, since
-their drops add. For IR analysis a 128x64 SRAM draws 1.5 mW and a 256x64 SRAM
-2.5 mW.
+on M2. SRAM power pins on M4 are reached by M5 straps across each macro. For IR
+analysis a 128x64 SRAM draws 1.5 mW and a 256x64 SRAM 2.5 mW.
+
+The 3% IR-drop limit of each rail is shared between the levels, since a
+partition's own drop adds to the drop at its pins:
+
+=========  ======  ==============================================
+Level      Share   Measured, worst rail
+=========  ======  ==============================================
+Top        2.4%    1.99% at 0.980 ns, 2.04% at 0.943 ns
+Bank       0.6%    0.38% at 0.980 ns, 0.39% at 0.943 ns
+Router     0.6%    0.25% at 0.980 ns, 0.26% at 0.943 ns
+=========  ======  ==============================================
+
+The first split, 2% at the top and 1% in each partition, was set before any
+drop was measured. The partitions then used well under half of their share,
+while the top's grid, which the timing ECO may not change, reached 2.04% at
+0.943 ns because each bank draws 3% more at the faster clock (signoff-1). The
+worst sum is 2.04% + 0.39% = 2.43%, so 0.4% of the partitions' unused share
+moved to the top, and the 3% per rail is unchanged.
 
 The top's grid joins the partitions' M6 pins to the chip's bump array. The
 drop limits rest on the sign-off command's load, which adds those SRAM
@@ -700,7 +716,9 @@ M7 and M6 pins   1.3%    straps 0.544 um wide every 10.8 um for each
 Vias             0.1%    V6 arrays of 28 cuts at every crossing of an M7
                          strap with a partition's M6 pin, V7 and V8
                          arrays at every crossing
-Margin           0.1%
+Margin           0.5%    the banks' current at 0.943 ns, and the grid's
+                         share of the first split (2%), against which
+                         the grid was designed
 ===============  ======  ===============================================
 
 The mesh's sheet resistance for each supply is 0.401 x 6.4 / 1.8 = 1.43 ohm
