@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it and recomputing its budgets; R14 and R15
-came later, from the implementation and the testbench, and R16 to R19 from a
-second review of the plan. Each finding
+came later, from the implementation and the testbench, R16 to R19 from a
+second review of the plan, and R20 to R22 from a review of release 1.0. Each finding
 has the failing case, its severity, the fix taken into the specification (or
 the reason for none) and the test or run that covers it. A finding counts as
 closed only when its test or run passes. The status column says what has been
@@ -134,6 +134,31 @@ run so far.
      - Integration rule: a core reset of the exchange also resets the receive buffers and credit logic on the other side of every output, and no credit is returned for a word that it discards.
      - Bench run ``core_reset`` (alone as ``receiver_reset``: every receiver full when ``rst_n`` alone is pulsed, occupancy never above the credit count) and its bad variant in ``make tb-faults``, in which the receivers keep their words and the overrun is caught
      - closed: bench-2
+   * - R20
+     - ``link_out_data[35]`` had +30.0 ps in flat timing at 0.980 ns and should keep about +11.5 ps at 0.943 ns, yet read +0.7 ps on the same data path. The 10.9 ps between the revisions went to the register that the port budget counts from (a bank's register with 30.0 ps of reconvergence credit in the base, a router register with 21.5 ps in the ECO), and the path carries six hold buffers that the base's repair added against a register picked for SS and FF together.
+     - serious
+     - The flat sessions list each clock's reference register and the credit of the worst ports. The top's second ECO round times every end one corner a session and takes out the hold buffers that no such check needs, keeping the repair's margins at SS and FF. The integration notes say which port figure the chip should trust, and hold the top's model to flat timing. The base's flow is kept and the cause is listed as a known weakness.
+     - Flat timing of both revisions with references and credits; the top's ECO round and its sign-off; ``make top-flat-model-check``
+     - closed: eco-2 (flat setup +21.4 ps, worst port +25.9 ps); signoff-2
+   * - R21
+     - The base's flat setup was recorded as +30.0 ps in both modes, while the shift sessions run at 10 ns and read +967.1 ps at SS and +2,955.2 ps at FF.
+     - moderate
+     - Each mode's flat figure is stated with its period in the records and the README.
+     - Flat timing of both revisions in both modes, with the period in each summary line
+     - closed: signoff-2
+   * - R22
+     - The plan put the bank's 4% ECO cap at about 840 instances, from the first estimate of 21,000 cells; the routed bank has 14,062 instances, so a round planned against 840 could pass the cap.
+     - moderate
+     - The caps are stated from the routed bases: 562 (bank), 1,260 (router) and 464 (top), and each round counts its touched instances against them.
+     - The ECO's own count in each round, and its run on a bad input (``make eco-cap-fault``)
+     - closed: eco-1, eco-2, signoff-2
+
+The IR-drop split changed after release 1.0: the 3% of each rail is shared
+2.4% at the top and 0.6% inside each partition, where it was 2% and 1%
+(specification, *Power*). The partitions measured 0.39% and 0.26% at most,
+and the top 2.04% at 0.943 ns on the grid that the timing ECO keeps, a sum of
+2.43%. The sign-off runs of signoff-2 check every level against the new
+split.
 
 Status
 ------

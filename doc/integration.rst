@@ -239,9 +239,12 @@ Bump array, 0.980 ns         1.92%        1.99%        top-grid-1
 Edge pins only, 0.980 ns     3.47%        3.75%        top-grid-1
 ===========================  ===========  ===========  ==============
 
-The top's share of the 3% limit is 2%, so the macro can't be fed from its
-edge pins alone. Each partition stays within its 1%: 0.37% on VDD and 0.38%
-on VSS in the bank, 0.23% and 0.25% in the router (signoff-1).
+The 3% limit of each rail is shared: 2.4% at the top and 0.6% inside each
+partition (specification, *Power*). Fed at its edge pins alone, the macro
+drops 3.75%, over the top's share, so it must be fed from the bump array. At 0.943 ns
+the banks draw 3% more, and the top's drop is 2.04% on VSS on the same grid
+(eco-2). Each partition stays well within its share: 0.37% on VDD and 0.38%
+on VSS in the bank, 0.23% and 0.25% in the router at 0.980 ns (signoff-1).
 
 The drop analysis loads each SRAM with the power of its view plus the
 specification's figures, 1.5 mW for each 128x64 SRAM and 2.5 mW for each
@@ -360,3 +363,35 @@ Link inputs                          -30.5 to -20.5 ps   -29.7 to -25.4 ps
 
 The view is thus exact on outputs and 13 to 31 ps pessimistic on inputs, for
 setup and hold alike (base revision, signoff-1).
+
+The view is also held to flat timing (``make top-flat-model-check``), with
+the same plain constraints at SS and at FF, since flat timing reads the
+partitions from their netlists and wires rather than from their views. No
+port reads more slack in the view than in flat timing: outputs agree within
+1.3 ps, and inputs are 11 to 24 ps pessimistic (ECO revision, eco-2).
+
+Port figures
+~~~~~~~~~~~~
+
+A port has three slack figures, and they differ in the register that the
+budget counts from (see *Clocks*), not in its path:
+
+- The top's own sign-off takes the register nearest the mean of the top's
+  own registers, since the partitions are macros there.
+- Flat timing takes the register nearest the mean of every register of the
+  three levels. The port also gains the clock path that this register
+  shares with the launching one, and that credit changes with the register
+  picked: it was 30.0 ps at the link ports in the base's flat session and
+  21.5 ps in the ECO's, at the same mean arrival (eco-2).
+- The chip's own timing counts from its own clock tree, through the arcs
+  of the macro's Liberty view, which are timed from the ``clk`` pin.
+
+Before the ECO's second round, ``link_out_data[35]`` read +61.1 ps in the
+top's own sign-off at 0.943 ns (signoff-1, whose worst setup, +44.3 ps, is
+at a register inside the top) and +0.7 ps in flat timing. The chip should
+take the view's arcs for its timing, and the flat figure as the macro's
+margin against its budgets, since it is the lowest of the three; the top's
+own port figures are no margin for the chip. After the round, the worst
+port reads +25.9 ps of setup and +63.6 ps of output hold in flat timing at
+0.943 ns (eco-2), more than the 10.9 ps by which a port's figure moved
+between the two revisions' reference registers.

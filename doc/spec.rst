@@ -570,6 +570,27 @@ The tree stage reports, for each corner, the mean clock arrival at the top's
 registers and, for each partition, its pin arrival plus its insertion delay;
 the flat timing reads the same arrivals on the extracted layout.
 
+Timing ECO
+----------
+
+The timing ECO may resize cells, swap their threshold within the 25% SLVT
+share, add or take out buffers and move cells. It keeps the base's logic,
+pins, pin order, outline, clock tree and the top's M8 and M9. Each level may
+have at most 4% of its instances touched, counted on its routed base:
+
+======  ============================  ========
+Level   Instances of the routed base  Cap (4%)
+======  ============================  ========
+bank    14,062                        562
+router  31,518                        1,260
+top     11,611                        464
+======  ============================  ========
+
+The plan first put the bank's cap at about 840, from the estimate of 21,000
+cells made before synthesis (design review R22). A round counts every
+instance added, removed, resized or moved against the base, over all rounds,
+and stops before routing when the count passes the cap.
+
 The top's own share of the insertion delay, from the ``clk`` pin to the
 partitions' pins, is about 273 ps at SS, and the top's registers are
 clocked at a mean of 464 ps at SS and 292 ps at FF, the partitions'

@@ -1,5 +1,5 @@
 eco-2: the top's hold padding at its ports, timed one corner at a time
-=====================================================================
+======================================================================
 
 Flat timing of the ECO revision read +0.7 ps of setup at ``link_out_data[35]``
 at 0.943 ns, where the base read +30.0 ps at 0.980 ns on the same data path
