@@ -22,15 +22,14 @@ Flat timing takes the partitions' registers into that mean, and the top's
 own sign-off only the top's. The flat sessions now print the register and
 the credit of the worst ports (``make signoff-flat``):
 
-=========  ==========================================================  ===========  ==========
-Session    Reference register (clk)                                    Arrival      Credit at
-                                                                       (midway)     link ports
-=========  ==========================================================  ===========  ==========
-base, SS   ``u_bank1/u_lane0.u_down_buffer.g_entry[5].value[21]``      424.17 ps    30.02 ps
-base, FF   ``u_bank1/u_lane1.u_up_buffer.g_entry[5].value[53]``        262.24 ps    18.03 ps
-ECO, SS    ``u_router/gen_cluster[0].u_port.data_q[5]``                424.17 ps    21.45 ps
-ECO, FF    ``u_router/gen_ingress[9].u_queue.gen_entry[2].data_q[10]`` 262.24 ps    12.78 ps
-=========  ==========================================================  ===========  ==========
+========  ===========================================================  ================  ====================
+Session   Reference register (clk)                                     Arrival (midway)  Credit at link ports
+========  ===========================================================  ================  ====================
+base, SS  ``u_bank1/u_lane0.u_down_buffer.g_entry[5].value[21]``       424.17 ps         30.02 ps
+base, FF  ``u_bank1/u_lane1.u_up_buffer.g_entry[5].value[53]``         262.24 ps         18.03 ps
+ECO, SS   ``u_router/gen_cluster[0].u_port.data_q[5]``                 424.17 ps         21.45 ps
+ECO, FF   ``u_router/gen_ingress[9].u_queue.gen_entry[2].data_q[10]``  262.24 ps         12.78 ps
+========  ===========================================================  ================  ====================
 
 Both revisions pick a register of the same midway arrival, but the bank's
 register shares 8.6 ps more of its clock path with the link adapter's, and
@@ -113,15 +112,15 @@ Worst end from an input, hold FF  +11.9 ps       +11.8 ps
 Worst register end, hold FF       +9.3 ps        +9.3 ps
 ================================  =============  =============
 
-================================  =============  =============
-Flat, 0.943 ns                    Before (eco-1) After
-================================  =============  =============
-Setup at SS, function mode        +0.7 ps        +21.4 ps
-Worst port, setup at SS           +0.7 ps        +25.9 ps
-Hold at SS                        +7.8 ps        +7.5 ps
-Hold at FF                        +9.3 ps        +9.3 ps
-Setup at SS, shift mode           +967.3 ps      +967.3 ps
-================================  =============  =============
+================================  ==============  =============
+Flat, 0.943 ns                    Before (eco-1)  After
+================================  ==============  =============
+Setup at SS, function mode        +0.7 ps         +21.4 ps
+Worst port, setup at SS           +0.7 ps         +25.9 ps
+Hold at SS                        +7.8 ps         +7.5 ps
+Hold at FF                        +9.3 ps         +9.3 ps
+Setup at SS, shift mode           +967.3 ps       +967.3 ps
+================================  ==============  =============
 
 The worst flat setup path now lies inside the router
 (``u_fwd_alloc.gen_lane[3].u_arbiter.above_q[4]``), which its own sign-off

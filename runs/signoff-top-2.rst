@@ -15,12 +15,12 @@ Clock tree
 
 The tree stage balances the partitions by their views' insertion delays:
 
-=====  ======================  ======================================
+======  ======================  ======================================
 Corner  Top's registers (mean)  Partitions' registers (pin + view)
-=====  ======================  ======================================
-SS     463.7 ps                443.0 to 446.6 ps
-FF     291.7 ps                284.1 to 286.5 ps
-=====  ======================  ======================================
+======  ======================  ======================================
+SS      463.7 ps                443.0 to 446.6 ps
+FF      291.7 ps                284.1 to 286.5 ps
+======  ======================  ======================================
 
 The top's registers are clocked from 454.9 to 473.7 ps at SS. Flat timing
 reads the means within 10.3 ps of each other at SS and 3.9 ps at FF.
