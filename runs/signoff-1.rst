@@ -45,7 +45,8 @@ Figure                 Base, 0.980 ns          ECO, 0.943 ns
 bank setup / hold      +23.4 / +7.4 ps         +20.3 / +7.9 ps
 router setup / hold    +30.5 / +8.8 ps         +15.8 / +8.8 ps
 top setup / hold       +78.0 / +10.0 ps        +44.3 / +10.0 ps
-flat setup, SS         +30.0 ps (both modes)   +0.7 ps (function)
+flat setup, SS         +30.0 ps function,      +0.7 ps function,
+                       +967.1 ps shift         +967.3 ps shift
 flat hold, SS / FF     +9.6 / +9.1 ps          +7.8 / +9.3 ps
 clock spread, flat     10.3 ps SS, 3.9 ps FF   10.3 ps SS, 3.9 ps FF
 drop, bank             0.37% / 0.38%           0.38% / 0.39%
@@ -59,6 +60,9 @@ mutants                bank 30/30, 20/20;      bank and router the
                        router 30/30, 20/20;    same, top 30/30,
                        top 30/30, 18/20        19/20
 =====================  ======================  ======================
+
+The shift sessions run at the 10 ns shift clock; this record first gave the
+base's function-mode figure for both modes (design review R21).
 
 Drops are VDD / VSS. DRC ran on the command's sample of windows (36 of 154 in
 the bank, 36 of 126 in the router, 157 of 782 in the top) and found no

@@ -46,7 +46,7 @@ What failed and what was changed
                                                  second buffer where an input end reads
                                                  under 20 ps
 5   sign-off setup +78.0 ps, hold +10.0 ps;      -
-    flat +30.0 ps and +9.1 ps in both modes
+    flat +30.0 ps and +9.1 ps in function mode
 ==  ===========================================  ===========================================
 
 The budgets of the ports count from the register nearest the mean clock
