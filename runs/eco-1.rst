@@ -47,8 +47,10 @@ top     base   +33.6   0    +9.3     -      -        -        -      -          
 top     1      +33.6   0    +9.3     0      0        0        0      0 of 11,611 (0.00%)    0 (0.00%)
 ======  =====  ======  ===  =======  =====  =======  =======  =====  =====================  ============
 
-The top, on the partitions' ECO views, meets 0.943 ns without a change, so
-its ECO database equals its base byte for byte.
+The caps, 4% of each routed base, are 562 instances in the bank, 1,260 in
+the router and 464 in the top (design review R22). The top, on the
+partitions' ECO views, meets 0.943 ns without a change, so its ECO database
+equals its base byte for byte.
 
 Flat timing at 0.943 ns
 -----------------------
@@ -65,9 +67,9 @@ shift      +967 ps   +9.3 ps   -
 =========  ========  ========  ==================================
 
 Hold at SS is +7.8 ps in both modes. The worst setup path ends at
-``link_out_data[35]``, an output port of the top that the hold ECO padded
-(signoff-top-2); the banks' mean clock arrivals lie within 1.3 ps of each
-other at SS.
+``link_out_data[35]``, an output port of the top that the base's hold repair
+on global routes padded (eco-2 finds the cause); the banks' mean clock
+arrivals lie within 1.3 ps of each other at SS.
 
 Checks of the ECO's own
 -----------------------
