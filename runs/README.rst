@@ -36,6 +36,7 @@ route-router-3    router    routed, fill   +30.5        0          +8.8   0 (1) 
 top-grid-1        top       routed, ECO    +78.0        0          +10.0  0 (1)     0      1,563 own cells
 eco-1             all       timing ECO     +0.7 flat    0          +7.8   0 (1)     0      72, 5 and 0 cells touched
 signoff-1         all       signed off     see record   0          -      0 (1)     0      -
+eco-2             top       timing ECO     +21.4 flat   0          +7.5   -         0      160 hold buffers out
 ================  ========  =============  ===========  =========  =====  ========  =====  =========================
 
 (1) none over the real capacity. Over the adjusted capacity: route-1 233
@@ -116,3 +117,6 @@ Function runs:
    * - signoff-1
      - ``make signoff`` from a clean checkout, both revisions
      - see the record
+   * - eco-2
+     - the top's second ECO round, which times every end one corner a session and takes out the hold buffers that no such check needs; references and credits in flat timing; the top's model against flat timing
+     - flat setup at 0.943 ns +0.7 to +21.4 ps, worst port +25.9 ps, 160 of the top's 464 allowed instances; no port more optimistic in the model than flat
