@@ -147,6 +147,11 @@ Not done
   are the router's cluster inputs, at 11.8 ps and more). They pass every
   sign-off and flat check, and padding them further would take more than
   the cap.
+- Flat hold at the link inputs is +7.5 ps at SS and +9.3 ps at FF. An input
+  path gets no reconvergence credit, so its figure moves with the reference
+  register's early arrival alone, which differs by about 2 ps between the
+  two revisions' picks (flat hold at SS was +9.6 ps in the base); the
+  inputs were not padded further.
 - The census is read at the round's start; the round times no end again
   after it, and its own two-corner figures (``timing_line``) are shown only
   for comparison with eco-1.
