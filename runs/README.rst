@@ -120,3 +120,6 @@ Function runs:
    * - eco-2
      - the top's second ECO round, which times every end one corner a session and takes out the hold buffers that no such check needs; references and credits in flat timing; the top's model against flat timing
      - flat setup at 0.943 ns +0.7 to +21.4 ps, worst port +25.9 ps, 160 of the top's 464 allowed instances; no port more optimistic in the model than flat
+   * - mutants-7
+     - a proof for the top's survivor 107, the loader's select clear, ``make mutant-proof-top``
+     - proved at the loader under the banks' answer rule in 175 to 424 s; fails on its bad input in 22 s; the equivalence check gave exit 1 on the loader and exit 2 on the top
