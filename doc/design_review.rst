@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it and recomputing its budgets; R14 and R15
 came later, from the implementation and the testbench, R16 to R19 from a
-second review of the plan, and R20 to R22 from a review of release 1.0. Each finding
+second review of the plan, and R20 to R23 from a review of release 1.0. Each finding
 has the failing case, its severity, the fix taken into the specification (or
 the reason for none) and the test or run that covers it. A finding counts as
 closed only when its test or run passes. The status column says what has been
@@ -152,6 +152,12 @@ run so far.
      - The caps are stated from the routed bases: 562 (bank), 1,260 (router) and 464 (top), and each round counts its touched instances against them.
      - The ECO's own count in each round, and its run on a bad input (``make eco-cap-fault``)
      - closed: eco-1, eco-2, signoff-2
+   * - R23
+     - The top's control mutant 107 (the loader's select clear read as ``answers_q == 2'd0``) survives every testbench run, and was argued equivalent without a proof.
+     - none
+     - No change. The loader's outputs are proved unchanged under two rules of its surroundings: a command starts only after the last one is done and not in the three cycles after a core reset (proved on the core registers), and a bank answers only operations that it has taken, apart from the two cycles of its own reset stage (taken from *Pyroxene-NRX interface*, *Bank partition ports*, not proved). The equivalence check failed on the loader alone and was undecided on the whole top.
+     - ``make mutant-proof-top`` and its bad input ``make mutant-proof-top-fault``
+     - open: proved under an assumed bank rule (mutants-7); 107 stays a listed survivor
 
 The IR-drop split changed after release 1.0: the 3% of each rail is shared
 2.4% at the top and 0.6% inside each partition, where it was 2% and 1%

@@ -112,5 +112,6 @@ Unchecked
 - Registers that no reset sets start at 0 in both copies, as in the
   sign-off command's own proofs of mutants, not at any equal value.
 - The sign-off command still draws 107 and counts it as a survivor, since
-  it cannot take this proof. The top stays at 30 of 30 and 19 of 20, and no
-  test can catch 107, because no output of the loader differs.
+  it cannot take this proof. The top stays at 30 of 30 and 19 of 20, and
+  107 stays a listed survivor: no test that keeps the banks' answer rule can
+  catch it, since no output of the loader differs under that rule.
