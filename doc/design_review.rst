@@ -153,11 +153,11 @@ run so far.
      - The ECO's own count in each round, and its run on a bad input (``make eco-cap-fault``)
      - closed: eco-1, eco-2, signoff-2
    * - R23
-     - The top's control mutant 107 (the loader's select clear read as ``answers_q == 2'd0``) survives every testbench run, and was argued equivalent without a proof.
+     - The top's control mutant in the loader's select clear (``answers_q == 2'd1`` read as ``answers_q == 2'd0``, numbered 106 or 107 by the draw) survives every testbench run, and was argued equivalent without a proof.
      - none
      - No change. The loader's outputs are proved unchanged under two rules of its surroundings: a command starts only after the last one is done and not in the three cycles after a core reset (proved on the core registers), and a bank answers only operations that it has taken, apart from the two cycles of its own reset stage (taken from *Pyroxene-NRX interface*, *Bank partition ports*, not proved). The equivalence check failed on the loader alone and was undecided on the whole top.
      - ``make mutant-proof-top`` and its bad input ``make mutant-proof-top-fault``
-     - open: proved under an assumed bank rule (mutants-7); 107 stays a listed survivor
+     - open: proved under an assumed bank rule (mutants-7); the mutant stays a listed survivor
 
 The IR-drop split changed after release 1.0: the 3% of each rail is shared
 2.4% at the top and 0.6% inside each partition, where it was 2% and 1%
