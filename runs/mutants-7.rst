@@ -5,7 +5,7 @@ Survivor 107 of the top's control mutants reads the
 loader's select clear ``answers_q == 2'd1`` as ``answers_q == 2'd0``, so
 the bank of the last command stays selected after ``done``. The draw
 numbers it 106 or 107 (106 in mutants-5 and in the landing checks of
-signoff-2's commit, 107 in mutants-6); it is the same mutation. mutants-5
+commit f74a03f, 107 in mutants-6); it is the same mutation. mutants-5
 argued that no output can differ but had no proof. It is now proved at the
 loader, under two rules of its surroundings, and the proof is a landing
 check. The mutation is kept as ``tests/cases/loader_select_clear_at_zero.patch``.
