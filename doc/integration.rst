@@ -366,9 +366,10 @@ setup and hold alike (base revision, signoff-1).
 
 The view is also held to flat timing (``make top-flat-model-check``), with
 the same plain constraints at SS and at FF, since flat timing reads the
-partitions from their netlists and wires rather than from their views. No
-port reads more slack in the view than in flat timing: outputs agree within
-1.3 ps, and inputs are 11 to 24 ps pessimistic (ECO revision, eco-2).
+partitions from their netlists and wires rather than from their views. In both
+revisions no port reads more than 0.1 ps more slack in the view than in flat
+timing: outputs agree within 2.4 ps at SS and 1.1 ps at FF, and inputs are
+17 to 40 ps pessimistic at SS and 11 to 24 ps at FF (signoff-2).
 
 Port figures
 ~~~~~~~~~~~~

@@ -128,3 +128,13 @@ eco-cap-fault: $(router_ECO_BASE)/final.odb eco/router_1.tcl $(ECO_COMMON)
 	elif grep -q "over the cap" build/router/eco943/faults/cap.log; then \
 	  grep "over the cap" build/router/eco943/faults/cap.log | tail -1; echo "cap check stops the round as it should"; \
 	else tail -5 build/router/eco943/faults/cap.log; echo "FAIL the round stopped for another cause"; exit 1; fi
+
+# the routed top of the ECO revision
+doc/images/top_eco_route.png: build/top/eco943/final.def flow/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/top/eco943/final.def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.3 \
+	  PICTURE_LEFS="$(foreach block,$(top_BLOCKS),build/$(block)/eco943/views/$($(block)_TOP).lef)" \
+	  $(PICTURE_TOOL) -exit flow/route_picture.tcl > build/top/eco943/route_picture.log 2>&1 || \
+	  { tail -20 build/top/eco943/route_picture.log; exit 1; }
+
+.PHONY: eco-top-picture
+eco-top-picture: doc/images/top_eco_route.png

@@ -135,9 +135,10 @@ The chip times the exchange from the top's Liberty model, so the model is
 held to flat timing as well as to the top's layout: ``make
 top-flat-model-check`` times both with the same plain constraints (every
 port from the clock pin, no budget) at SS and FF, and fails if the model
-reads any port more than 5 ps better. On this build no port reads better
-in the model. Outputs agree within 1.3 ps, and inputs are 11 to 24 ps
-pessimistic, the partitions' own setup and hold as their models give them.
+reads any port more than 5 ps better. On this build no port reads more than
+0.1 ps better in the model. Outputs agree within 2.4 ps at SS and 1.1 ps at
+FF, and inputs are 17 to 40 ps pessimistic at SS and 11 to 24 ps at FF, the
+partitions' own setup and hold as their models give them.
 
 Not done
 --------
