@@ -236,6 +236,7 @@ strap of the same supply, 220 points for VDD and 216 for VSS
 Feed                         VDD drop     VSS drop     Run
 ===========================  ===========  ===========  ==============
 Bump array, 0.980 ns         1.92%        1.99%        top-grid-1
+Bump array, 0.943 ns         1.98%        2.04%        signoff-2
 Edge pins only, 0.980 ns     3.47%        3.75%        top-grid-1
 ===========================  ===========  ===========  ==============
 

@@ -37,6 +37,7 @@ top-grid-1        top       routed, ECO    +78.0        0          +10.0  0 (1) 
 eco-1             all       timing ECO     +0.7 flat    0          +7.8   0 (1)     0      72, 5 and 0 cells touched
 signoff-1         all       signed off     see record   0          -      0 (1)     0      -
 eco-2             top       timing ECO     +21.4 flat   0          +7.5   -         0      160 hold buffers out
+signoff-2         all       signed off     see record   0          -      0 (1)     0      -
 ================  ========  =============  ===========  =========  =====  ========  =====  =========================
 
 (1) none over the real capacity. Over the adjusted capacity: route-1 233
@@ -119,7 +120,10 @@ Function runs:
      - see the record
    * - eco-2
      - the top's second ECO round, which times every end one corner a session and takes out the hold buffers that no such check needs; references and credits in flat timing; the top's model against flat timing
-     - flat setup at 0.943 ns +0.7 to +21.4 ps, worst port +25.9 ps, 160 of the top's 464 allowed instances; no port more optimistic in the model than flat
+     - flat setup at 0.943 ns +0.7 to +21.4 ps, worst port +25.9 ps, 160 of the top's 464 allowed instances; no port more than 0.1 ps more optimistic in the model than flat
    * - mutants-7
-     - a proof for the top's survivor 107, the loader's select clear, ``make mutant-proof-top``
+     - a proof for the top's survivor in the loader's select clear (106 or 107), ``make mutant-proof-top``
      - proved at the loader under the banks' answer rule in 175 to 424 s; fails on its bad input in 22 s; the equivalence check gave exit 1 on the loader and exit 2 on the top
+   * - signoff-2
+     - ``make signoff`` and ``make handoff`` from a clean checkout of release 1.1, both revisions
+     - every level SIGNOFF PASS with ``--release`` in both revisions; all 33 steps pass in 6,336 s

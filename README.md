@@ -33,18 +33,18 @@ The shift mode runs every clock at 10 ns.
 |---|---|---|---|---|
 | Throughput, eight clusters on eight lanes | 8 contributions a cycle | 8.000 | 8.000 | bench `workload` (signoff-2) |
 | Latency, last contribution to every reader | at most 16 cycles | 15 (14 from a cluster to a cluster) | 15 | bench `latency` (signoff-2) |
-| Setup and hold, bank | WNS at least 0 | +23.4 / +7.3 ps | +20.3 / +7.9 ps | signoff-2 |
+| Setup and hold, bank | WNS at least 0 | +23.4 / +7.4 ps | +20.3 / +7.9 ps | signoff-2 |
 | Setup and hold, router | WNS at least 0 | +30.5 / +8.8 ps | +15.8 / +8.8 ps | signoff-2 |
-| Setup and hold, top | WNS at least 0 | TOPB | TOPE | signoff-2 |
+| Setup and hold, top | WNS at least 0 | +78.0 / +10.0 ps | +44.3 / +10.0 ps | signoff-2 |
 | Setup and hold, flat, function mode | WNS at least 0 | +30.0 / +9.1 ps | +21.4 / +9.3 ps | signoff-2, eco-2 |
 | Setup and hold, flat, shift mode (10 ns) | WNS at least 0 | +967.1 / +9.1 ps | +967.3 / +9.3 ps | signoff-2 |
-| Worst port, flat setup in function mode | more than the 10.9 ps that the budget's reference moves | +30.0 ps | +25.9 ps | eco-2, signoff-2 |
+| Worst port, flat setup in function mode | more than the 10.9 ps that a port's figure moves between reference registers (design review R20) | +30.0 ps | +25.9 ps | eco-2, signoff-2 |
 | Top's model against flat timing | no port more than 5 ps better in the model | at most 0.1 ps better; outputs within 2.4 ps, inputs 11 to 40 ps pessimistic | the same | `make top-flat-model-check` (signoff-2) |
 | Clock at port registers, flat | within 50 ps of the top's | 10.3 ps at SS | 10.3 ps at SS | signoff-2 |
-| IR drop, worst rail | 0.6% a partition, 2.4% top (3% in all) | bank 0.38%, router 0.25%, top TOPBIR | bank 0.39%, router 0.26%, top TOPEIR | signoff-2 |
+| IR drop, worst rail | 0.6% a partition, 2.4% top (3% in all) | bank 0.38%, router 0.25%, top 1.99% | bank 0.39%, router 0.26%, top 2.04% | signoff-2 |
 | Instances touched by the ECO | at most 4% of the routed base | - | bank 72 of 562, router 5 of 1,260, top 160 of 464 | eco-1, eco-2 |
 | SLVT share | at most 25% a level | at most 0.2% | at most 0.2% | `make signoff-vt-share` (signoff-2) |
-| Bank and router utilization | 56% and 54% | 55.5% and 54.2% | the same | `make signoff-utilization` (signoff-2) |
+| Bank and router utilization | 56% and 54% | 55.5% and 54.1% | the same | `make signoff-utilization` (signoff-2) |
 | Top channels | at most 10 um | 8.64 and 9.72 um | the same | `make signoff-channels` (signoff-2) |
 | Die area | bank 14,000, router 10,500, top 76,000 um2 | 13,949, 10,460, 75,814 um2 | the same | signoff-2 |
 | DRC and LVS | clean | no judged marker on the command's sample, LVS passes | the same | signoff-2 |
@@ -82,6 +82,9 @@ loader's surviving mutant (mutants-7); the landing checks passed on them.
 - The loader's surviving control mutant is proved to change no output of
   the loader, under the banks' answer rule, which is assumed
   (`make mutant-proof-top`, mutants-7).
+- The routed top of the ECO revision is drawn in
+  [doc/images/top_eco_route.png](doc/images/top_eco_route.png)
+  (`make eco-top-picture`).
 
 ### 1.0
 
