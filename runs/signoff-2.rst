@@ -129,6 +129,7 @@ Not run or not closed
 - Simulation of scan capture; scan shift is simulated on every chain.
 - A proof of the banks' answer rule, on which the proof of the loader's
   surviving mutant rests (mutants-7).
-- The landing checks ran on a clean clone of commit f74a03f, which adds the
-  mutant proof and documents to this run's commit, and passed in 918 s
-  beside this run; they were not run on 6faf79a itself.
+- The landing checks ran on clean clones with an empty HOME of commit
+  f74a03f, which adds the mutant proof and documents to this run's commit
+  (918 s, beside this run), and of 9c4f72b, which records this run (538 s);
+  they were not run on 6faf79a itself.
