@@ -396,4 +396,5 @@ margin against its budgets, since it is the lowest of the three; the top's
 own port figures are no margin for the chip. After the round, the worst
 port reads +25.9 ps of setup and +63.6 ps of output hold in flat timing at
 0.943 ns (eco-2), more than the 10.9 ps by which a port's figure moved
-between the two revisions' reference registers.
+between the two revisions' reference registers. The same port,
+``status_irq``, reads +72.6 ps in the top's own sign-off (signoff-2).
