@@ -31,7 +31,10 @@ ECO, SS   ``u_router/gen_cluster[0].u_port.data_q[5]``                 424.17 ps
 ECO, FF   ``u_router/gen_ingress[9].u_queue.gen_entry[2].data_q[10]``  262.24 ps         12.78 ps
 ========  ===========================================================  ================  ====================
 
-Both revisions pick a register of the same midway arrival, but the bank's
+The top's own sign-off takes ``u_loader.g_response[2].rdata_held[23]`` at
+SS in both revisions, whose clock path gives the link ports no credit
+(signoff-2). Both revisions' flat sessions pick a register of the same
+midway arrival, but the bank's
 register shares 8.6 ps more of its clock path with the link adapter's, and
 its late arrival is 1.8 ps later; with the budget rounded from 471.5 to 472
 ps at 0.943 ns, 10.9 ps of the port's figure moves with the pick alone. A
