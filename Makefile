@@ -26,6 +26,7 @@ all: check
 -include mk/handoff.mk
 -include mk/tb_faults.mk
 -include mk/mutants.mk
+-include mk/census.mk
 
 # $(call logged,NAME,COMMAND): the command's output goes to its own log, and
 # one line with its verdict and time to make's output
