@@ -127,3 +127,6 @@ Function runs:
    * - signoff-2
      - ``make signoff`` and ``make handoff`` from a clean checkout of release 1.1, both revisions
      - every level SIGNOFF PASS with ``--release`` in both revisions; all 33 steps pass in 6,336 s
+   * - census-1
+     - ``make cell-census`` on signoff-2's build: the cells that synthesis did not make, by class and stage, at every level and in both revisions
+     - 99,324 placed cells in the exchange (99,184 in the ECO), 13,301 of them hold cells; the clock tree is 26%, 22% and 38% of the standard cells' TT power in the bank, router and top; fails on its bad input

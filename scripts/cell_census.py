@@ -257,7 +257,7 @@ def base_class(name, master, stage):
 
 
 REMOVAL_CLASS = {
-    "place": "dead scan drivers and electrical repair, placement",
+    "place": "synthesized cells removed, placement",
     "cts": "setup repair, CTS stage",
     "route": "setup repair, global route",
 }
