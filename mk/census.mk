@@ -10,3 +10,52 @@ cell-census:
 	@start=$$(date +%s); \
 	$(PYTHON) scripts/cell_census.py --build $(CENSUS_BUILD) --out $(CENSUS_OUT) && \
 	echo "cell census in $$(( $$(date +%s) - start )) s"
+
+# hold cells of a build's base that no one-corner check at the stated
+# margins needs: each level timed in a session of one corner at each
+# period, then a dry run of the top's second ECO round over every hold cell
+HOLD_CENSUS_OUT ?= $(CENSUS_OUT)
+HOLD_CENSUS_PERIOD ?= 943
+HOLD_CENSUS_PERIODS ?= 943 980
+HOLD_CENSUS_THREADS ?= 4
+HOLD_CENSUS_MARGINS ?= --end-margin 8 --top-output-margin 19 --top-input-margin 10 --low-margin 4 --cushion 3
+hold_census_levels := bank router top
+
+# the top's signed-off base is its hold ECO, timed on the partitions' base views
+hold_census_db_bank := $(CENSUS_BUILD)/bank/layout
+hold_census_db_router := $(CENSUS_BUILD)/router/layout
+hold_census_db_top := $(CENSUS_BUILD)/top/eco
+hold_census_blocks_top := bank:nrx_bank router:nrx_router
+hold_census_libs = $(foreach block,$(hold_census_blocks_$(1)),$(CENSUS_BUILD)/$(firstword $(subst :, ,$(block)))/views/$(lastword $(subst :, ,$(block)))_$(2).lib)
+hold_census_lefs = $(foreach block,$(hold_census_blocks_$(1)),$(CENSUS_BUILD)/$(firstword $(subst :, ,$(block)))/views/$(lastword $(subst :, ,$(block))).lef)
+hold_census_lib_corner := ss:slow ff:fast
+
+hold_census_sessions := $(foreach level,$(hold_census_levels),$(foreach corner,ss ff,$(foreach period,$(HOLD_CENSUS_PERIODS),$(HOLD_CENSUS_OUT)/$(level)_$(corner)_$(period).txt)))
+
+$(HOLD_CENSUS_OUT)/hold_cells_%.tsv: scripts/hold_cells.py scripts/cell_census.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/hold_cells.py --build $(CENSUS_BUILD) --out $(@D)
+
+# $(call hold_census_session,LEVEL,CORNER,PERIOD)
+define hold_census_session
+$(HOLD_CENSUS_OUT)/$(1)_$(2)_$(3).txt: flow/hold_census.tcl constraints/$(1).sdc \
+    $(if $(filter $(3),$(HOLD_CENSUS_PERIOD)),$(HOLD_CENSUS_OUT)/hold_cells_$(1).tsv)
+	@mkdir -p $$(@D)
+	CENSUS_CORNER=$(2) CENSUS_PERIOD=$(3) CENSUS_DB=$(hold_census_db_$(1))/final.odb \
+	  CENSUS_SPEF=$(hold_census_db_$(1))/final.spef CENSUS_SDC=constraints/$(1).sdc CENSUS_FILE=$$@ \
+	  CENSUS_CELLS="$(if $(filter $(3),$(HOLD_CENSUS_PERIOD)),$(HOLD_CENSUS_OUT)/hold_cells_$(1).tsv)" \
+	  FLOW_BLOCK_LEFS="$(call hold_census_lefs,$(1))" \
+	  FLOW_BLOCK_LIBS="$(call hold_census_libs,$(1),$(lastword $(subst :, ,$(filter $(2):%,$(hold_census_lib_corner)))))" \
+	  FLOW_THREADS=$(HOLD_CENSUS_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $$(PNR) -exit flow/hold_census.tcl > $$(basename $$@).log 2>&1 || { tail -5 $$(basename $$@).log; exit 1; }
+	@tail -1 $$(basename $$@).log
+endef
+
+$(foreach level,$(hold_census_levels),$(foreach corner,ss ff,$(foreach period,$(HOLD_CENSUS_PERIODS), \
+  $(eval $(call hold_census_session,$(level),$(corner),$(period))))))
+
+.PHONY: hold-census
+hold-census: $(hold_census_sessions) scripts/hold_census.py
+	$(PYTHON) scripts/hold_census.py --tables $(HOLD_CENSUS_OUT) --period $(HOLD_CENSUS_PERIOD) \
+	  --periods $(HOLD_CENSUS_PERIODS) $(HOLD_CENSUS_MARGINS)
+	@column -t -s "$$(printf '\t')" $(HOLD_CENSUS_OUT)/removable.tsv
