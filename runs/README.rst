@@ -130,3 +130,6 @@ Function runs:
    * - census-1
      - ``make cell-census`` on signoff-2's build: the cells that synthesis did not make, by class and stage, at every level and in both revisions
      - 99,324 placed cells in the exchange (99,184 in the ECO), 13,301 of them hold cells; the clock tree is 26%, 22% and 38% of the standard cells' TT power in the bank, router and top; fails on its bad input
+   * - census-2
+     - ``make hold-census`` on signoff-2's build: the base's hold cells that no check with one corner loaded needs at 943 ps, a dry run at the stated margins (8 ps, the top's outputs 19 ps and inputs 10 ps) and at 4 ps
+     - removable at the stated margins: bank 209 of 1,614, router 385 of 4,123, top 1,638 of 2,722 (729, 1,578 and 1,829 at 4 ps); the top's target exceeds its ECO cap; fails on its bad input

@@ -30,7 +30,7 @@ def main():
             handle.write("instance\tmaster\tstage\tend\tarea_um2\n")
             for name in sorted(classes):
                 master = data.base.components[name][0]
-                handle.write(f"{name}\t{master}\t{data.origin[name]}\t{classes[name]}\t{sizes[master]:.4f}\n")
+                handle.write(f"{name}\t{master}\t{data.origin[name]}\t{classes[name]}\t{sizes[master]:.6f}\n")
         os.replace(path + ".part", path)
         print(f"{level}: {len(classes)} hold cells")
 
