@@ -235,6 +235,13 @@ report_checks -path_delay min -group_path_count 20 -format end >> $report_file
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} >> $report_file
 report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} >> $report_file
 
+# hold ends under 40 ps, each with its worst slack, to compare with every
+# level's own timing
+if {[setting FLAT_HOLD_ENDS 0] eq "1"} {
+  report_checks -path_delay min -format end -slack_max 40 -group_path_count 1000000 \
+    -endpoint_path_count 1 > $out_dir/hold_ends.txt
+}
+
 # port budgets and the register they count from
 # A port's figure moves with the register that a session picks near the
 # mean arrival, and with the clock path that it shares with the launch

@@ -59,3 +59,29 @@ hold-census: $(hold_census_sessions) scripts/hold_census.py
 	$(PYTHON) scripts/hold_census.py --tables $(HOLD_CENSUS_OUT) --period $(HOLD_CENSUS_PERIOD) \
 	  --periods $(HOLD_CENSUS_PERIODS) $(HOLD_CENSUS_MARGINS)
 	@column -t -s "$$(printf '\t')" $(HOLD_CENSUS_OUT)/removable.tsv
+
+# hold of every end under 40 ps in flat timing at FF, in both modes, against
+# each level's own census of the same build and period
+FLAT_SOURCE ?= build
+CENSUS_TABLES ?= $(HOLD_CENSUS_OUT)
+OUT ?= $(FLAT_SOURCE)/flat_own_hold
+FLAT_OWN_MODES := func shift
+flat_own_views = $(FLAT_SOURCE)/$(patsubst build/%,%,$(call $(REVISION)_views,$(1)))
+
+.PHONY: flat-own-hold
+flat-own-hold: flow/flat_timing.tcl scripts/flat_own_hold.py
+	@mkdir -p $(OUT)
+	@start=$$(date +%s); \
+	for mode in $(FLAT_OWN_MODES); do \
+	  rm -f $(OUT)/$${mode}_ff/hold_ends.txt; \
+	  FLAT_HOLD_ENDS=1 FLOW_THREADS=$(FLAT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_OUT=$(OUT) FLAT_MODE=$$mode \
+	    FLAT_CORNER=ff CLK_PERIOD=$($(REVISION)_period) \
+	    $(foreach level,top bank router,FLAT_$(shell echo $(level) | tr a-z A-Z)_NETLIST=$(call flat_own_views,$(level))/$($(level)_TOP).v \
+	      FLAT_$(shell echo $(level) | tr a-z A-Z)_SPEF=$(call flat_own_views,$(level))/$($(level)_TOP).spef) \
+	    $(PNR) -exit flow/flat_timing.tcl > $(OUT)/$${mode}_ff.log 2>&1; \
+	  grep -h '^flat\|^FLAT\|^FAIL' $(OUT)/$${mode}_ff/summary.txt 2>/dev/null; \
+	  $(PYTHON) scripts/flat_own_hold.py --flat $(OUT)/$${mode}_ff/hold_ends.txt --tables $(CENSUS_TABLES) \
+	    --corner ff --period $($(REVISION)_period) | tee $(OUT)/$${mode}_ff/flat_own_hold.txt; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done; \
+	echo "flat against own hold in $$(( $$(date +%s) - start )) s"
