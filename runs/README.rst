@@ -133,3 +133,6 @@ Function runs:
    * - census-2
      - ``make hold-census`` on signoff-2's build: the base's hold cells that no check with one corner loaded needs at 943 ps, a dry run at the stated margins (8 ps, the top's outputs 19 ps and inputs 10 ps) and at 4 ps
      - removable at the stated margins: bank 209 of 1,614, router 385 of 4,123, top 1,638 of 2,722 (729, 1,578 and 1,829 at 4 ps); the top's target exceeds its ECO cap; fails on its bad input
+   * - flat-2
+     - ``make flat-own-hold`` on signoff-2's build: each end's hold flat at FF against its level's own census, both modes, 980 ps
+     - inside the partitions flat and alone agree within 0.02 ps; the router's input ends -6.48 to +14.72 ps, the top's -10.58 ps; fails on its bad input
