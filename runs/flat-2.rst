@@ -11,7 +11,7 @@ writes nothing into either::
     make flat-own-hold REVISION=base FLAT_SOURCE=/var/cache/nrx-final \
       CENSUS_TABLES=/var/cache/nrx-census/hold-1.1 OUT=/var/cache/nrx-flatcmp/1.1
 
-The run takes 21 s on 4 threads, about 10 s for each flat session and under
+The run takes 15 to 21 s on 4 threads, 7 to 10 s for each flat session and under
 1 s for each comparison.
 
 What was read
