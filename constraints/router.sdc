@@ -44,19 +44,29 @@ set_max_transition 80 [all_outputs]
 # port budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+# The layout flow may name the register that a session of one corner picks,
+# so that a session with both corners loaded times that corner's hold
+# against its own reference. Sign-off names none.
+if {[info exists ::flow_reference(clk)]} {
+    set outside [list -clock clk -reference_pin [get_pins $::flow_reference(clk)]]
+}
 
 proc budget {share patterns} {
     upvar 1 outside outside period period
     set delay [expr {round($share * $period)}]
     set inputs [get_ports -quiet -filter "direction == input" $patterns]
     set outputs [get_ports -quiet -filter "direction == output" $patterns]
+    # The layout flow may ask its hold repair for more than the budget at the ports, to cover the
+    # move of the reference between this level's session and flat timing. Sign-off asks for none.
+    set input_extra [expr {[info exists ::flow_input_hold] ? $::flow_input_hold : 0}]
+    set output_extra [expr {[info exists ::flow_output_hold] ? $::flow_output_hold : 0}]
     if {[llength $inputs]} {
         set_input_delay {*}$outside -max $delay $inputs
-        set_input_delay {*}$outside -min 0 $inputs
+        set_input_delay {*}$outside -min [expr {-$input_extra}] $inputs
     }
     if {[llength $outputs]} {
         set_output_delay {*}$outside -max $delay $outputs
-        set_output_delay {*}$outside -min 0 $outputs
+        set_output_delay {*}$outside -min [expr {-$output_extra}] $outputs
     }
 }
 

@@ -65,6 +65,14 @@ set_max_transition 80 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside(clk) [at_mean_arrival clk]
 set outside(pclk) [at_mean_arrival pclk]
+# The layout flow may name the registers that a session of one corner
+# picks, so that a session with both corners loaded times that corner's
+# hold against its own references. Sign-off names none.
+foreach clock {clk pclk} {
+    if {[info exists ::flow_reference($clock)]} {
+        set outside($clock) [list -clock $clock -reference_pin [get_pins $::flow_reference($clock)]]
+    }
+}
 
 proc budget {clock share patterns {add {}}} {
     upvar 1 outside outside
@@ -72,13 +80,17 @@ proc budget {clock share patterns {add {}}} {
     set delay [expr {round($share * $period)}]
     set inputs [get_ports -quiet -filter "direction == input" $patterns]
     set outputs [get_ports -quiet -filter "direction == output" $patterns]
+    # The layout flow may ask its hold repair for more than the budget at the ports, to cover the
+    # move of the reference between this level's session and flat timing. Sign-off asks for none.
+    set input_extra [expr {[info exists ::flow_input_hold] ? $::flow_input_hold : 0}]
+    set output_extra [expr {[info exists ::flow_output_hold] ? $::flow_output_hold : 0}]
     if {[llength $inputs]} {
         set_input_delay {*}$outside($clock) -max $delay {*}$add $inputs
-        set_input_delay {*}$outside($clock) -min 0 {*}$add $inputs
+        set_input_delay {*}$outside($clock) -min [expr {-$input_extra}] {*}$add $inputs
     }
     if {[llength $outputs]} {
         set_output_delay {*}$outside($clock) -max $delay {*}$add $outputs
-        set_output_delay {*}$outside($clock) -min 0 {*}$add $outputs
+        set_output_delay {*}$outside($clock) -min [expr {-$output_extra}] {*}$add $outputs
     }
 }
 

@@ -148,66 +148,18 @@ detailed_placement
 
 # Port budgets follow the tree: the constraints are read again with the
 # tree built, so that each budget counts from the register nearest the mean
-# arrival. The base is repaired against the ECO clock (design review R12).
+# arrival. Repair follows in sessions of one corner each (repair.tcl).
 set ::clock_tree_built 1
 set CLK_PERIOD 943
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_stage tree
-
-repair_timing -setup -setup_margin 0
-report_stage setup_repaired
-set insts_setup [llength [$block getInsts]]
-
-# Hold is repaired with scan_en free, so that shift paths into SI pins are
-# padded too. The margin covers the flat timing of the top, which read
-# hold inside a block 4 to 6 ps worse.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 12 -max_buffer_percent 40
-
-# The scan_en port reaches the near SE pins before their own clock at the
-# fast corner, and hold repair leaves those ends as they are. A delay at
-# the port covers every SE pin at once and costs nothing in function mode.
-for {set stage 0} {$stage < 3} {incr stage} {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets scan_en] \
-    -buffer_name scan_en_delay -net_name scan_en_delayed
-}
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 12 -max_buffer_percent 40
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-estimate_parasitics -placement
-report_stage hold_repaired
-set insts_hold [llength [$block getInsts]]
-
-# figures
-report_line [format "instances: placed %d, tree %+d, setup repair %+d, hold repair %+d" $insts_placed \
-  [expr {$insts_tree - $insts_placed}] [expr {$insts_setup - $insts_tree}] [expr {$insts_hold - $insts_setup}]]
-report_line [format "buffers: placed %d, final %d" $buffers_placed [count_masters BUF*]]
-dict for {corner latencies} [::clock_arrival::sinks clk] {
-  set times [lsort -real [dict values $latencies]]
-  report_line [format "register latency %s: %d pins, %.1f to %.1f ps, mean %.1f ps" $corner [llength $times] \
-    [lindex $times 0] [lindex $times end] [::clock_arrival::mean $latencies]]
-}
+report_line [format "instances: placed %d, tree %+d" $insts_placed [expr {[llength [$block getInsts]] - $insts_placed}]]
+report_line [format "buffers: placed %d, tree %d" $buffers_placed [count_masters BUF*]]
 report_clock_latency >> $report_file
 report_clock_skew >> $report_file
 report_clock_skew -hold >> $report_file
 report_design_area >> $report_file
-report_checks -corner ss -path_delay max -group_path_count 5 -format end >> $report_file
-report_checks -corner ff -path_delay min -group_path_count 5 -format end >> $report_file
-report_checks -corner ss -path_delay max -fields {fanout cap slew} >> $report_file
-report_checks -corner ff -path_delay min -fields {fanout cap slew} >> $report_file
-unset_case_analysis [get_ports scan_en]
-report_checks -corner ff -path_delay min -group_path_count 5 -format end >> $report_file
-set_case_analysis 0 [get_ports scan_en]
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
 check_placement
 
-# the same layout against the base clock
-set CLK_PERIOD 980
-read_sdc $::env(FLOW_SDC)
-report_stage base_clock
-
-write_db $out_dir/cts.odb
-write_def $out_dir/cts.def
-write_verilog $out_dir/cts.v
+write_db $out_dir/tree.odb

@@ -4,6 +4,17 @@ set source_dir $::env(FLOW_SOURCE)
 read_db $source_dir/final.odb
 source $flow_dir/timing.tcl
 set ::clock_tree_built 1
+# FF's hold against FF's own references, which a session of FF alone has
+# picked on the same extraction (reference.tcl); SS is loaded beside it
+# for its hold and to keep setup
+set channel [open $out_dir/reference_ff.txt]
+foreach {clock pin} [read $channel] {
+  set ::flow_reference($clock) $pin
+}
+close $channel
+if {![info exists ::flow_reference(clk)]} {
+  error "reference_ff.txt names no register for clk"
+}
 read_sdc $::env(FLOW_SDC)
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 
@@ -21,14 +32,11 @@ proc summary_line {line} {
 # The routed layout's extraction can read a few ps worse than the estimate
 # on the global routes that hold repair saw. Each such end gets one delay
 # buffer in front of its pin, and only those nets are routed again.
-# Output ports take a wider margin. Their budgets count from the register
-# nearest the mean clock arrival, which a session with one corner (sign-off,
-# flat timing) picks apart from this one with two; on the pclk tree, whose
-# registers spread over 67 ps at FF, an APB output read +48.5 ps here and
-# -1.1 ps in the flat timing.
-set margin 4.0
-set port_margin 60.0
-set input_margin [dict create ss 50.0 ff 40.0]
+# Ports take the move of the budget's reference between this session and
+# flat timing on top of it (the specification's Hold repair section).
+set margin $::env(FLOW_HOLD_MARGIN)
+set port_margin [expr {$margin + $::env(FLOW_OUTPUT_HOLD)}]
+set input_margin [dict create ss [expr {$margin + $::env(FLOW_INPUT_HOLD)}] ff [expr {$margin + $::env(FLOW_INPUT_HOLD)}]]
 set block [ord::get_db_block]
 proc hold_ends {corner margin port_margin} {
   with_output_to_variable text {report_checks -corner $corner -path_delay min -format end -slack_max $port_margin \
@@ -45,12 +53,7 @@ proc hold_ends {corner margin port_margin} {
   return $ends
 }
 
-# Ends reached from an input port take a margin too: their budget counts
-# from the register nearest the mean clock arrival, which a session with
-# one corner and sign-off's extraction pick apart from this one. Sign-off
-# read a link input into the link adapter's skid register 26 ps worse at SS
-# and 14 ps worse at FF than this session, and flat timing, whose mean takes
-# the partitions' registers too, 1 ps worse again (signoff-top-2).
+# Ends reached from an input port take their margin at both corners.
 proc input_ends {corner margin} {
   with_output_to_variable text {report_checks -corner $corner -path_delay min -format end -slack_max $margin \
     -from [all_inputs] -group_path_count 400 -endpoint_path_count 1}
@@ -127,17 +130,6 @@ if {[dict size $ends]} {
     } else {
       set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
         -buffer_name hold_eco -net_name hold_eco_net]
-      # Flat timing read an input end 52 ps worse than this session, so an
-      # end from an input port under 20 ps here takes a second buffer.
-      if {[dict exists $input_pins $pin] && $slack < 20.0} {
-        foreach iterm [[[ord::get_db_block] findInst [get_full_name $buffer]] getITerms] {
-          if {[$iterm getNet] ne "NULL"} {
-            lappend touched [$iterm getNet]
-          }
-        }
-        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
-          -buffer_name hold_eco -net_name hold_eco_net]
-      }
     }
     summary_line [format "  %s %.1f ps: %s" $pin $slack [get_full_name $buffer]]
     foreach iterm [[[ord::get_db_block] findInst [get_full_name $buffer]] getITerms] {

@@ -23,10 +23,16 @@ if {[info exists ::env(FLOW_BLOCK_LEFS)]} {
   }
 }
 
-# liberty, slow and fast
+# liberty, slow and fast, or one of them
+# Repair runs in a session of one corner, as sign-off and flat timing do,
+# since each corner's port budgets then count from its own reference.
 set lib_dir $platform_dir/lib/NLDM
-define_corners ss ff
+set flow_corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : {ss ff}}]
+define_corners {*}$flow_corners
 foreach {corner tag} {ss SS ff FF} {
+  if {$corner ni $flow_corners} {
+    continue
+  }
   foreach vt {RVT LVT SLVT} {
     foreach family {AO OA INVBUF SIMPLE SEQ} {
       read_liberty -corner $corner [lindex [glob $lib_dir/asap7sc7p5t_${family}_${vt}_${tag}_nldm_2*.lib*] 0]

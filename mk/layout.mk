@@ -18,7 +18,9 @@ top_TOP := nrx_top
 top_BLOCKS := bank router
 top_CTS_FILES := flow/top_clock.tcl
 top_FLOORPLAN_FILES := flow/top_pdn.tcl flow/cluster_pins.tcl
-router_FLOORPLAN_FILES := flow/cluster_pins.tcl
+# The router's height leaves the strips above and below it for the top's
+# own logic, sized from the top's synthesized area.
+router_FLOORPLAN_FILES := flow/cluster_pins.tcl build/top/synth/summary.txt
 
 LAYOUT_COMMON := flow/setup.tcl flow/query.tcl flow/timing.tcl
 
@@ -35,7 +37,8 @@ FLOW_THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 FLOW_BLOCK_LEFS="$(foreach block,$($(1)_BLOCKS),build/$(block)/views/$($(block)_TOP).lef)" \
 FLOW_BLOCK_LIBS_SS="$(foreach block,$($(1)_BLOCKS),build/$(block)/views/$($(block)_TOP)_slow.lib)" \
 FLOW_BLOCK_LIBS_FF="$(foreach block,$($(1)_BLOCKS),build/$(block)/views/$($(block)_TOP)_fast.lib)" \
-FLOW_BLOCK_GDS="$(foreach block,$($(1)_BLOCKS),build/$(block)/layout/final.gds)"
+FLOW_BLOCK_GDS="$(foreach block,$($(1)_BLOCKS),build/$(block)/layout/final.gds)" \
+FLOW_TOP_SYNTH_SUMMARY=build/top/synth/summary.txt
 endef
 
 define layout_level
@@ -94,23 +97,91 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
+# Repair sessions after the tree and on global routes: CORNERS:STEP,STEP,
+# and :last on each corner's last session, which writes the detailed
+# reports and, on global routes, stops a layout far from closure. A session
+# of ss+ff repairs FF hold against the references that the ff session
+# before it picked, with SS loaded to keep setup.
+tree_REPAIR_SESSIONS := ss:setup ff:check ss+ff:hold,scan_en_delay,hold ss:hold ff:check:last ss:check:last
+global_route_REPAIR_SESSIONS := ss:setup_keep ff:check ss+ff:hold ss:hold ff:check:last ss:check:last
+# The top's hold is repaired once it is routed, on extracted wires
+# (routed_repair.tcl): the estimate of its long clock branches on global
+# routes ran late at the capturing registers.
+top_ROUTED_HOLD := 1
+top_global_route_REPAIR_SESSIONS := ss:setup_keep ff:check:last ss:check:last
+
+# Hold margins (ps), from the specification's Hold margins section: every
+# end after the tree and on global routes, and the extra at ends reached
+# from an input port and at output ports, which covers the move of the
+# budget's reference between a level's own session and flat timing.
+tree_HOLD_MARGIN := 8
+global_route_HOLD_MARGIN := 4
+routed_HOLD_MARGIN := 4
+bank_INPUT_HOLD := 0
+bank_OUTPUT_HOLD := 0
+router_INPUT_HOLD := 7
+router_OUTPUT_HOLD := 0
+top_INPUT_HOLD := 11
+top_OUTPUT_HOLD := 11
+
+# $(call repair_sessions,LEVEL,STAGE,IN,OUT,REPORT,SUMMARY)
+define repair_sessions
+@in=$(3); n=0; for session in $(or $($(1)_$(2)_REPAIR_SESSIONS),$($(2)_REPAIR_SESSIONS)); do n=$$((n + 1)); \
+  corner=$${session%%:*}; steps=$${session#*:}; last=; \
+  case $$steps in *:last) steps=$${steps%:last}; last=1;; esac; \
+  out=$(dir $(4))$(2)_$$n.odb; log=$(dir $(4))$(2)_$$n.log; \
+  $(call layout_environment,$(1)) FLOW_OUT=$(dir $(4)) FLOW_CORNERS="$$(echo $$corner | tr + ' ')" FLOW_IN=$$in FLOW_DB_OUT=$$out \
+    FLOW_STAGE=$(2) FLOW_ROUTED_HOLD=$($(1)_ROUTED_HOLD) \
+    FLOW_HOLD_MARGIN=$($(2)_HOLD_MARGIN) FLOW_INPUT_HOLD=$($(1)_INPUT_HOLD) FLOW_OUTPUT_HOLD=$($(1)_OUTPUT_HOLD) FLOW_REPAIR=$$steps FLOW_SESSION=$(2)_$$n FLOW_REPORT=$(5) FLOW_SUMMARY=$(6) \
+    FLOW_LAST=$$last $(PNR) -exit flow/repair.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+  grep -E "^$(2)_$$n" $$log; in=$$out; done; cp $$in $(4)
+endef
+
+# hold repair on the routed level: references picked with FF alone, then
+# repair with both corners against them; the database replaces route.odb
+define routed_hold
+$(call layout_environment,$(1)) FLOW_SOURCE=$(@D)/route.odb FLOW_OUT=$(@D) FLOW_CORNERS=ff \
+	  $(PNR) -exit flow/reference.tcl > $(@D)/reference.log 2>&1 || (tail -20 $(@D)/reference.log; exit 1)
+	$(call layout_environment,$(1)) FLOW_OUT=$(@D) FLOW_HOLD_MARGIN=$(routed_HOLD_MARGIN) \
+	  FLOW_INPUT_HOLD=$($(1)_INPUT_HOLD) FLOW_OUTPUT_HOLD=$($(1)_OUTPUT_HOLD) \
+	  $(PNR) -exit flow/routed_repair.tcl > $(@D)/routed_repair.log 2>&1 || (tail -20 $(@D)/routed_repair.log; exit 1)
+	mv $(@D)/route_repaired.odb $(@D)/route.odb
+endef
+
 # clock tree, routing and the final database of each level, run on its own
 # placement; they are not part of make layout
 define layout_back
-$$($(1)_LAYOUT)/cts.hash: $$($(1)_LAYOUT)/place.hash $(LAYOUT_COMMON) flow/cts.tcl $($(1)_CTS_FILES)
+# the repair settings above, so that a change to them redoes the stages
+$$($(1)_LAYOUT)/repair_settings.txt: FORCE
+	@mkdir -p $$(@D)
+	@echo "$(tree_REPAIR_SESSIONS) | $(or $($(1)_global_route_REPAIR_SESSIONS),$(global_route_REPAIR_SESSIONS)) |\
+	  $(tree_HOLD_MARGIN) $(global_route_HOLD_MARGIN) $(routed_HOLD_MARGIN) $($(1)_INPUT_HOLD) $($(1)_OUTPUT_HOLD) $($(1)_ROUTED_HOLD)" > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$$($(1)_LAYOUT)/cts.hash: $$($(1)_LAYOUT)/place.hash $(LAYOUT_COMMON) flow/cts.tcl flow/repair.tcl $($(1)_CTS_FILES) \
+    $$($(1)_LAYOUT)/repair_settings.txt
 	$$(hash_stamp)
 
 $$($(1)_LAYOUT)/cts.odb: $$($(1)_LAYOUT)/cts.hash $$($(1)_LAYOUT)/place.odb
 	$$(call layout_environment,$(1)) FLOW_OUT=$$(@D) \
 	  $$(PNR) -exit flow/cts.tcl > $$(@D)/cts.log 2>&1 || (tail -20 $$(@D)/cts.log; exit 1)
-	@grep -E "^(placed|tree|setup_repaired|hold_repaired|base_clock|instances|mean clock)" $$(@D)/cts_report.txt
+	@grep -E "^(placed|tree|instances|buffers)" $$(@D)/cts_report.txt
+	$$(call repair_sessions,$(1),tree,$$(@D)/tree.odb,$$@,$$(@D)/cts_report.txt,$$(@D)/cts_report.txt)
 
-$$($(1)_LAYOUT)/route.hash: $$($(1)_LAYOUT)/cts.hash $(LAYOUT_COMMON) flow/route.tcl
+$$($(1)_LAYOUT)/route.hash: $$($(1)_LAYOUT)/cts.hash $(LAYOUT_COMMON) flow/global_route.tcl flow/repair.tcl flow/route.tcl \
+    flow/reference.tcl flow/routed_repair.tcl
 	$$(hash_stamp)
 
-$$($(1)_LAYOUT)/route.odb: $$($(1)_LAYOUT)/route.hash $$($(1)_LAYOUT)/cts.odb
+$$($(1)_LAYOUT)/repaired.odb: $$($(1)_LAYOUT)/route.hash $$($(1)_LAYOUT)/cts.odb
+	@rm -f $$(@D)/route_report.txt $$(@D)/route_summary.txt
+	$$(call layout_environment,$(1)) FLOW_OUT=$$(@D) \
+	  $$(PNR) -exit flow/global_route.tcl > $$(@D)/global_route.log 2>&1 || (tail -20 $$(@D)/global_route.log; exit 1)
+	$$(call repair_sessions,$(1),global_route,$$(@D)/global_route.odb,$$@,$$(@D)/route_report.txt,$$(@D)/route_summary.txt)
+
+$$($(1)_LAYOUT)/route.odb: $$($(1)_LAYOUT)/repaired.odb
 	$$(call layout_environment,$(1)) FLOW_OUT=$$(@D) \
 	  $$(PNR) -exit flow/route.tcl > $$(@D)/route.log 2>&1 || (tail -20 $$(@D)/route.log; exit 1)
+	$(if $($(1)_ROUTED_HOLD),$$(call routed_hold,$(1)))
 	@cat $$(@D)/route_summary.txt
 
 $$($(1)_LAYOUT)/final.hash: $$($(1)_LAYOUT)/route.hash $(LAYOUT_COMMON) flow/finish.tcl
@@ -192,11 +263,14 @@ endef
 # top is that database
 top_SIGNED := build/top/eco
 
-build/top/eco/final.hash: build/top/layout/final.hash flow/eco_hold.tcl
+build/top/eco/final.hash: build/top/layout/final.hash flow/eco_hold.tcl flow/reference.tcl build/top/layout/repair_settings.txt
 	$(hash_stamp)
 
 build/top/eco/final.odb: build/top/eco/final.hash build/top/layout/final.odb
-	$(call layout_environment,top) FLOW_SOURCE=build/top/layout FLOW_OUT=$(@D) \
+	$(call layout_environment,top) FLOW_SOURCE=build/top/layout/final.odb FLOW_OUT=$(@D) FLOW_CORNERS=ff \
+	  $(PNR) -exit flow/reference.tcl > $(@D)/reference.log 2>&1 || (tail -20 $(@D)/reference.log; exit 1)
+	$(call layout_environment,top) FLOW_SOURCE=build/top/layout FLOW_OUT=$(@D) FLOW_HOLD_MARGIN=$(routed_HOLD_MARGIN) \
+	  FLOW_INPUT_HOLD=$(top_INPUT_HOLD) FLOW_OUTPUT_HOLD=$(top_OUTPUT_HOLD) \
 	  $(PNR) -exit flow/eco_hold.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; exit 1)
 	@cat $(@D)/eco_summary.txt
 
