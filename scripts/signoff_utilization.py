@@ -5,9 +5,9 @@ import sys
 
 import layout_reader
 
-# the specification's targets, and the routability ceiling
+# the specification's targets, the band around them, and the routability ceiling
 TARGETS = {"bank": 0.56, "router": 0.54}
-BELOW_TARGET = 0.03
+BAND = 0.005
 CEILING = 0.70
 
 DEFAULT_DEFS = {"bank": "build/bank/layout/final.def", "router": "build/router/layout/final.def"}
@@ -62,14 +62,14 @@ def main():
             continue
         figure = (cells + srams) / core
         target = TARGETS[level]
-        low = figure < target - BELOW_TARGET
+        off = abs(figure - target) > BAND + 1e-9
         high = figure > CEILING
         verdict = "PASS"
-        if low:
-            verdict = f"FAIL more than {100 * BELOW_TARGET:.0f} points below target"
+        if off:
+            verdict = f"FAIL more than {100 * BAND:.1f} points from target"
         elif high:
             verdict = f"FAIL over {100 * CEILING:.0f}%"
-        failed = failed or low or high
+        failed = failed or off or high
         print(f"{level:8} {cells:10.1f} {srams:10.1f} {core:10.1f} {100 * figure:6.1f}% {100 * target:6.0f}%  {verdict}")
     print("UTILIZATION " + ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
