@@ -38,23 +38,6 @@ build/$(1)/eco943/round_$(2)/final.odb: build/$(1)/eco943/round_$(2)/round.hash 
 	@cat $$(@D)/eco_summary.txt
 endef
 
-# $(call eco_census,LEVEL,ROUND,SOURCE,SOURCE_HASH): the round's source
-# timed in one session for each corner, as sign-off and flat timing time it
-ECO_CENSUS_ROUNDS := top_2
-define eco_census
-build/$(1)/eco943/round_$(2)/census.hash: eco/census.tcl constraints/$(1).sdc $(4) \
-    $(foreach block,$($(1)_BLOCKS),build/$(block)/eco943/views/views.hash)
-	$$(hash_stamp)
-
-build/$(1)/eco943/round_$(2)/census_%.txt: build/$(1)/eco943/round_$(2)/census.hash $(3)/final.odb \
-    $(foreach block,$($(1)_BLOCKS),build/$(block)/eco943/views/stamp)
-	@mkdir -p $$(@D)
-	$(call eco_environment,$(1)) FLOW_OUT=$$(@D) ECO_SOURCE=$(3) ECO_CORNER=$$* \
-	  $$(PNR) -exit eco/census.tcl > $$(@D)/census_$$*.log 2>&1 || { tail -20 $$(@D)/census_$$*.log; exit 1; }
-
-build/$(1)/eco943/round_$(2)/final.odb: build/$(1)/eco943/round_$(2)/census_ss.txt build/$(1)/eco943/round_$(2)/census_ff.txt
-endef
-
 # $(call eco_level,LEVEL,LAST,LAST_HASH): the ECO database, its views and checks
 define eco_level
 build/$(1)/eco943/final.odb: $(2)/final.odb
@@ -92,7 +75,6 @@ $(foreach level,$(ECO_LEVELS), \
   $(eval eco_hash := $($(level)_ECO_BASE)/final.hash) \
   $(foreach round,$(call eco_rounds,$(level)), \
     $(eval $(call eco_round,$(level),$(round),$(eco_source),$(eco_hash))) \
-    $(if $(filter $(level)_$(round),$(ECO_CENSUS_ROUNDS)),$(eval $(call eco_census,$(level),$(round),$(eco_source),$(eco_hash)))) \
     $(eval eco_source := build/$(level)/eco943/round_$(round)) \
     $(eval eco_hash := build/$(level)/eco943/round_$(round)/round.hash)) \
   $(if $(call eco_rounds,$(level)),$(eval $(call eco_level,$(level),$(eco_source),$(eco_hash)))))
