@@ -2,6 +2,11 @@ set block [ord::get_db_block]
 
 # sizing
 set utilization 0.56
+# Routing grows the placed area by 14% with hold repaired at the margins of
+# route-3 (2,364 um2 placed, 2,691 um2 routed), and 16% in release 1.1. The
+# outline keeps 16%: banks fitted at 14% and 15% (129.60 and 130.03 um wide)
+# made the top's east channel overflow at global route (route-3), and 16%
+# gives 55.5%, within half a point of the target.
 set routed_growth 1.16
 set partial_master fakeregfile_128x64
 set descriptor_master fakeram_256x64

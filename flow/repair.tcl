@@ -202,3 +202,4 @@ if {$stage eq "global_route" && $::env(FLOW_LAST) ne ""} {
 }
 
 write_db $::env(FLOW_DB_OUT)
+write_def [file rootname $::env(FLOW_DB_OUT)].def

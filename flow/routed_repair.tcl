@@ -148,3 +148,4 @@ extract_parasitics {*}$extract_args -for_timing
 stage_line routed_repaired
 
 write_db $out_dir/route_repaired.odb
+write_def $out_dir/route_repaired.def

@@ -134,7 +134,7 @@ define repair_sessions
     FLOW_STAGE=$(2) FLOW_ROUTED_HOLD=$($(1)_ROUTED_HOLD) \
     FLOW_HOLD_MARGIN=$($(2)_HOLD_MARGIN) FLOW_INPUT_HOLD=$($(1)_INPUT_HOLD) FLOW_OUTPUT_HOLD=$($(1)_OUTPUT_HOLD) FLOW_REPAIR=$$steps FLOW_SESSION=$(2)_$$n FLOW_REPORT=$(5) FLOW_SUMMARY=$(6) \
     FLOW_LAST=$$last $(PNR) -exit flow/repair.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-  grep -E "^$(2)_$$n" $$log; in=$$out; done; cp $$in $(4)
+  grep -E "^$(2)_$$n" $$log; in=$$out; done; cp $$in $(4); cp $${in%.odb}.def $(basename $(4)).def
 endef
 
 # hold repair on the routed level: references picked with FF alone, then
@@ -146,6 +146,7 @@ $(call layout_environment,$(1)) FLOW_SOURCE=$(@D)/route.odb FLOW_OUT=$(@D) FLOW_
 	  FLOW_INPUT_HOLD=$($(1)_INPUT_HOLD) FLOW_OUTPUT_HOLD=$($(1)_OUTPUT_HOLD) \
 	  $(PNR) -exit flow/routed_repair.tcl > $(@D)/routed_repair.log 2>&1 || (tail -20 $(@D)/routed_repair.log; exit 1)
 	mv $(@D)/route_repaired.odb $(@D)/route.odb
+	mv $(@D)/route_repaired.def $(@D)/route.def
 endef
 
 # clock tree, routing and the final database of each level, run on its own
