@@ -570,6 +570,59 @@ The tree stage reports, for each corner, the mean clock arrival at the top's
 registers and, for each partition, its pin arrival plus its insertion delay;
 the flat timing reads the same arrivals on the extracted layout.
 
+Hold repair
+-----------
+
+Sign-off and flat timing load one corner at a time, and each corner's port
+budgets count from the register nearest that corner's own mean arrival. The
+layout flow repairs the same way:
+
+- Setup, and hold at SS, are repaired in sessions of SS alone.
+- Hold at FF is repaired against FF's own budget references, the registers
+  that a session of FF alone picks just before. SS is loaded beside it so
+  that the repair keeps setup: in a session of FF alone the router's hold
+  repair broke its setup by 16.3 ps (TNS 305 ps), which the next session of
+  SS alone could not mend (route-3).
+- Setup repair after a hold repair takes out no buffers: in the bank it took
+  out 711 of the hold buffers that the session before had put in (route-3).
+- The top's hold is repaired once the top is routed, on extracted wires, in
+  one pass that routes only the nets it changes. On global routes the top's
+  long clock branches are estimated late at the capturing registers: one
+  buffer of a gated branch read 100 ps, FF alone read -57.6 ps of hold where
+  extraction of the routed top read -38.2 ps, and the repair on that
+  estimate added 1,562 buffers (route-3).
+
+A repair aims at a margin at every end and at an extra margin at the ends
+that a port reaches (ps):
+
+=====================================  ======  ==============  ==============
+Stage                                  Every   Ends from an    Output ports
+                                       end     input port
+=====================================  ======  ==============  ==============
+after the tree (placement estimate)    8       +0 bank,        +0 bank and
+                                               +7 router,      router, +11
+                                               +11 top         top
+on global routes (bank, router)        4       as above        as above
+on the routed top, and its hold ECO    4       +11             +11
+=====================================  ======  ==============  ==============
+
+- Every end: flat timing reads each end inside a partition within 0.02 ps
+  of the partition alone (flat-2), so no allowance for it is needed there.
+  4 ps covers the estimate on global routes against sign-off's extraction,
+  which read hold 1.8 ps worse in the bank and the router and 2.2 ps worse
+  at the top in release 1.1 (signoff-2). Placement estimates read hold about
+  6 ps better than global routes (bank: +8.0 ps after the tree, +2.4 ps on
+  the global routes, route-3), so the tree stage aims 4 ps higher.
+- Ends from an input port move with the reference: flat timing reads the
+  router's up to 6.48 ps and the top's 10.58 ps worse than each level alone,
+  and the bank's no worse (flat-2).
+- The top's outputs: their reference moves by up to 10.9 ps between the
+  top's own session and flat timing (eco-2).
+
+These margins replace the fixed ones of release 1.1: 12 ps after the tree
+and 8 ps on global routes at every end, and in the top's hold ECO 60 ps at
+the outputs and 50 and 40 ps at SS and FF at ends from input ports.
+
 Timing ECO
 ----------
 
@@ -762,6 +815,37 @@ would halve that segment, but each of the three that were tried changed the
 top's clock tree and routing enough to break its timing or its routing
 (top-grid-1), and M7 carries the top's own routing in the channels. A V6
 array takes the current of 58 um2 of a bank, 0.9 mA, and drops 0.3 mV.
+
+Area and power recovery
+-----------------------
+
+Release 1.1 placed 99,324 standard cells in the exchange, 13,301 of them
+hold cells (census-1). Each level's recovery target is the number of its
+hold cells that no check with one corner loaded needs at the stated margins
+(8 ps at every end, 19 ps at the top's outputs and 10 ps at its input
+ends), counted on release 1.1's routed databases at 0.943 ns by taking
+cells out on paper, largest delay first, while every end they feed keeps
+its margin at SS and at FF (census-2):
+
+======  ===========  =================  ===================
+Level   Hold cells   Target             At 4 ps every end
+======  ===========  =================  ===================
+bank    1,614        209 (16.0 um2)     729 (55.8 um2)
+router  4,123        385 (29.5 um2)     1,578 (117.5 um2)
+top     2,722        1,638 (138.7 um2)  1,829 (153.4 um2)
+======  ===========  =================  ===================
+
+The other classes that census-1 counts stay as needed: the clock trees, the
+SRAM clock buffers, the port buffers, the three ``scan_en`` delay buffers,
+repair at placement for slew and length, and setup repair, since the base
+is the timing ECO's start and has to reach 0.943 ns within the 4% cap.
+Scan adds no cell. The SRAM inputs' padding (100 cells in the bank) comes
+from the SRAMs' own hold requirement and is repaired like any other end.
+
+The strips above and below the router hold the top's own cells at 26% and
+31% of their area (census-1). At half fill the top's cells would take
+strips of 17.28 um, but the top's routing binds them at 25.92 um
+(route-3, *Floorplan* below).
 
 Measured figures
 ----------------

@@ -182,3 +182,12 @@ Not counted and open doubts
   not timed, and no database was edited, re-extracted or timed after a
   removal.
 - The ECO cap is not applied to the counts.
+
+Later runs
+----------
+
+flat-2 measured what the margins' reasons above assumed: flat timing reads
+every end inside a partition within 0.02 ps of the partition alone, not 4
+to 6 ps worse, and the top's input ends 10.58 ps worse rather than 2 ps.
+The flow's margins in route-3 follow flat-2; the targets above stay as
+counted here.
