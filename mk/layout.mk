@@ -19,8 +19,9 @@ top_BLOCKS := bank router
 top_CTS_FILES := flow/top_clock.tcl
 top_FLOORPLAN_FILES := flow/top_pdn.tcl flow/cluster_pins.tcl
 # The router's height leaves the strips above and below it for the top's
-# own logic, sized from the top's synthesized area.
-router_FLOORPLAN_FILES := flow/cluster_pins.tcl build/top/synth/summary.txt
+# own logic, sized from the top's synthesized area (its summary.txt, which
+# synthesis writes beside the netlist).
+router_FLOORPLAN_FILES := flow/cluster_pins.tcl build/top/synth/synth.v
 
 LAYOUT_COMMON := flow/setup.tcl flow/query.tcl flow/timing.tcl
 
