@@ -2,11 +2,11 @@ set block [ord::get_db_block]
 
 # sizing
 set utilization 0.56
-# Routing grows the placed area by 14% with hold repaired at the margins of
-# route-3 (2,364 um2 placed, 2,691 um2 routed), and 16% in release 1.1. The
-# outline keeps 16%: banks fitted at 14% and 15% (129.60 and 130.03 um wide)
-# made the top's east channel overflow at global route (route-3), and 16%
-# gives 55.5%, within half a point of the target.
+# Routing grows the placed area by 13% with hold repaired at the margins of
+# route-3 (2,364 um2 placed, 2,668 um2 routed), and 16% in release 1.1. The
+# outline keeps 16%, at 55.4%: banks fitted narrower made the top's east
+# column overflow at global route or its detailed route fail to converge
+# (route-3).
 set routed_growth 1.16
 set partial_master fakeregfile_128x64
 set descriptor_master fakeram_256x64

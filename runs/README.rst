@@ -138,5 +138,5 @@ Function runs:
      - inside the partitions flat and alone agree within 0.02 ps; the router's input ends -6.48 to +14.72 ps, the top's -10.58 ps; fails on its bad input
    * - route-3
      - the layout flow with hold repaired against each corner's own budget reference, the top repaired once routed, margins from flat-2; strips and bank outline tried smaller; the timing ECO's rounds on the new base
-     - bank 14,918, router 32,240 and top 11,346 instances against 15,252, 33,428 and 11,588; strips of 17.28 and 21.6 um and banks of 129.60 and 130.03 um overflow the top's global route; the ECO rounds of the bank and the top give leakage back
+     - bank 14,918, router 32,240 and top 11,346 instances against 15,252, 33,428 and 11,588; strips of 17.28 and 21.6 um and banks of 129.60 and 130.03 um overflow the top's global route, and fitted partitions with wider channels leave the top's detailed route unfinished, so the bank and router stay at 55.4% and 53.3%; the ECO rounds of the bank and the top give leakage back
 

@@ -66,17 +66,33 @@ into its mouth. The strips keep 25.92 um, and the die its 339.12 x 223.56 um.
 A third attempt, such as keeping the top's logic out of the channel's mouth
 by a blockage, was not made.
 
-The bank's outline
-------------------
+The partitions' outlines
+------------------------
 
-With fewer hold cells the bank's routed area grew 14% over its placed area
-(2,364 to 2,691 um2), where the outline allows 16%. Fitted to 14% the bank
-is 129.60 um wide, and to 15% 130.03 um; the top then shrinks by twice the
-difference. Both times the top's global route overflowed at the south end
-of the east channel (411 nets must cross into the east bank column over 350
-tracks, 152 markers at 129.60 um), and at 130.46 um it routes. The bank
-keeps 130.46 um and 16%: its utilization is 55.5%, within half a point of
-the target of 56%, and the router's 53.8% within half a point of 54%.
+With fewer hold cells the partitions route into less area than their
+outlines allow for: the bank's routed cells grew 13% over its placed cells
+(2,364 to 2,668 um2) and the router's 15% (4,839 to 5,576 um2), where both
+outlines allow 16%. At the outlines of release 1.1 the bank reads 55.4%
+against its 56% and the router 53.3% against its 54%, each outside the
+half-point band of ``make signoff-utilization``. Three fits were tried:
+
+1. The bank fitted to 14% (129.60 um wide). The top shrinks with it and its
+   centre and east columns move west. The top's global route overflowed at
+   the south end of the east channel: 411 nets must cross into the east
+   bank column over 350 tracks, 152 markers.
+2. The bank fitted to 15% (130.03 um): the same overflow. At 130.46 um the
+   top routes.
+3. The bank fitted to 13% (129.17 um, 56.0%) and the router to 15% (60.05
+   um, 54.4%), with the width that they give back widening the vertical
+   channels (9.94 and 9.50 um), so that the centre and east columns stand
+   where they route. The top's global route then passed, but its detailed
+   route did not converge: 1,981 violations after the first pass, and 17 to
+   249 left over three calls of up to 900 s each, when the run was stopped.
+
+The partitions keep release 1.1's outlines, 130.46 and 60.91 um, and the
+utilization target is missed by 0.1 and 0.2 points beyond the band. What
+binds is the top's routing where the centre column meets the east bank
+column, which every wire to the link pins crosses.
 
 Result
 ------
