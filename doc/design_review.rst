@@ -158,6 +158,18 @@ run so far.
      - No change. The loader's outputs are proved unchanged under two rules of its surroundings: a command starts only after the last one is done and not in the three cycles after a core reset (proved on the core registers), and a bank answers only operations that it has taken, apart from the two cycles of its own reset stage (taken from *Pyroxene-NRX interface*, *Bank partition ports*, not proved). The equivalence check failed on the loader alone and was undecided on the whole top.
      - ``make mutant-proof-top`` and its bad input ``make mutant-proof-top-fault``
      - open: proved under an assumed bank rule (mutants-7); the mutant stays a listed survivor
+   * - R24
+     - The flow's hold margins (12 ps after the tree, 8 ps on global routes) held an allowance for flat timing reading hold inside a partition 4 to 6 ps worse than the partition alone. Flat timing of release 1.1 reads every end inside a partition within 0.02 ps of its own figure; only ends from input ports differ, by up to 6.48 ps in the router and 10.58 ps at the top. Release 1.2 adds some 2,300 fewer hold cells at scan inputs across the exchange without it (census-3), and the top's inputs had no margin of their own.
+     - moderate
+     - Margins from measured spreads: 8 ps after the tree and 4 ps on global routes at every end, 7 ps more at the router's input ends and 11 ps more at the top's input ends and outputs (specification, *Hold repair*).
+     - ``make flat-own-hold`` (flat-2) on each release; the sign-off and flat hold of signoff-3
+     - closed: flat-2, route-3, signoff-3
+   * - R25
+     - The plan sized the strips above and below the router and the partitions' outlines by area alone. Every wire from the centre column to the link pins crosses into the east bank column through the channel between banks 1 and 3, and narrower strips (17.28 and 21.6 um) or narrower partitions moved the top's logic or the columns so that the top's global route overflowed there, or its detailed route did not converge.
+     - moderate
+     - The strips keep 25.92 um and the partitions their outlines; the utilization band of half a point is missed (55.4% and 53.3%) and listed.
+     - The top's global and detailed route in each fit (route-3)
+     - open: route-3; a fit that keeps the top's crossing was not found
 
 The IR-drop split changed after release 1.0: the 3% of each rail is shared
 2.4% at the top and 0.6% inside each partition, where it was 2% and 1%

@@ -368,9 +368,9 @@ setup and hold alike (base revision, signoff-1).
 The view is also held to flat timing (``make top-flat-model-check``), with
 the same plain constraints at SS and at FF, since flat timing reads the
 partitions from their netlists and wires rather than from their views. In both
-revisions no port reads more than 0.1 ps more slack in the view than in flat
-timing: outputs agree within 2.4 ps at SS and 1.1 ps at FF, and inputs are
-17 to 40 ps pessimistic at SS and 11 to 24 ps at FF (signoff-2).
+revisions no port reads more slack in the view than in flat timing, and the
+view is up to 43.4 ps pessimistic, at the cluster inputs (signoff-3; release
+1.1 read at most 0.1 ps more in the view, signoff-2).
 
 Port figures
 ~~~~~~~~~~~~
@@ -394,7 +394,10 @@ at a register inside the top) and +0.7 ps in flat timing. The chip should
 take the view's arcs for its timing, and the flat figure as the macro's
 margin against its budgets, since it is the lowest of the three; the top's
 own port figures are no margin for the chip. After the round, the worst
-port reads +25.9 ps of setup and +63.6 ps of output hold in flat timing at
+port read +25.9 ps of setup and +63.6 ps of output hold in flat timing at
 0.943 ns (eco-2), more than the 10.9 ps by which a port's figure moved
-between the two revisions' reference registers. The same port,
-``status_irq``, reads +72.6 ps in the top's own sign-off (signoff-2).
+between the two revisions' reference registers. Release 1.2's base pads no
+output for a reference picked for both corners (the specification's *Hold
+repair*), and its worst port reads +108.3 ps of setup in flat timing at
+0.980 ns and +64.5 ps at 0.943 ns (``link_out_data[17]``), and its worst
+port hold +18.2 ps, at the router's cluster inputs (signoff-3).

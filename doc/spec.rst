@@ -634,10 +634,16 @@ have at most 4% of its instances touched, counted on its routed base:
 ======  ============================  ========
 Level   Instances of the routed base  Cap (4%)
 ======  ============================  ========
-bank    14,062                        562
-router  31,518                        1,260
-top     11,611                        464
+bank    13,728                        549
+router  30,330                        1,213
+top     10,359                        414
 ======  ============================  ========
+
+These are release 1.2's bases (signoff-3); release 1.1's were 14,062,
+31,518 and 11,611, with caps of 562, 1,260 and 464. Where a base meets
+0.943 ns with room, as the bank's and the top's do in release 1.2, their
+round gives leakage back by moving cells with over 100 ps of setup to the
+regular threshold in place, within the cap (route-3).
 
 The plan first put the bank's cap at about 840, from the estimate of 21,000
 cells made before synthesis (design review R22). A round counts every
@@ -847,6 +853,12 @@ The strips above and below the router hold the top's own cells at 26% and
 strips of 17.28 um, but the top's routing binds them at 25.92 um
 (route-3, *Floorplan* below).
 
+Release 1.2 takes out 318 of the bank's hold cells, 831 of the router's and
+658 of the top's (census-3): the bank and the router meet their targets,
+and the top misses its 1,638, since its input ends now take the 10.58 ps
+by which flat timing reads them worse (*Hold repair*), which census-2's
+margins did not hold.
+
 Measured figures
 ----------------
 
@@ -902,14 +914,18 @@ overflowed at 4,712 edges (place-1).
 ==============  =====================  =========================================
 Level           Core                   Figure
 ==============  =====================  =========================================
-bank            130.46 x 106.92 um     55.5% utilization, target 56%
-router          60.91 x 171.72 um      54.2% utilization, target 54%
+bank            130.46 x 106.92 um     55.4% utilization, target 56%
+router          60.91 x 171.72 um      53.3% utilization, target 54%
 top             339.12 x 223.56 um     ratio 1.52; channels 8.64 um and 9.72 um
 ==============  =====================  =========================================
 
 Utilization is the routed standard-cell area without fillers and taps plus
-the SRAM area, over the core. The project's own scripts hold it to no more
-than 3 points below the target and no more than 70%, the SLVT share of every
+the SRAM area, over the core. The project's own scripts hold it to within
+half a point of the target and no more than 70%, which release 1.2 misses in
+both partitions: with fewer hold cells they route into less area than their
+outlines allow, and the three narrower fits that were tried made the top's
+routing fail where its wires cross into the east bank column (route-3). The
+scripts also hold the SLVT share of every
 level's cells to at most 25%, and the top's channels to at most 10 um, with
 the two logic strips of the centre column, above and below the router,
 counted as logic regions rather than channels.
