@@ -94,20 +94,20 @@ top,bench_latency_cycles,15
 top,bench_random_lane_rate,5.478
 top,bench_steady_end_ns,23325
 top,bench_steady_start_ns,13352.5
-top,cell_area_um2,1563.01
+top,cell_area_um2,1496.23
 top,core_area_um2,75813.7
 top,die_area_um2,75813.7
 top,excepted_endpoints,5627
 top,exceptions,15
-top,hold_slack_ns,0.010019
+top,hold_slack_ns,0.012052
 top,max_delays_ns,15.98
 top,multicycles,3
 top,period_ns,0.98
-top,power_mw,350.176
-top,setup_slack_ns,0.078009
+top,power_mw,350.117
+top,setup_slack_ns,0.097868
 top,synth_cells,4586
 top,timed_endpoints,12069
-top,wire_length_um,230056
+top,wire_length_um,220769
 top_eco,bench_contributions_per_cycle,8
 top_eco,bench_keeper_rate,0.515
 top_eco,bench_keeper_spread_rate,0.601
@@ -117,17 +117,17 @@ top_eco,bench_latency_cycles,15
 top_eco,bench_random_lane_rate,5.478
 top_eco,bench_steady_end_ns,23325
 top_eco,bench_steady_start_ns,13352.5
-top_eco,cell_area_um2,1563.01
+top_eco,cell_area_um2,1496.23
 top_eco,core_area_um2,75813.7
 top_eco,die_area_um2,75813.7
 top_eco,excepted_endpoints,5627
 top_eco,exceptions,15
-top_eco,hold_slack_ns,0.010019
+top_eco,hold_slack_ns,0.012052
 top_eco,max_delays_ns,15.943
 top_eco,multicycles,3
 top_eco,period_ns,0.943
-top_eco,power_mw,360.044
-top_eco,setup_slack_ns,0.044328
+top_eco,power_mw,359.987
+top_eco,setup_slack_ns,0.043806
 top_eco,synth_cells,4586
 top_eco,timed_endpoints,12069
-top_eco,wire_length_um,230056
+top_eco,wire_length_um,220767
