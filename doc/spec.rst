@@ -636,7 +636,7 @@ Level   Instances of the routed base  Cap (4%)
 ======  ============================  ========
 bank    13,728                        549
 router  30,330                        1,213
-top     10,359                        414
+top     10,576                        423
 ======  ============================  ========
 
 These are release 1.2's bases (signoff-3); release 1.1's were 14,062,

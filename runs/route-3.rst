@@ -139,8 +139,8 @@ The rounds ran again on this base (``make eco-bank eco-router eco-top``):
   549, and took 32 um2 of cells out, which left the bank at 55.3%, under its
   utilization band. The round now moves low-threshold cells with over 100
   ps of setup to the regular threshold in place, each timed and kept only
-  while setup stays over 20 ps: 23 cells, the only ones with that slack;
-  setup +24.2 ps and hold +7.2 ps at 0.943 ns.
+  while setup stays over 20 ps: 50 cells, the only ones with that slack;
+  setup +27.4 ps and hold +4.2 ps at 0.943 ns on the flow's extraction.
 - Router: the same round as before, 23 cells resized (cap 1,213), setup from
   +2.3 to +10.6 ps.
 - Top: release 1.1's first round touched nothing (+68.1 ps), and the second,
@@ -148,6 +148,19 @@ The rounds ran again on this base (``make eco-bank eco-router eco-top``):
   to take out; it is dropped with the census that fed it. The round moves
   300 low-threshold cells with over 100 ps of setup to the regular
   threshold, each timed and kept only while setup stays over 30 ps, 5 taken
-  back (cap 414); setup +35.4 ps and hold +12.4 ps at 0.943 ns. Power
+  back (cap 423 on the base of signoff-3); setup +37.8 ps and hold +12.4
+  ps at 0.943 ns on the flow's extraction. Power
   recovery by resizing resized and moved 1,412 cells, over the cap, and
   swapping all 300 at once left +5.3 ps.
+
+The top's hold ECO stage
+------------------------
+
+The first clean run of signoff-3 failed the top's electrical check: the
+loader's SE pins read 0.404 ns of slew at SS against 0.32, and ``presetn``
+met its synchronizer with no buffer. The top's hold ECO stage repairs both,
+but only ran its pass where a hold end was left, and with the top's hold
+repaired once routed none was. The pass now always runs: it adds one port
+buffer and 216 cells of slew repair, and the top's base has 10,576
+instances (cap 423).
+
