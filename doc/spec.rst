@@ -943,30 +943,31 @@ router and 99.1% and 99.0% in the top.
 Layout
 ~~~~~~
 
-Both revisions are signed off from one clean checkout (signoff-2), each
+Both revisions are signed off from one clean checkout (signoff-3), each
 level on its own with its port budgets, setup at SS and hold at FF:
 
 ======  =====================  =====================  =======================
 Level   Base, 0.980 ns         ECO, 0.943 ns          Clock at the registers
                                                       (SS, sign-off)
 ======  =====================  =====================  =======================
-bank    +23.4 ps / +7.4 ps     +20.3 ps / +7.9 ps     mean 188 ps, port skew
-                                                      14 ps
-router  +30.5 ps / +8.8 ps     +15.8 ps / +8.8 ps     mean 209 ps, port skew
-                                                      11 ps
-top     +78.0 ps / +10.0 ps    +44.3 ps / +10.0 ps    mean 443 ps, port skew
-                                                      54 ps
+bank    +34.2 ps / +8.0 ps     +23.2 ps / +8.3 ps     mean 188 ps, port skew
+                                                      15 ps
+router  +29.9 ps / +7.0 ps     +15.7 ps / +7.0 ps     mean 208 ps, port skew
+                                                      10 ps
+top     +97.9 ps / +12.1 ps    +43.8 ps / +12.1 ps    mean 505 ps, port skew
+                                                      72 ps
 ======  =====================  =====================  =======================
 
 Flat across the hierarchy in function mode, with the four bank placements
-each timed in place: +30.0 ps of setup at SS and +9.1 ps of hold at FF at
-0.980 ns, +21.4 ps and +9.3 ps at 0.943 ns. In shift mode, at 10 ns, setup
-is +967.1 ps at SS and +2,955.2 ps at FF (base), and hold is that of
-function mode. The mean clock arrivals at every partition's registers and
-the top's lie within 10.3 ps of each other at SS and 3.9 ps at FF. Static
-drop on the worst rail is 0.38% in the bank and 0.25% in the router at
-0.980 ns, 0.39% and 0.26% at 0.943 ns, against each partition's 0.6%, and
-1.99% at the top at 0.980 ns and 2.04% at 0.943 ns against its 2.4%, fed
-at the chip's bump array. The timing ECO touched 72 of the bank's 14,062
-instances (cap 562), 5 of the router's 31,518 (cap 1,260) and 160 of the
-top's 11,611 (cap 464), all 160 hold buffers taken out (eco-1, eco-2).
+each timed in place: +47.6 ps of setup at SS and +7.0 ps of hold at FF at
+0.980 ns, +10.6 ps and +7.0 ps at 0.943 ns, where the worst path lies
+inside the router. In shift mode, at 10 ns, setup is +283.3 ps at SS and
++2,680.8 ps at FF (base), and hold is that of function mode. The mean
+clock arrivals at every partition's registers and the top's lie within
+19.3 ps of each other at SS and 12.6 ps at FF. Static drop on the worst
+rail is 0.38% in the bank and 0.28% in the router at 0.980 ns, 0.39% and
+0.29% at 0.943 ns, against each partition's 0.6%, and 1.99% at the top at
+0.980 ns and 2.04% at 0.943 ns against its 2.4%, fed at the chip's bump array. The timing ECO touched 50 of the
+bank's 13,728 instances (cap 549), 23 of the router's 30,330 (cap 1,213)
+and 300 of the top's 10,576 (cap 423); release 1.1's touched 72, 5 and 160
+(eco-1, eco-2, route-3).

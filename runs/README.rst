@@ -139,4 +139,10 @@ Function runs:
    * - route-3
      - the layout flow with hold repaired against each corner's own budget reference, the top repaired once routed, margins from flat-2; strips and bank outline tried smaller; the timing ECO's rounds on the new base
      - bank 14,918, router 32,240 and top 11,346 instances against 15,252, 33,428 and 11,588; strips of 17.28 and 21.6 um and banks of 129.60 and 130.03 um overflow the top's global route, and fitted partitions with wider channels leave the top's detailed route unfinished, so the bank and router stay at 55.4% and 53.3%; the ECO rounds of the bank and the top give leakage back
+   * - signoff-3
+     - ``make signoff`` and ``make handoff`` from a clean checkout of release 1.2, both revisions
+     - every level SIGNOFF PASS with ``--release`` in both revisions; 31 of 33 steps pass in 6,547 s, the two utilization checks fail (55.4% and 53.3%, route-3)
+   * - census-3
+     - ``make cell-census`` and ``make hold-census`` on signoff-3's build against signoff-2's
+     - hold cells 13,301 to 10,540 in the exchange, placed cells 99,324 to 95,765, cell area 17,994 to 17,745 um2, TT power 350.18 to 350.12 mW; bank and router meet their recovery targets, the top takes out 658 of its 1,638
 

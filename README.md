@@ -10,12 +10,16 @@ their groups by a tree reduction over the link. It is built in ASAP7 as a
 router partition, four placements of one bank partition (two lanes and 12
 SRAMs each) and a top, for 1.02 GHz and then 1.06 GHz by a timing ECO.
 
-**Status: release 1.1.** Both revisions are signed off at every level from
-one clean checkout (signoff-2): the base at 0.980 ns (1.02 GHz) and the
+**Status: release 1.2.** Both revisions are signed off at every level from
+one clean checkout (signoff-3): the base at 0.980 ns (1.02 GHz) and the
 timing ECO at 0.943 ns (1.06 GHz). The bank, the router and the top end with
 SIGNOFF PASS under `--release` in each revision, and flat timing across the
-hierarchy, the top's model against flat timing and every own script pass.
-Nothing is pending in `signoff/pending`. What is still open is listed under
+hierarchy, the top's model against flat timing and every own script but one
+pass: the partitions' utilization is 55.4% and 53.3%, outside the half-point
+band around 56% and 54% that this release set, after three fits of the
+outlines that the top's routing refused (route-3). Release 1.2 repairs hold
+against each corner's own budget reference at measured margins, which takes
+2,761 of the exchange's 13,301 hold cells out. What is still open is listed under
 *Known weaknesses*. The hand-off of both revisions is built by
 `make handoff`.
 
@@ -24,39 +28,77 @@ Nothing is pending in `signoff/pending`. What is still open is listed under
 ## Targets and results
 
 Figures are from the runs named in the last column, whose records are in
-`runs/`, from a clean checkout of the release commit (signoff-2). Setup is
+`runs/`, from a clean checkout of the release commit (signoff-3). Setup is
 timed at SS (0.63 V, 100 C) and hold at FF, on extracted parasitics. Paths
 through the SRAMs rest on their typical-only views, so they are estimates.
 The shift mode runs every clock at 10 ns.
 
 | Target | Specification | Base, 0.980 ns | Timing ECO, 0.943 ns | Run |
 |---|---|---|---|---|
-| Throughput, eight clusters on eight lanes | 8 contributions a cycle | 8.000 | 8.000 | bench `workload` (signoff-2) |
-| Latency, last contribution to every reader | at most 16 cycles | 15 (14 from a cluster to a cluster) | 15 | bench `latency` (signoff-2) |
-| Setup and hold, bank | WNS at least 0 | +23.4 / +7.4 ps | +20.3 / +7.9 ps | signoff-2 |
-| Setup and hold, router | WNS at least 0 | +30.5 / +8.8 ps | +15.8 / +8.8 ps | signoff-2 |
-| Setup and hold, top | WNS at least 0 | +78.0 / +10.0 ps | +44.3 / +10.0 ps | signoff-2 |
-| Setup and hold, flat, function mode | WNS at least 0 | +30.0 / +9.1 ps | +21.4 / +9.3 ps | signoff-2, eco-2 |
-| Setup and hold, flat, shift mode (10 ns) | WNS at least 0 | +967.1 / +9.1 ps | +967.3 / +9.3 ps | signoff-2 |
-| Worst port, flat setup in function mode | more than the 10.9 ps that a port's figure moves between reference registers (design review R20) | +30.0 ps | +25.9 ps | eco-2, signoff-2 |
-| Top's model against flat timing | no port more than 5 ps better in the model | at most 0.1 ps better; outputs within 2.4 ps, inputs 11 to 40 ps pessimistic | the same | `make top-flat-model-check` (signoff-2) |
-| Clock at port registers, flat | within 50 ps of the top's | 10.3 ps at SS | 10.3 ps at SS | signoff-2 |
-| IR drop, worst rail | 0.6% a partition, 2.4% top (3% in all) | bank 0.38%, router 0.25%, top 1.99% | bank 0.39%, router 0.26%, top 2.04% | signoff-2 |
-| Instances touched by the ECO | at most 4% of the routed base | - | bank 72 of 562, router 5 of 1,260, top 160 of 464 | eco-1, eco-2 |
-| SLVT share | at most 25% a level | at most 0.2% | at most 0.2% | `make signoff-vt-share` (signoff-2) |
-| Bank and router utilization | 56% and 54% | 55.5% and 54.1% | the same | `make signoff-utilization` (signoff-2) |
-| Top channels | at most 10 um | 8.64 and 9.72 um | the same | `make signoff-channels` (signoff-2) |
-| Die area | bank 14,000, router 10,500, top 76,000 um2 | 13,949, 10,460, 75,814 um2 | the same | signoff-2 |
-| DRC and LVS | clean | no judged marker on the command's sample, LVS passes | the same | signoff-2 |
-| Scan shift through every chain | passes | bank 4, router 8, whole chip 9 chains | the same | signoff-2 |
-| Coverage | 90% lines and branches | bank and router 100%, top 99.1% / 99.0% | the same RTL | signoff-2 |
-| Mutants | 85% of 30 and 70% of 20 | bank 30/30, 20/20; router 30/30, 20/20; top 30/30, 19/20 | the same RTL | signoff-2, mutants-7 |
+| Throughput, eight clusters on eight lanes | 8 contributions a cycle | 8.000 | 8.000 | bench `workload` (signoff-3) |
+| Latency, last contribution to every reader | at most 16 cycles | 15 (14 from a cluster to a cluster) | 15 | bench `latency` (signoff-3) |
+| Setup and hold, bank | WNS at least 0 | +34.2 / +8.0 ps | +23.2 / +8.3 ps | signoff-3 |
+| Setup and hold, router | WNS at least 0 | +29.9 / +7.0 ps | +15.7 / +7.0 ps | signoff-3 |
+| Setup and hold, top | WNS at least 0 | +97.9 / +12.1 ps | +43.8 / +12.1 ps | signoff-3 |
+| Setup and hold, flat, function mode | WNS at least 0 | +47.6 / +7.0 ps | +10.6 / +7.0 ps | signoff-3 |
+| Setup and hold, flat, shift mode (10 ns) | WNS at least 0 | +283.3 / +7.0 ps | +283.5 / +7.0 ps | signoff-3 |
+| Worst port, flat setup in function mode | more than the 10.9 ps that a port's figure moves between reference registers (design review R20) | +108.3 ps | +64.5 ps | signoff-3 |
+| Top's model against flat timing | no port more than 5 ps better in the model | none better; up to 43.4 ps pessimistic | the same | `make top-flat-model-check` (signoff-3) |
+| Clock at port registers, flat | within 50 ps of the top's | 19.3 ps at SS | 19.3 ps at SS | signoff-3 |
+| IR drop, worst rail | 0.6% a partition, 2.4% top (3% in all) | bank 0.38%, router 0.28%, top 1.99% | bank 0.39%, router 0.29%, top 2.04% | signoff-3 |
+| Instances touched by the ECO | at most 4% of the routed base | - | bank 50 of 549, router 23 of 1,213, top 300 of 423 | route-3, signoff-3 |
+| SLVT share | at most 25% a level | at most 0.2% | at most 0.3% | `make signoff-vt-share` (signoff-3) |
+| Bank and router utilization | 56% and 54%, within 0.5 points | **55.4% and 53.3%, missed** | the same | `make signoff-utilization` (signoff-3), route-3 |
+| Top channels | at most 10 um | 8.64 and 9.72 um | the same | `make signoff-channels` (signoff-3) |
+| Die area | bank 14,000, router 10,500, top 76,000 um2 | 13,949, 10,460, 75,814 um2 | the same | signoff-3 |
+| Hold cells | recovery targets of census-2: bank 209, router 385, top 1,638 | bank 318, router 831, top 658 taken out (**top missed**) | - | census-3 |
+| DRC and LVS | clean | no judged marker on the command's sample, LVS passes | the same | signoff-3 |
+| Scan shift through every chain | passes | bank 4, router 8, whole chip 9 chains | the same | signoff-3 |
+| Coverage | 90% lines and branches | bank and router 100%, top 99.1% / 99.0% | the same RTL | signoff-3 |
+| Mutants | 85% of 30 and 70% of 20 | bank 30/30, 20/20; router 30/30, 20/20; top 30/30, 19/20 | the same RTL | signoff-3, mutants-7 |
 
 RTL is frozen at commit 258988b: sizes, cell area, SRAM area and routed core
 area of each level are in the specification's *Measured figures*, and an RTL
 change needs a reason from a sign-off report, a review or a failing test.
 
 ## Release notes
+
+### 1.2
+
+The design of release 1.2 is that of commit d60d7bd, which signoff-3 built
+and signed off from a clean checkout with an empty build folder. Its RTL is
+release 1.1's. The commits after it add documents and run records; the
+landing checks passed on them. Release 1.1 stays buildable from its commit,
+6faf79a.
+
+- Hold is repaired against each corner's own budget reference, as sign-off
+  and flat timing read it: setup and SS hold in sessions of SS alone, FF
+  hold against the registers that a session of FF alone picks, with SS
+  loaded beside it to keep setup (specification, *Hold repair*; route-3).
+- The margins come from measured spreads instead of fixed rules: 8 ps after
+  the tree and 4 ps on global routes at every end, since flat timing reads
+  each end inside a partition as the partition does (flat-2); 7 ps more at
+  the router's input ends, 11 ps more at the top's input ends and outputs.
+- The top's hold is repaired once it is routed, on extracted wires: its
+  global-route estimate read 57.6 ps of hold missing where extraction read
+  38.2 ps. Its hold ECO stage finds no end left to pad; it still buffers
+  `presetn` and repairs the scan enable nets' slew (217 cells).
+- Hold cells: bank 1,614 to 1,296, router 4,123 to 3,292, top 2,722 to
+  2,064 (census-3). The bank and router pass their recovery targets; the
+  top's 1,638 is missed (*Known weaknesses*).
+- The timing ECO needs no setup rounds in the bank and the top: their
+  rounds give leakage back by threshold swaps within the cap, and the top's
+  removal round and its census are gone. The router's round is release
+  1.1's.
+- The strips above and below the router would take 17.28 um for the top's
+  cells at half fill; they keep 25.92 um, the least at which the top routes
+  (route-3).
+- `make cell-census` and `make hold-census` count the cells that synthesis
+  did not make and the hold cells that no one-corner check needs
+  (census-1, census-2, census-3); `make flat-own-hold` compares each end's
+  hold flat and alone (flat-2).
+- `make signoff-utilization` now holds each partition within 0.5 points of
+  its target, where it allowed 3 points below.
 
 ### 1.1
 
@@ -117,20 +159,27 @@ them (checks-2).
 
 ## Known weaknesses
 
-- The base's hold repair on global routes runs with SS and FF in one
-  session, whose port budgets count from one register for both corners, so
-  it padded outputs against a register that clocks 81 ps after the FF mean
-  (eco-2). The base is signed off as it is; the top's ECO takes the padding
-  out where no one-corner check needs it. The ECO rounds also read the
-  constraints with both corners loaded and before the parasitics.
+- The partitions' utilization is 55.4% (bank) and 53.3% (router), outside
+  the half-point band around 56% and 54%, since their cells route into
+  less area than their outlines allow. Three fits were tried (route-3):
+  banks of 129.60 and 130.03 um made the top's global route overflow where
+  every wire to the link pins crosses into the east bank column, and
+  partitions fitted to 56.0% and 54.4% with the vertical channels widened
+  left the top's detailed route unfinished. Release 1.1's rule, at most 3
+  points below, is met.
+- The top's recovery target (1,638 hold cells, census-2) is missed: 658
+  cells came out. The top's input ends take 11 ps more margin than census-2
+  assumed, since flat timing reads them 10.58 ps worse (flat-2), and hold
+  cells at input ends rose from 344 to 961. At the flow's own margins the
+  census still finds 1,209 of the top's hold cells removable on paper
+  (census-3).
+- TT workload power barely moves: hold cells draw little. The exchange's
+  standard cells draw 36.03 mW against release 1.1's 36.08 mW (census-3).
+- The timing ECO rounds read the constraints with both corners loaded and
+  before the parasitics, and repair hold against one reference for both.
 - A port's flat figure moves with the register that a session picks for the
-  budget: 10.9 ps at the link outputs between the two revisions (eco-2).
-  The worst flat port has +25.9 ps of setup, more than that spread; flat
-  hold at the link inputs is +7.5 ps, which moves by about 2 ps.
-- Timed one corner a session, 772 of the top's ends from input ports (most
-  of them the router's cluster inputs) sit under the 40 ps at FF that the
-  top's hold ECO aimed at, at +11.8 ps and more; every sign-off and flat
-  check passes them.
+  budget, by up to 10.9 ps (eco-2). The worst flat port has +64.5 ps of
+  setup at 0.943 ns.
 - The loader's surviving mutant (106 or 107 by the draw) is proved
   equivalent only under the banks' answer rule, which is taken from the
   interface and not proved (mutants-7). It stays a listed survivor.
@@ -156,6 +205,8 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. A level is signed off only when
 | `make eco-LEVEL`, `make eco-LEVEL-views` | a level's timing ECO rounds (`eco/`) and its views in `build/LEVEL/eco943/` |
 | `make signoff-flat REVISION=base` or `eco` | flat timing across the hierarchy in both modes at SS and FF |
 | `make top-model-check REVISION=base` or `eco`, `make top-flat-model-check REVISION=base` or `eco` | the top's timing model against its own layout at SS, and against flat timing at SS and FF |
+| `make cell-census CENSUS_BUILD=DIR CENSUS_OUT=DIR`, `make hold-census ...` | the cells that synthesis did not make, by class, stage, area and TT power, and the hold cells that no one-corner check needs at the stated margins, of a signed-off build |
+| `make flat-own-hold FLAT_SOURCE=DIR CENSUS_TABLES=DIR OUT=DIR` | each end's hold in flat timing against its level's own |
 | `make mutant-proof-top` | the proof that the loader's surviving mutant changes no output of the loader (part of `make check`) |
 | `make LEVEL-route-picture` | the routed layout pictures in `doc/images/` |
 | `make model` | the protocol model checks (outside CI) |
