@@ -2,6 +2,7 @@
   "top": "nrx_bank",
   "files": [
     "rtl/nrx_clkgate.sv",
+    "rtl/nrx_macro_clkgate.sv",
     "rtl/nrx_pram.sv",
     "rtl/nrx_dram.sv",
     "rtl/nrx_lane_inbuf.sv",

@@ -11,13 +11,21 @@ module nrx_dram #(
 
   logic [63:0] read_word;
   logic [63:0] write_word;
+  logic        macro_clk;
+
+  // clocked only at the edges that read or write
+  nrx_macro_clkgate u_gate (
+    .clk(clk),
+    .enable(enable),
+    .gated_clk(macro_clk)
+  );
 
   fakeram_256x64 u_macro (
     .rd_out(read_word),
     .addr_in(address),
     .we_in(write_enable),
     .wd_in(write_word),
-    .clk(clk),
+    .clk(macro_clk),
     .ce_in(enable)
   );
 

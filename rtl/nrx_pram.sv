@@ -12,14 +12,29 @@ module nrx_pram #(
 
   logic [63:0] read_word;
   logic [63:0] write_word;
+  logic        read_clk;
+  logic        write_clk;
+
+  // each port is clocked only at the edges that use it
+  nrx_macro_clkgate u_read_gate (
+    .clk(clk),
+    .enable(read_enable),
+    .gated_clk(read_clk)
+  );
+
+  nrx_macro_clkgate u_write_gate (
+    .clk(clk),
+    .enable(write_enable),
+    .gated_clk(write_clk)
+  );
 
   fakeregfile_128x64 u_macro (
     .rdata_out(read_word),
     .raddr_in(read_address),
-    .rclk(clk),
+    .rclk(read_clk),
     .ren_in(read_enable),
     .waddr_in(write_address),
-    .wclk(clk),
+    .wclk(write_clk),
     .wdata_in(write_word),
     .wen_in(write_enable),
     .wmask_in({64{1'b1}})
