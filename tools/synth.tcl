@@ -50,8 +50,9 @@ set_layout_estimate -figures [list aim [dict get $options aim] latency 0]
 
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
-# instantiated clock gates stay, also those whose enable is constant
-set gates [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *]
+# instantiated clock gates stay, also those whose enable is constant, and the SRAM gates keep
+# the drive that their branch needs
+set gates [get_cells -hierarchical -filter "ref_name =~ ICGx*_ASAP7_75t_R" *]
 if {[llength $gates]} {
     set_dont_touch $gates
 }
