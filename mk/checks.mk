@@ -1,6 +1,7 @@
 # the project's own simulation checks: a scan shift through every stitched
-# chain of the placed netlists, and a four-state run of the top in which no
-# control output is unknown after reset
+# chain of the placed netlists, a four-state run of the top in which no
+# control output is unknown after reset, and the clock edges at every SRAM
+# pin of the top in the testbench's workload
 
 PYTHON ?= /usr/bin/python3
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
@@ -16,7 +17,7 @@ top_rtl := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("des
 # seconds since $$start, for the summary line of a run
 elapsed = $$(( $$(date +%s) - start ))
 
-.PHONY: scan-shift fourstate-check check-faults-own
+.PHONY: scan-shift fourstate-check check-faults-own clock-edge-check clock-edge-fault
 
 # scan shift
 
@@ -89,6 +90,61 @@ $(CHECKS_DIR)/fourstate/passed: tests/fourstate/xcheck_tb.sv $(top_rtl) $(sram_m
 	@touch $@
 
 fourstate-check: $(CHECKS_DIR)/fourstate/passed
+
+# clock edges at the SRAM pins
+
+# The workload runs at its full length (160 passes, about 24,000 cycles),
+# which takes seconds. Every edge at an SRAM clock pin must fall in a cycle
+# in which that port's enable is high, and every such cycle must have one.
+CLOCK_EDGE_DIR := $(CHECKS_DIR)/clock_edges
+CLOCK_EDGE_SRAMS := 48
+CLOCK_EDGE_THREADS := 4
+CLOCK_EDGE_SECONDS := 600
+CLOCK_EDGE_FAULT_PATCH := tests/cases/sram_read_gate_always_open.patch
+clock_edge_sources := tests/clock_edges/sram_clock_monitor.sv tests/clock_edges/sram_clock_bind.sv
+bench_sources := tb/nrx_tb_pkg.sv tb/nrx_tb.sv
+bench_includes := tb/nrx_tb_plans.svh tb/nrx_tb_tests.svh
+
+# $(call clock_edge_run,RTL_ROOT,OUT_DIR): the workload on the RTL under
+# RTL_ROOT, then the counts judged and tabled; exits as the judgement does
+clock_edge_run = printf '%s\n' +incdir+tb $(clock_edge_sources) $(addprefix $(1),$(top_rtl)) $(sram_models) \
+    $(clock_gate_model) $(bench_sources) > $(2)/files.f; \
+  start=$$(date +%s); \
+  timeout $(CLOCK_EDGE_SECONDS) $(call simulate,$(2)/files.f,nrx_tb,,+test=workload +period_ns=0.98) \
+    > $(2)/workload.log 2>&1; code=$$?; \
+  echo "workload run in $(elapsed) s, exit code $$code"; \
+  $(PYTHON) tests/clock_edges/edge_report.py $(2)/workload.log --exit-code $$code --srams $(CLOCK_EDGE_SRAMS) \
+    --report $(2)/report.txt
+
+$(CLOCK_EDGE_DIR)/passed clock-edge-fault: SIM_THREADS := $(CLOCK_EDGE_THREADS)
+$(CLOCK_EDGE_DIR)/passed clock-edge-fault: SIM_BUILD_THREADS := $(CLOCK_EDGE_THREADS)
+
+$(CLOCK_EDGE_DIR)/passed: $(clock_edge_sources) tests/clock_edges/edge_report.py $(top_rtl) $(sram_models) \
+    $(bench_sources) $(bench_includes)
+	@rm -f $@
+	@mkdir -p $(@D)
+	@$(call clock_edge_run,,$(@D)) || { echo "FAIL clock edge check, see $(@D)/report.txt and $(@D)/workload.log"; exit 1; }
+	@touch $@
+
+clock-edge-check: $(CLOCK_EDGE_DIR)/passed
+
+# The read gate of every 128x64 SRAM left open: function is unchanged and
+# the bench passes, but each read port gets an edge in every cycle.
+clock-edge-fault: $(CLOCK_EDGE_FAULT_PATCH) $(clock_edge_sources) tests/clock_edges/edge_report.py $(top_rtl) \
+    $(sram_models) $(bench_sources) $(bench_includes)
+	@rm -rf $(CLOCK_EDGE_DIR)/fault
+	@mkdir -p $(CLOCK_EDGE_DIR)/fault
+	@cp -r rtl $(CLOCK_EDGE_DIR)/fault/
+	patch -s -p1 -d $(CLOCK_EDGE_DIR)/fault < $(CLOCK_EDGE_FAULT_PATCH)
+	@if { $(call clock_edge_run,$(CLOCK_EDGE_DIR)/fault/,$(CLOCK_EDGE_DIR)/fault); } > $(CLOCK_EDGE_DIR)/fault/check.log 2>&1; then \
+	  cat $(CLOCK_EDGE_DIR)/fault/check.log; echo "FAIL clock edge check passed with $(CLOCK_EDGE_FAULT_PATCH)"; exit 1; fi
+	@grep -q 'CLOCK EDGES FAIL: 0 run problems' $(CLOCK_EDGE_DIR)/fault/check.log && \
+	  grep -q 'port read: .* [1-9][0-9]* idle edges' $(CLOCK_EDGE_DIR)/fault/check.log || \
+	  { echo "FAIL clock edge run with $(CLOCK_EDGE_FAULT_PATCH) failed for another reason"; tail -5 $(CLOCK_EDGE_DIR)/fault/check.log; exit 1; }
+	@grep -E '^SRAM kind|^regfile_128x64|^ram_256x64' $(CLOCK_EDGE_DIR)/fault/check.log
+	@grep -m 1 'port read:' $(CLOCK_EDGE_DIR)/fault/check.log
+	@grep 'CLOCK EDGES FAIL' $(CLOCK_EDGE_DIR)/fault/check.log
+	@echo "clock edge check fails as it should with $(CLOCK_EDGE_FAULT_PATCH)"
 
 # Both checks seen to fail: the top's RTL with the step counter's pending
 # register left without reset, and the bank with the scan input of one

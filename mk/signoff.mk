@@ -44,7 +44,7 @@ release_flag = $(if $(shell grep -s '^$(1):' signoff/pending),,--release)
 SIGNOFF_ORDER := $(foreach rev,base eco,layout-$(rev)-bank layout-$(rev)-router layout-$(rev)-top \
   signoff-$(rev)-bank signoff-$(rev)-router signoff-$(rev)-top flat-$(rev) model-flat-$(rev) utilization-$(rev) slvt-share-$(rev) \
   channels-$(rev) scan-shift-$(rev)-bank scan-shift-$(rev)-router scan-shift-$(rev)-top) \
-  grid-frozen-bank grid-frozen-router grid-frozen-top eco-faults fourstate
+  grid-frozen-bank grid-frozen-router grid-frozen-top eco-faults fourstate clock-edges
 
 .PHONY: signoff signoff-steps signoff-flat signoff-utilization signoff-vt-share signoff-channels signoff-faults-own
 
@@ -113,6 +113,8 @@ step-eco-faults: step-layout-eco-top
 	@$(call step,eco-faults,$(MAKE) --no-print-directory eco-grid-fault eco-cap-fault)
 step-fourstate:
 	@$(call step,fourstate,$(MAKE) --no-print-directory fourstate-check)
+step-clock-edges:
+	@$(call step,clock-edges,$(MAKE) --no-print-directory clock-edge-check)
 
 # flat timing of a revision, one session for each mode and corner, with the
 # four bank placements each timed in place
