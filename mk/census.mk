@@ -85,3 +85,65 @@ flat-own-hold: flow/flat_timing.tcl scripts/flat_own_hold.py
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done; \
 	echo "flat against own hold in $$(( $$(date +%s) - start )) s"
+
+# TT power of a build's levels by part (SRAM pins, sign-off's SRAM figures,
+# clock tree, registers, other cells and leakage), in the testbench's
+# sustained workload and with no traffic, against sign-off's own tables
+POWER_CENSUS_OUT ?= $(CENSUS_OUT)/power
+POWER_CENSUS_THREADS ?= 4
+POWER_CENSUS_TOLERANCE ?= 0.1
+POWER_CENSUS_SRAMS ?= bank:fakeregfile_128x64=8,fakeram_256x64=4 router: top:
+POWER_CENSUS_IR_MW ?= fakeregfile_128x64=1.5,fakeram_256x64=2.5
+POWER_CENSUS_HELD_HIGH ?= rst_n presetn
+power_census_levels := bank router top
+power_census_revisions := base eco
+power_census_cases := workload idle
+
+# the top's signed-off base is its hold ECO; its routed layout before that
+# is timed for leakage alone, since no activity of the testbench names its cells
+power_census_db_base = $(CENSUS_BUILD)/$(1)/$(if $(filter top,$(1)),eco,layout)/final.odb
+power_census_db_eco = $(CENSUS_BUILD)/$(1)/eco943/final.odb
+power_census_db_routed = $(CENSUS_BUILD)/$(1)/layout/final.odb
+power_census_spef_base = $(CENSUS_BUILD)/signoff/$(1)/parasitics/TT.spef
+power_census_spef_eco = $(CENSUS_BUILD)/signoff/$(1)_eco/parasitics/TT.spef
+power_census_spef_routed = $(CENSUS_BUILD)/$(1)/layout/final.spef
+power_census_activity_base = $(CENSUS_BUILD)/signoff/$(1)/activity/activity.tcl
+power_census_activity_eco = $(CENSUS_BUILD)/signoff/$(1)_eco/activity/activity.tcl
+power_census_views_base = $(CENSUS_BUILD)/$(1)/views
+power_census_views_eco = $(CENSUS_BUILD)/$(1)/eco943/views
+power_census_views_routed = $(CENSUS_BUILD)/$(1)/views
+power_census_period = $(if $(filter eco,$(1)),$(eco_period),$(base_period))
+power_census_blocks_top := bank:nrx_bank router:nrx_router
+power_census_libs = $(foreach block,$(power_census_blocks_$(1)), \
+  $(call power_census_views_$(2),$(firstword $(subst :, ,$(block))))/$(lastword $(subst :, ,$(block)))_typical.lib)
+
+power_census_sessions := $(foreach level,$(power_census_levels),$(foreach revision,$(power_census_revisions), \
+  $(foreach case,$(power_census_cases),$(POWER_CENSUS_OUT)/$(level)_$(revision)_$(case)/instances.tsv))) \
+  $(POWER_CENSUS_OUT)/top_routed_idle/instances.tsv
+
+# a build with a hand-off manifest is a release and stays as it was written
+power_census_in_release = $(and $(wildcard $(CENSUS_BUILD)/handoff/MANIFEST.txt), \
+  $(filter $(abspath $(CENSUS_BUILD))/%,$(abspath $(POWER_CENSUS_OUT))))
+
+# $(call power_census_session,LEVEL,REVISION,CASE)
+define power_census_session
+$(POWER_CENSUS_OUT)/$(1)_$(2)_$(3)/instances.tsv: flow/power_census.tcl constraints/$(1).sdc
+	@$$(if $$(power_census_in_release),echo "POWER CENSUS FAIL: $(POWER_CENSUS_OUT) lies in a released build; give CENSUS_OUT"; exit 1)
+	@mkdir -p $$(@D)
+	POWER_DB=$(call power_census_db_$(2),$(1)) POWER_SPEF=$(call power_census_spef_$(2),$(1)) \
+	  POWER_SDC=constraints/$(1).sdc POWER_OUT=$$(@D) CLK_PERIOD=$(call power_census_period,$(2)) \
+	  POWER_ACTIVITY=$(if $(filter workload,$(3)),$(call power_census_activity_$(2),$(1))) \
+	  POWER_HELD_HIGH="$(POWER_CENSUS_HELD_HIGH)" FLOW_BLOCK_LIBS="$(call power_census_libs,$(1),$(2))" \
+	  FLOW_THREADS=$(POWER_CENSUS_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $$(PNR) -exit flow/power_census.tcl > $$(@D).log 2>&1 || { tail -5 $$(@D).log; exit 1; }
+	@tail -1 $$(@D).log
+endef
+
+$(foreach level,$(power_census_levels),$(foreach revision,$(power_census_revisions),$(foreach case,$(power_census_cases), \
+  $(eval $(call power_census_session,$(level),$(revision),$(case))))))
+$(eval $(call power_census_session,top,routed,idle))
+
+.PHONY: power-census
+power-census: $(power_census_sessions) scripts/power_census.py
+	$(PYTHON) scripts/power_census.py --build $(CENSUS_BUILD) --tables $(POWER_CENSUS_OUT) \
+	  --srams $(POWER_CENSUS_SRAMS) --ir-mw $(POWER_CENSUS_IR_MW) --tolerance $(POWER_CENSUS_TOLERANCE)

@@ -206,6 +206,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. A level is signed off only when
 | `make signoff-flat REVISION=base` or `eco` | flat timing across the hierarchy in both modes at SS and FF |
 | `make top-model-check REVISION=base` or `eco`, `make top-flat-model-check REVISION=base` or `eco` | the top's timing model against its own layout at SS, and against flat timing at SS and FF |
 | `make cell-census CENSUS_BUILD=DIR CENSUS_OUT=DIR`, `make hold-census ...` | the cells that synthesis did not make, by class, stage, area and TT power, and the hold cells that no one-corner check needs at the stated margins, of a signed-off build |
+| `make power-census CENSUS_BUILD=DIR CENSUS_OUT=DIR` | a signed-off build's TT power at every level and for the exchange, by part (SRAM clock and other pins, the SRAM figures that sign-off adds, clock tree, registers, other cells, leakage), in the sustained workload and with no traffic, checked against sign-off's own per-instance tables; the leakage of both revisions |
 | `make flat-own-hold FLAT_SOURCE=DIR CENSUS_TABLES=DIR OUT=DIR` | each end's hold in flat timing against its level's own |
 | `make mutant-proof-top` | the proof that the loader's surviving mutant changes no output of the loader (part of `make check`) |
 | `make LEVEL-route-picture` | the routed layout pictures in `doc/images/` |
