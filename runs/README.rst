@@ -145,4 +145,7 @@ Function runs:
    * - census-3
      - ``make cell-census`` and ``make hold-census`` on signoff-3's build against signoff-2's
      - hold cells 13,301 to 10,540 in the exchange, placed cells 99,324 to 95,765, cell area 17,994 to 17,745 um2, TT power 350.18 to 350.12 mW; bank and router meet their recovery targets, the top takes out 658 of its 1,638
+   * - power-1
+     - ``make power-census`` on signoff-3's build: TT power of every level and the exchange by part, in the sustained workload and with no traffic, and the leakage of both revisions
+     - exchange 350.117 mW in the workload (SRAM clock pins 219.59, sign-off's SRAM figures 88.00, clock tree 11.21, registers 17.24, other cells 7.57) and 334.72 mW with no traffic (estimate); every level within 0.002% of sign-off's table; the ECO rounds change standard-cell leakage by -0.062 uW (bank), +0.337 uW (router) and -0.623 uW (top); fails on its bad input
 
