@@ -37,6 +37,42 @@ proc count_masters {pattern} {
   return $count
 }
 
+proc pin_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc sram_pin_name {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc pin_transition {pin} {
+  get_property $pin slew_max
+}
+
+# a gate on the first row beside its SRAM pin, for the legalizer to settle
+proc place_beside_pin {block gate x y} {
+  set best_row NULL
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set gap [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best_row eq "NULL" || $gap < $best_gap} {
+      set best_row $row
+      set best_gap $gap
+    }
+  }
+  set box [$best_row getBBox]
+  set site_width [[$best_row getSite] getWidth]
+  $gate setOrient [$best_row getOrient]
+  $gate setLocation [expr {[$box xMin] + 2 * $site_width}] [$box yMin]
+  $gate setPlacementStatus PLACED
+}
+
 # A few valid and credit inputs reach their reset gate straight from the
 # port, and at the top the cluster inputs reach the router's pins. Each
 # such input gets a buffer of its own at the port, kept from repair.
@@ -70,26 +106,32 @@ report_stage placed
 if {$level eq "top"} {
   source $flow_dir/top_clock.tcl
 } else {
-  # The tree builder puts SRAMs on a macro tree of their own, which clocked
-  # them far from their flops and multiplied hold buffers. Their clock pins
-  # are taken off the clock before the tree and hung on its register leaves
-  # after it. Flops fed straight from the port mark the ungated leaves.
+  # Every SRAM clock pin is driven by a gate of its own. The gates are taken
+  # off the clock before the tree, since the tree builder would hang them on
+  # its leaves and clock each SRAM a gate delay after the registers. Each
+  # gate is moved beside its SRAM pin and fed after the tree from the tree
+  # point that lands the SRAM where release 1.2 clocked it. Flops fed
+  # straight from the port mark the ungated leaves.
   set clock_net [$block findNet clk]
   set ungated_flops {}
-  set sram_clock_pins {}
   foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-      dict lappend sram_clock_pins [$inst getName] $iterm
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
       lappend ungated_flops $iterm
     }
   }
-  dict for {name iterms} $sram_clock_pins {
-    foreach iterm $iterms {
-      $iterm disconnect
-    }
+  set sram_gates [sram_clock_gates $block]
+  if {$level eq "bank" && [dict size $sram_gates] == 0} {
+    error "no SRAM found behind a clock gate in the bank"
   }
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {gate_name sram_pin} $sram_gates {
+    set gate [$block findInst $gate_name]
+    [$gate findITerm CLK] disconnect
+    lassign [$sram_pin getAvgXY] found pin_x pin_y
+    place_beside_pin $block $gate $pin_x $pin_y
+  }
+  detailed_placement
 
   # tree, with its wires estimated on M5
   # The platform takes clock wires at 51 ohm/um, where M5 has 19.
@@ -98,47 +140,85 @@ if {$level eq "top"} {
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
   set insts_tree [llength [$block getInsts]]
 
-  # Each SRAM gets a buffer of its own beside its clock pins, fed from the
-  # tree two levels above the nearest ungated leaf. A bare pin on a leaf
-  # (25 fF) came 100 ps after the flops and took some 3,000 hold buffers;
-  # one stage early instead leaves the SRAM inputs less hold to pad.
-  set used_leaves {}
-  set dbu [$block getDbUnitsPerMicron]
-  dict for {name iterms} $sram_clock_pins {
-    lassign [[lindex $iterms 0] getAvgXY] found x y
+  # Candidate feeds of a gate are the tree nets from the leaf nearest its
+  # SRAM pin up to the root. A gate hung straight on a net near the root
+  # loaded its long wire and threw the tree's skew from 19 to 60 ps, so each
+  # gate takes a buffer of its own, which stands at the feed's driver and
+  # drives the wire to the gate. The buffer is tried on each candidate in
+  # each size, and keeps the pair that clocks its SRAM nearest the target at
+  # both corners.
+  set ::clock_tree_built 1
+  set CLK_PERIOD 943
+  read_sdc $::env(FLOW_SDC)
+  estimate_parasitics -placement
+  set sinks [::clock_arrival::sinks clk]
+  # Release 1.2 clocked its SRAM pins 12.8 ps after the register mean at SS
+  # and 11.4 ps after it at FF, on average once the tree was repaired, and
+  # its hold repair was sized for that.
+  set target(ss) [expr {[::clock_arrival::mean [dict get $sinks ss]] + 12.8}]
+  set target(ff) [expr {[::clock_arrival::mean [dict get $sinks ff]] + 11.4}]
+  set feeds {}
+  set feed_masters {}
+  foreach name {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+    lappend feed_masters [[ord::get_db] findMaster $name]
+  }
+  set feed_index 0
+  dict for {gate_name sram_pin} $sram_gates {
+    lassign [$sram_pin getAvgXY] found pin_x pin_y
     set best_distance -1
-    set best_net NULL
     foreach flop_pin $ungated_flops {
-      set net [$flop_pin getNet]
-      if {[lsearch -exact $used_leaves [$net getName]] >= 0} {
-        continue
-      }
       lassign [$flop_pin getAvgXY] found flop_x flop_y
-      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      set distance [expr {abs($flop_x - $pin_x) + abs($flop_y - $pin_y)}]
       if {$best_distance < 0 || $distance < $best_distance} {
         set best_distance $distance
-        set best_net $net
+        set leaf [$flop_pin getNet]
       }
     }
-    lappend used_leaves [$best_net getName]
-    set feed $best_net
-    for {set level 0} {$level < 2} {incr level} {
-      set driver [$feed getFirstOutput]
+    set chain [list $leaf]
+    while 1 {
+      set driver [[lindex $chain end] getFirstOutput]
       if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
         break
       }
-      set feed [[[$driver getInst] findITerm A] getNet]
+      set parent [[[$driver getInst] findITerm A] getNet]
+      if {[$parent getFirstOutput] eq "NULL"} {
+        break
+      }
+      lappend chain $parent
     }
-    set pins {}
-    foreach iterm $iterms {
-      $iterm connect $feed
-      lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
+    set buffer [odb::dbInst_create $block [lindex $feed_masters end] sram_clkbuf_$feed_index]
+    set branch [odb::dbNet_create $block sram_clk_$feed_index]
+    incr feed_index
+    $branch setSigType CLOCK
+    [$buffer findITerm Y] connect $branch
+    [[$block findInst $gate_name] findITerm CLK] connect $branch
+    set buffer_input [$buffer findITerm A]
+    set best_error -1
+    foreach net $chain {
+      set driver [[$net getFirstOutput] getInst]
+      $buffer setLocation {*}[$driver getLocation]
+      $buffer setPlacementStatus PLACED
+      $buffer_input disconnect
+      $buffer_input connect $net
+      foreach master $feed_masters {
+        $buffer swapMaster $master
+        estimate_parasitics -placement
+        set error 0.0
+        foreach corner {ss ff} {
+          set error [expr {$error + ([pin_arrival [sram_pin_name $sram_pin] $corner] - $target($corner)) ** 2}]
+        }
+        if {$best_error < 0 || $error < $best_error} {
+          set best_error $error
+          set best_net $net
+          set best_master $master
+        }
+      }
     }
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name sram_clkbuf -net_name sram_clk
-    report_line [format "sram %s fed from %s, leaf %s %.1f um away" $name [$feed getName] [$best_net getName] \
-      [expr {double($best_distance) / $dbu}]]
+    $buffer swapMaster $best_master
+    $buffer setLocation {*}[[[$best_net getFirstOutput] getInst] getLocation]
+    $buffer_input disconnect
+    $buffer_input connect $best_net
+    dict set feeds $gate_name [list $best_net [lsearch -exact $chain $best_net] [$best_master getName]]
   }
 }
 
@@ -154,6 +234,23 @@ set CLK_PERIOD 943
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_stage tree
+# each SRAM against the register mean, and its enable, before repair
+if {$level ne "top"} {
+  set sinks [::clock_arrival::sinks clk]
+  set registers [::clock_arrival::mean [dict get $sinks ss]]
+  set registers_ff [::clock_arrival::mean [dict get $sinks ff]]
+  dict for {gate_name sram_pin} $sram_gates {
+    lassign [dict get $feeds $gate_name] net levels master
+    lassign [$sram_pin getAvgXY] found pin_x pin_y
+    lassign [[[$block findInst $gate_name] findITerm GCLK] getAvgXY] found gate_x gate_y
+    set pin [sram_pin_name $sram_pin]
+    report_line [format "sram %-44s feed %-22s %d above leaf through %s  branch_um %5.1f  arrival_ss_ps %6.1f (%+5.1f)  arrival_ff_ps %6.1f (%+5.1f)  gate_clock_ss_ps %6.1f  transition_ps %5.1f  enable_slack_ps %6.1f" \
+      [get_full_name $pin] [$net getName] $levels $master [expr {double(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / $dbu}] \
+      [pin_arrival $pin ss] [expr {[pin_arrival $pin ss] - $registers}] \
+      [pin_arrival $pin ff] [expr {[pin_arrival $pin ff] - $registers_ff}] \
+      [pin_arrival [get_pins $gate_name/CLK] ss] [pin_transition $pin] [get_property [get_pins $gate_name/ENA] slack_max]]
+  }
+}
 report_line [format "instances: placed %d, tree %+d" $insts_placed [expr {[llength [$block getInsts]] - $insts_placed}]]
 report_line [format "buffers: placed %d, tree %d" $buffers_placed [count_masters BUF*]]
 report_clock_latency >> $report_file

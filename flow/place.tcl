@@ -3,6 +3,20 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db [expr {[info exists ::env(FLOW_FLOORPLAN)] ? $::env(FLOW_FLOORPLAN) : "$out_dir/floorplan.odb"}]
 source $flow_dir/timing.tcl
 
+# SRAM gates
+# With ideal clocks a gate and its SRAM share one edge, but the tree clocks
+# each gate ahead of its SRAM by the gate's own delay. The gates' clock pins
+# take that lead here, so that the enables are placed and repaired against
+# the edge that they will meet. The bank's gates ran 85 to 119 ps ahead of
+# their SRAMs at the tree stage (route-4).
+set sram_gate_lead_ps 120
+proc sram_gate_lead {lead} {
+  foreach gate [dict keys [sram_clock_gates [ord::get_db_block]]] {
+    set_clock_latency [expr {-$lead}] [get_pins $gate/CLK]
+  }
+}
+sram_gate_lead $sram_gate_lead_ps
+
 # placement settings
 # Cells are spread to 0.62 so that the tree, repair and hold buffers
 # (design review R11) still find room near their loads.
@@ -55,6 +69,7 @@ report_design_area >> $report_file
 report_cell_usage >> $report_file
 report_checks -corner ss -path_delay max -group_path_count 10 -format end >> $report_file
 report_checks -corner ss -path_delay max -group_path_count 5 -fields {fanout cap slew} >> $report_file
+
 check_placement
 
 # summary: slack by stage, then cells and area as placed
@@ -86,6 +101,22 @@ if {$level ne "top"} {
   foreach corner {ss ff} {
     write_timing_model -corner $corner $out_dir/$::env(FLOW_TOP)_$corner.lib
   }
+}
+
+# the SRAM enables against the timing ECO's clock
+set CLK_PERIOD 943
+read_sdc $::env(FLOW_SDC)
+sram_gate_lead $sram_gate_lead_ps
+set gates [dict keys [sram_clock_gates [ord::get_db_block]]]
+if {[llength $gates]} {
+  set channel [open $report_file a]
+  puts $channel "sram enables at 943 ps, ss, gate clocks $sram_gate_lead_ps ps ahead"
+  foreach gate $gates {
+    set slack [get_property [get_pins $gate/ENA] slack_max]
+    puts $channel [format "enable %s/ENA slack_ps %.1f" $gate $slack]
+  }
+  close $channel
+  report_checks -corner ss -path_delay max -to [get_pins [lmap gate $gates {set gate $gate/ENA}]] -group_path_count 3 >> $report_file
 }
 
 write_db $out_dir/place.odb

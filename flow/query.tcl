@@ -43,3 +43,26 @@ proc instances_of {master_name} {
   }
   return [lsort -dictionary $names]
 }
+
+# {gate instance name, SRAM clock pin} of every SRAM clock pin; an SRAM
+# clock pin that no clock gate drives stops the flow
+proc sram_clock_gates {block} {
+  set clock_pins {fakeregfile_128x64 {rclk wclk} fakeram_256x64 {clk}}
+  set gates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $clock_pins $master]} {
+      continue
+    }
+    foreach pin_name [dict get $clock_pins $master] {
+      set iterm [$inst findITerm $pin_name]
+      set net [$iterm getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        error "SRAM clock pin [$inst getName]/$pin_name is not driven by a clock gate"
+      }
+      dict set gates [[$driver getInst] getName] $iterm
+    }
+  }
+  return $gates
+}

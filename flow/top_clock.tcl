@@ -35,16 +35,6 @@ clock_tree_synthesis -max_skew 30 -root_buf BUFx12f_ASAP7_75t_L \
 set insts_tree [llength [$block getInsts]]
 
 # balance between the top's registers and each partition's, at both corners
-proc pin_arrival {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-  set head "(clk ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    error "no clock arrival at $pin"
-  }
-  return [expr {($early + $late) / 2}]
-}
-
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
