@@ -27,6 +27,7 @@
   "bench": {
     "top": "nrx_tb",
     "files": [
+      "rtl/nrx_macro_clkgate.sv",
       "rtl/nrx_pram.sv",
       "rtl/nrx_dram.sv",
       "rtl/nrx_lane_inbuf.sv",
