@@ -250,57 +250,3 @@ if {$level eq "top"} {
 # edits on incremental global routes, without fillers
 remove_fillers
 global_route -start_incremental
-
-# Power back where a level meets the ECO clock with room: low-threshold data
-# cells whose every path keeps over FLOOR ps of setup at SS move to the
-# regular threshold in place, the most slack first, up to LIMIT of them;
-# each swap is timed and taken back if setup at SS falls under KEEP ps. A
-# swap keeps the cell's footprint, area and pins, so no net is routed again.
-proc swap_to_regular_threshold {floor limit keep} {
-  set db [ord::get_db]
-  set candidates {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst isDoNotTouch]} {
-      continue
-    }
-    if {![regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> family]} {
-      continue
-    }
-    if {[$db findMaster ${family}_ASAP7_75t_R] eq "NULL"} {
-      continue
-    }
-    set worst ""
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
-      if {$slack eq "" || $slack eq "INF"} {
-        continue
-      }
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-    }
-    if {$worst ne "" && $worst > $floor} {
-      lappend candidates [list [$inst getName] $family $worst]
-    }
-  }
-  set swapped 0
-  set taken_back 0
-  foreach row [lsort -real -decreasing -index 2 $candidates] {
-    if {$swapped >= $limit} {
-      break
-    }
-    lassign $row name family slack
-    replace_cell $name ${family}_ASAP7_75t_R
-    if {[worst_slack -max -corner ss] < $keep} {
-      replace_cell $name ${family}_ASAP7_75t_L
-      incr taken_back
-      continue
-    }
-    incr swapped
-  }
-  summary_line [format "threshold swaps to RVT: %d of %d cells over %.0f ps of setup, %d taken back" \
-    $swapped [llength $candidates] $floor $taken_back]
-}
