@@ -7,9 +7,9 @@ source $flow_dir/timing.tcl
 # With ideal clocks a gate and its SRAM share one edge, but the tree clocks
 # each gate ahead of its SRAM by the gate's own delay. The gates' clock pins
 # take that lead here, so that the enables are placed and repaired against
-# the edge that they will meet. The bank's gates ran 85 to 119 ps ahead of
+# the edge that they will meet. The bank's gates ran 65 to 126 ps ahead of
 # their SRAMs at the tree stage (route-4).
-set sram_gate_lead_ps 120
+set sram_gate_lead_ps 130
 proc sram_gate_lead {lead} {
   foreach gate [dict keys [sram_clock_gates [ord::get_db_block]]] {
     set_clock_latency [expr {-$lead}] [get_pins $gate/CLK]

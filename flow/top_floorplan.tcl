@@ -71,8 +71,11 @@ create_blockage -soft -region [list 10.0 $bank_height $bank_width $north_y]
 # Where the east channel meets the centre column, in front of the router's
 # link pins, cells are kept out too: with the link adapter packed there,
 # detailed routing left some 700 markers on M2 and M4 between the cells'
-# pins and the router's.
-create_blockage -soft -region [list [expr {$centre_x + $router_width}] $bank_height $east_x $north_y]
+# pins and the router's. The keep-out reaches 6.48 um into the channel
+# between banks 1 and 3, since with cells up to the banks' edge the
+# detailed route of route-4 kept 20 to 270 markers within 3.7 um of it,
+# where every wire to the link pins crosses into the east bank column.
+create_blockage -soft -region [list [expr {$centre_x + $router_width}] $bank_height [expr {$east_x + 6.48}] $north_y]
 
 # The M4 and M6 pins on the partitions' side edges are left on their own
 # layer: a strip of M5 along the outside of each such edge is closed to the
