@@ -58,7 +58,7 @@ check-parts: mutants-top mutants-router mutants-bank landing-flow coverage bench
 # the top's RTL in four states and its SRAM clock edges in the workload;
 # the proof of the top's surviving mutant; each own check also on its bad
 # input
-landing-flow: bank-gate gate-check-faults floorplan-check equiv-bank-place \
+landing-flow: bank-gate gate-check-faults tree-gate-fault floorplan-check equiv-bank-place \
     scan-shift-bank fourstate-check clock-edge-check check-faults-own clock-edge-fault tb-faults \
     signoff-faults-own mutant-proof-top mutant-proof-top-fault
 

@@ -237,6 +237,20 @@ gate-check-faults: build/bank/layout/place.odb
 	  else echo "FAIL gate check with $$sdc failed without '$$message'"; tail -5 build/bank/layout/gate_fault.log; exit 1; fi; \
 	done
 
+# the tree stage seen to fail on a bank whose SRAM clock pins are on clk
+# itself, as they were before they had gates
+.PHONY: tree-gate-fault
+tree-gate-fault: build/bank/layout/place.odb
+	@mkdir -p build/bank/tree_fault
+	@$(call layout_environment,bank) FLOW_OUT=build/bank/tree_fault FAULT_SOURCE=build/bank/layout/place.odb \
+	  $(PNR) -exit tests/cases/sram_clock_ungated.tcl > build/bank/tree_fault/ungate.log 2>&1 || \
+	  { echo "FAIL the ungated bank was not written"; tail -5 build/bank/tree_fault/ungate.log; exit 1; }
+	@if $(call layout_environment,bank) FLOW_OUT=build/bank/tree_fault $(PNR) -exit flow/cts.tcl > build/bank/tree_fault/cts.log 2>&1; then \
+	  echo "FAIL tree stage passed with SRAM clock pins on clk"; exit 1; \
+	elif grep -q "is not driven by a clock gate" build/bank/tree_fault/cts.log; then \
+	  echo "tree stage fails as it should with SRAM clock pins on clk: $$(grep -o 'SRAM clock pin [^ ]* is not driven by a clock gate' build/bank/tree_fault/cts.log | head -1)"; \
+	else echo "FAIL tree stage failed without naming an ungated SRAM clock pin"; tail -5 build/bank/tree_fault/cts.log; exit 1; fi
+
 # views of each level for the level above and for hand-off: abstract,
 # netlist, parasitics and constraints, and Liberty of each corner written in
 # a session of its own
