@@ -53,8 +53,12 @@ source $flow_dir/scan_stitch.tcl
 repair_design
 
 # scan_en is held by case analysis in function mode, which hides its tree
-# from repair; its slew and fanout are repaired with the hold lifted
+# from repair; its slew and fanout are repaired with the hold lifted. The
+# wires are estimated again first, because the estimate leaves out nets
+# held constant: the top's scan enable nets read 79 ps at the loader's SE
+# pins without their wires and 476 ps with them.
 unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
