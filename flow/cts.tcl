@@ -75,7 +75,12 @@ proc place_beside_pin {block gate x y} {
 
 # A few valid and credit inputs reach their reset gate straight from the
 # port, and at the top the cluster inputs reach the router's pins. Each
-# such input gets a buffer of its own at the port, kept from repair.
+# such input gets a buffer of its own at the port, kept from repair. At the
+# top a flop counts as logic too, as it does for the electrical check, so
+# that presetn is buffered before the first stage of its synchronizer. The
+# partitions' inputs that meet a flop (200 in the bank, 758 in the router)
+# are left to their later repair, which buffers them.
+set bare_pattern [expr {$level eq "top" ? {^BUF} : {^(BUF|SDF|DFF)}}]
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -85,7 +90,7 @@ foreach bterm [$block getBTerms] {
   set bare 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || ![regexp {^(BUF|SDF|DFF)} [$master getName]]} {
+    if {[$master isBlock] || ![regexp $bare_pattern [$master getName]]} {
       set bare 1
     }
   }
@@ -224,6 +229,15 @@ if {$level eq "top"} {
 
 estimate_parasitics -placement
 repair_clock_tree -max_skew 30
+detailed_placement
+
+# The scan enable nets are repaired again once the tree is in place, since
+# the repair sessions below never repair them: scan_en is held in function
+# mode, and the estimate leaves out the wires of held nets.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # Port budgets follow the tree: the constraints are read again with the
