@@ -56,13 +56,18 @@ proc report_line {line} {
   }
 }
 
+# The estimate leaves out the wires of nets held constant, so scan_en is
+# freed while it runs. Without their wires, setup repair took the scan
+# enable nets for bare and merged their buffers into nets of up to 190 um.
 proc parasitics {} {
   upvar #0 stage stage
+  unset_case_analysis [get_ports scan_en]
   if {$stage eq "tree"} {
     estimate_parasitics -placement
   } else {
     estimate_parasitics -global_routing
   }
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # setup from SS and hold from FF where both are loaded
