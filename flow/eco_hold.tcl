@@ -102,8 +102,6 @@ proc cell_count {} {
   return $count
 }
 set insts_before [cell_count]
-# The pass runs even where no hold end is left: the port buffers and the
-# scan enable nets' slew below are repaired here too.
 set fillers {}
 foreach inst [$block getInsts] {
   if {[string match FILLER* [[$inst getMaster] getName]]} {
@@ -139,62 +137,6 @@ dict for {pin slack} $ends {
     }
   }
 }
-
-# An input that meets a register straight from the pin gets a port buffer
-# too: the electrical check wants a buffer at every port (a partition's
-# pin has its own), and the reset synchronizer's first stage took presetn
-# unbuffered.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk pclk} || $net eq "NULL"} {
-    continue
-  }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && ![string match BUF* [$master getName]]} {
-      set bare 1
-    }
-  }
-  if {$bare} {
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
-      -buffer_name port_buffer -net_name port_net]
-    summary_line "  port buffer on [$bterm getName]: [get_full_name $buffer]"
-    foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        lappend touched [$iterm getNet]
-      }
-    }
-  }
-}
-
-# Scan enable nets are held constant in function mode, so repair after
-# the tree left some that span the die with a weak driver (0.37 ns at the
-# loader's SE pins against 0.32 at SS, signoff-top-2). With scan_en free,
-# repair takes their slews, and every cell that it adds or resizes is
-# placed and routed again; repair also buffers the long wires that it finds.
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-set repaired 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  incr repaired
-  $inst setPlacementStatus PLACED
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      lappend touched [$iterm getNet]
-    }
-  }
-}
-summary_line "cells added or resized by slew repair: $repaired"
 
 detailed_placement
 foreach inst [$block getInsts] {
