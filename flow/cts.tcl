@@ -233,14 +233,13 @@ detailed_placement
 
 # The scan enable nets are repaired again once the tree is in place, since
 # the repair sessions below never repair them: scan_en is held in function
-# mode, and the estimate leaves out the wires of held nets. The scan enable
-# pins aim at 256 ps, a fifth under the library's 320 ps, because
-# extraction of the routed top read the loader's worst SE pin 36 ps above
-# this stage's estimate (296 ps here, 332 ps routed).
+# mode, and the estimate leaves out the wires of held nets. Slews aim a
+# fifth under the limits, because extraction of the routed top read the
+# loader's worst SE pin 36 ps above this stage's estimate (296 ps here,
+# 332 ps routed).
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-set_max_transition 256 [get_pins -hierarchical -filter "lib_pin_name == SE" *]
-repair_design
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
