@@ -138,6 +138,60 @@ dict for {pin slack} $ends {
   }
 }
 
+# Routing takes a few nets past the slew limit that repair before routing
+# left them under (five pins of the top, up to 378 ps at SS in route-4).
+# Only the nets that break a limit on the extracted wires are opened to
+# repair: with every net open, repair also rebuffered 590 nets over the
+# partitions and cost the top 65 ps of setup (route-4).
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+unset_case_analysis [get_ports scan_en]
+with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+set open_nets {}
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.e-]+\s+[0-9.e-]+\s+-[0-9.e-]+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  if {[regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name] && [$block findInst $inst_name] ne "NULL"} {
+    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+  } else {
+    set net [[$block findBTerm $pin_name] getNet]
+  }
+  dict set open_nets [$net getName] 1
+}
+set held {}
+foreach net [$block getNets] {
+  if {![dict exists $open_nets [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+if {[dict size $open_nets]} {
+  repair_design
+}
+foreach net $held {
+  $net setDoNotTouch 0
+}
+set_case_analysis 0 [get_ports scan_en]
+set repaired 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  incr repaired
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend touched [$iterm getNet]
+    }
+  }
+}
+summary_line [format "nets over a slew or capacitance limit: %d, cells added or resized by their repair: %d" \
+  [dict size $open_nets] $repaired]
+
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
