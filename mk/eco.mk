@@ -99,14 +99,15 @@ eco-grid-fault: $(ECO_FAULT_DIR)/strap_moved.def scripts/check_grid_frozen.py
 	else echo "grid check fails as it should with a moved strap"; fi
 
 # the count of touched instances on its bad input: the router's first
-# round under a cap of 0.01% must stop before routing
+# round with a cap of no instance must stop before routing (a cap of 0.01%
+# allowed 3, and the round on the gated base touches 2)
 .PHONY: eco-cap-fault
 eco-cap-fault: $(router_ECO_BASE)/final.odb eco/router_1.tcl $(ECO_COMMON)
 	@mkdir -p build/router/eco943/faults
 	@if $(call eco_environment,router) FLOW_OUT=build/router/eco943/faults ECO_SOURCE=$(router_ECO_BASE) ECO_ROUND=1 \
-	    ECO_BASE_TABLE=build/router/eco943/faults/base_cells.txt ECO_TOUCH_CAP=0.0001 \
+	    ECO_BASE_TABLE=build/router/eco943/faults/base_cells.txt ECO_TOUCH_CAP=0 \
 	    $(PNR) -exit eco/router_1.tcl > build/router/eco943/faults/cap.log 2>&1; then \
-	  echo "FAIL the round passed under a cap of 0.01%"; exit 1; \
+	  echo "FAIL the round passed with a cap of no instance"; exit 1; \
 	elif grep -q "over the cap" build/router/eco943/faults/cap.log; then \
 	  grep "over the cap" build/router/eco943/faults/cap.log | tail -1; echo "cap check stops the round as it should"; \
 	else tail -5 build/router/eco943/faults/cap.log; echo "FAIL the round stopped for another cause"; exit 1; fi
