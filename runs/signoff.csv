@@ -16,11 +16,11 @@ bank,exceptions,3
 bank,hold_slack_ns,0.00735
 bank,multicycles,3
 bank,period_ns,0.98
-bank,power_mw,84.337
+bank,power_mw,40.9653
 bank,setup_slack_ns,0.023431
 bank,synth_cells,10760
 bank,timed_endpoints,26342
-bank,wire_length_um,161097
+bank,wire_length_um,165101
 bank_eco,bench_contributions_per_cycle,8
 bank_eco,bench_keeper_rate,0.515
 bank_eco,bench_keeper_spread_rate,0.601
@@ -38,11 +38,11 @@ bank_eco,exceptions,3
 bank_eco,hold_slack_ns,0.007871
 bank_eco,multicycles,3
 bank_eco,period_ns,0.943
-bank_eco,power_mw,86.6793
+bank_eco,power_mw,41.8106
 bank_eco,setup_slack_ns,0.020278
 bank_eco,synth_cells,10760
 bank_eco,timed_endpoints,26342
-bank_eco,wire_length_um,161112
+bank_eco,wire_length_um,165101
 router,bench_contributions_per_cycle,8
 router,bench_keeper_rate,0.515
 router,bench_keeper_spread_rate,0.601
@@ -94,20 +94,20 @@ top,bench_latency_cycles,15
 top,bench_random_lane_rate,5.478
 top,bench_steady_end_ns,23325
 top,bench_steady_start_ns,13352.5
-top,cell_area_um2,1496.23
+top,cell_area_um2,1454.47
 top,core_area_um2,75813.7
 top,die_area_um2,75813.7
 top,excepted_endpoints,5627
 top,exceptions,15
-top,hold_slack_ns,0.012052
+top,hold_slack_ns,0.011565
 top,max_delays_ns,15.98
 top,multicycles,3
 top,period_ns,0.98
-top,power_mw,350.117
-top,setup_slack_ns,0.097868
+top,power_mw,176.574
+top,setup_slack_ns,0.047771
 top,synth_cells,4586
 top,timed_endpoints,12069
-top,wire_length_um,220769
+top,wire_length_um,219536
 top_eco,bench_contributions_per_cycle,8
 top_eco,bench_keeper_rate,0.515
 top_eco,bench_keeper_spread_rate,0.601
@@ -117,17 +117,17 @@ top_eco,bench_latency_cycles,15
 top_eco,bench_random_lane_rate,5.478
 top_eco,bench_steady_end_ns,23325
 top_eco,bench_steady_start_ns,13352.5
-top_eco,cell_area_um2,1496.23
+top_eco,cell_area_um2,1454.47
 top_eco,core_area_um2,75813.7
 top_eco,die_area_um2,75813.7
 top_eco,excepted_endpoints,5627
 top_eco,exceptions,15
-top_eco,hold_slack_ns,0.012052
+top_eco,hold_slack_ns,0.011565
 top_eco,max_delays_ns,15.943
 top_eco,multicycles,3
 top_eco,period_ns,0.943
-top_eco,power_mw,359.987
-top_eco,setup_slack_ns,0.043806
+top_eco,power_mw,180.454
+top_eco,setup_slack_ns,0.028771
 top_eco,synth_cells,4586
 top_eco,timed_endpoints,12069
-top_eco,wire_length_um,220767
+top_eco,wire_length_um,219536
