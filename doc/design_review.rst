@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it and recomputing its budgets; R14 and R15
 came later, from the implementation and the testbench, R16 to R19 from a
-second review of the plan, and R20 to R23 from a review of release 1.0. Each finding
+second review of the plan, R20 to R23 from a review of release 1.0, R24 and
+R25 from the work on release 1.2, and R26 to R28 from a review of the plan
+for memory clock gating. Each finding
 has the failing case, its severity, the fix taken into the specification (or
 the reason for none) and the test or run that covers it. A finding counts as
 closed only when its test or run passes. The status column says what has been
@@ -170,6 +172,24 @@ run so far.
      - The strips keep 25.92 um and the partitions their outlines; the utilization band of half a point is missed (55.4% and 53.3%) and listed.
      - The top's global and detailed route in each fit (route-3)
      - open: route-3; a fit that keeps the top's crossing was not found
+   * - R26
+     - The first plan put each SRAM clock pin behind the project's clock gate wrapper, which holds ICGx1. Driving one SRAM clock pin (25 fF) over the 3 to 55 um from the first row to the pin, ICGx1 gives 184 to 243 ps of delay and 357 to 488 ps of rising transition at SS, past the library's 320 ps and the SRAM view's 227 ps characterization, at all 20 gates of a bank. The tree builder buffers no net with one sink, and the timing ECO may not change the tree.
+     - serious
+     - The SRAM gates have a wrapper of their own, ``nrx_macro_clkgate``, which holds ICGx5 and which synthesis keeps; the base carries it (specification, *Memory clock gating*).
+     - The tree stage's report of each gate's branch, transition and SRAM arrival; the bank's electrical and clock checks in sign-off
+     - closed: route-4 (65 to 144 ps of transition at SS over branches of 3.9 to 57.1 um), signoff-4
+   * - R27
+     - The tree stage found the SRAMs by their clock pins on ``clk``. With the gates in, no SRAM pin is on ``clk``: its loops run zero times without an error, no SRAM feed is built, and the gates become ordinary leaves, so each SRAM is clocked a gate delay after the registers (about 100 ps late at FF), the layout that once took 2,981 hold buffers against 1,603.
+     - serious
+     - The tree stage finds each SRAM through its gate, takes the gates off the clock before the tree and moves them beside their pins, and after the tree feeds each gate through a buffer of its own from the tree net and buffer size that land the SRAM where release 1.2 clocked it. It stops on an SRAM clock pin that no gate drives and on a bank without gated SRAMs.
+     - The tree stage's report of each SRAM's arrival against the register mean; the bank's hold cells by class against census-3; ``make tree-gate-fault``, the tree stage on a bank whose SRAM clock pins are on ``clk``
+     - closed: route-4; the tree stage fails as it should in ``make tree-gate-fault``
+   * - R28
+     - At placement the clock is ideal, so a gate's clock pin and its SRAM's share one edge, and an enable reads only the 21 ps between the gate's setup and the SRAM's. The built tree puts the gate 76 to 243 ps ahead of its SRAM. CI stops at global placement and would show a margin that the tree removes.
+     - moderate
+     - Placement gives each SRAM gate's clock pin a latency of -130 ps, above the lead that the tree stage measures (67 to 125 ps in route-4). Placement and the tree stage report every enable's slack at 0.943 ns and SS before repair. An enable that could not meet it would take an earlier, registered superset of the access.
+     - Placement and tree-stage reports of the enables' slack
+     - closed: route-4; every enable meets its budget, so no gate takes a superset
 
 The IR-drop split changed after release 1.0: the 3% of each rail is shared
 2.4% at the top and 0.6% inside each partition, where it was 2% and 1%
