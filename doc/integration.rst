@@ -238,7 +238,13 @@ Feed                         VDD drop     VSS drop     Run
 Bump array, 0.980 ns         1.92%        1.99%        top-grid-1
 Bump array, 0.943 ns         1.98%        2.04%        signoff-2
 Edge pins only, 0.980 ns     3.47%        3.75%        top-grid-1
+Release 1.3, bumps, 0.980    0.93%        0.97%        signoff-4
+Release 1.3, bumps, 0.943    0.95%        0.99%        signoff-4
 ===========================  ===========  ===========  ==============
+
+The first three rows are from before release 1.3, whose SRAM clocks are
+gated and whose banks draw half as much; the feed at the edge pins alone
+was not run again on release 1.3.
 
 The 3% limit of each rail is shared: 2.4% at the top and 0.6% inside each
 partition (specification, *Power*). Fed at its edge pins alone, the macro
@@ -250,11 +256,16 @@ on VSS in the bank, 0.23% and 0.25% in the router at 0.980 ns (signoff-1).
 The drop analysis loads each SRAM with the power of its view plus the
 specification's figures, 1.5 mW for each 128x64 SRAM and 2.5 mW for each
 256x64 SRAM. The figures alone give 22 mW a bank. Sign-off adds them to the
-view's own power, so it draws 78.5 mW of SRAM power in each bank, 84.3 mW for
-the whole bank (signoff-1). The router draws 10.8 mW (signoff-1)
-and the whole macro 350 mW at TT in the sustained workload at 0.980 ns. The
-chip's SRAMs must draw no more than that SRAM power for the drop figures to
-hold.
+view's own power. Before release 1.3 that came to 78.5 mW of SRAM power in
+each bank, 84.3 mW for the whole bank and 350 mW for the macro at TT in the
+sustained workload at 0.980 ns (signoff-1), and the grid was sized for it.
+Release 1.3 clocks each SRAM only in the cycles that access it: 35.3 mW of
+SRAM power in each bank, 41.0 mW for the whole bank, 10.8 mW in the router
+and 176.6 mW for the macro (power-2, signoff-4). The SRAM figures rest on
+the SRAM views and are estimates. The drop figures of release 1.3 hold
+while the chip's SRAMs draw no more than 35.3 mW a bank in such a
+workload; the grid keeps its drop within the limits up to release 1.2's
+78.5 mW a bank.
 
 Scan
 ----

@@ -504,8 +504,10 @@ crossing check accepts them. There are nine chains at the top. Chains 0 to 7 eac
 through a segment of the top's own ``clk`` flops, one router chain and two
 bank chains; chain 8 holds the ``pclk`` flops alone. No chain mixes ``clk``
 and ``pclk`` flops. In scan shift ``scan_en`` is 1 and every clock runs at
-100 MHz. Clock gates are integrated clock gate cells behind the wrapper
-``nrx_clkgate``, with their test enable tied to ``scan_en``.
+100 MHz. Register clock gates are integrated clock gate cells behind the
+wrapper ``nrx_clkgate``, with their test enable tied to ``scan_en``. The
+SRAM clock gates (``nrx_macro_clkgate``) have their test enable tied low,
+since no SRAM is on a chain (*Memory clock gating*).
 
 Clocks and modes
 ----------------
@@ -546,9 +548,10 @@ Clock tree
 ----------
 
 Each partition has a clock tree of its own, built from its ``clk`` pin with
-a skew bound of 30 ps, with the SRAM clock pins fed from the register tree
-rather than from a macro tree of their own. The partition's mean insertion
-delay at each corner is written with its views.
+a skew bound of 30 ps. The SRAM clock pins are fed through their gates from
+the register tree rather than from a macro tree of their own
+(*Memory clock gating*). The partition's mean insertion delay at each corner
+is written with its views.
 
 The top's tree is designed, and its root and topology are frozen for the
 timing ECO:
@@ -634,16 +637,19 @@ have at most 4% of its instances touched, counted on its routed base:
 ======  ============================  ========
 Level   Instances of the routed base  Cap (4%)
 ======  ============================  ========
-bank    13,728                        549
-router  30,330                        1,213
-top     10,576                        423
+bank    13,844                        553
+router  30,333                        1,213
+top     10,140                        405
 ======  ============================  ========
 
-These are release 1.2's bases (signoff-3); release 1.1's were 14,062,
-31,518 and 11,611, with caps of 562, 1,260 and 464. Where a base meets
-0.943 ns with room, as the bank's and the top's do in release 1.2, their
-round gives leakage back by moving cells with over 100 ps of setup to the
-regular threshold in place, within the cap (route-3).
+These are release 1.3's bases (route-4); release 1.2's were 13,728, 30,330
+and 10,576. Each round repairs setup at SS to 10 ps by sizes, threshold
+swaps and buffers alone, and hold misses at FF, so a base that meets
+0.943 ns with room keeps its layout: in release 1.3 the bank's and the
+top's rounds change nothing, and the router's resizes 2 cells (route-4).
+Release 1.2's rounds on the bank and the top moved 50 and 300 cells to the
+regular threshold to give leakage back, which power-1 measured at 0.06 and
+0.62 uW at TT, so they were dropped.
 
 The plan first put the bank's cap at about 840, from the estimate of 21,000
 cells made before synthesis (design review R22). A round counts every
@@ -682,7 +688,8 @@ Descriptors  ``fakeram_256x64``      16.72 x 42.0 um  2         4
 ===========  ======================  ===============  ========  ========
 
 Every SRAM is instantiated through a wrapper (``nrx_pram``, ``nrx_dram``) and
-has a behavioural model with the LEF's pin names. The SRAMs' clock-to-output
+has a behavioural model with the LEF's pin names. Each SRAM clock pin is
+clocked only at the edges that access it (*Memory clock gating*). The SRAMs' clock-to-output
 is 218 ps, so each SRAM output is registered before any logic. All their pins
 are on the left edge on M4. A partial SRAM read and write of one address at
 the same edge is not relied on: the merge's bypass covers it.
@@ -748,11 +755,14 @@ The 3% IR-drop limit of each rail is shared between the levels, since a
 partition's own drop adds to the drop at its pins:
 
 =========  ======  ==============================================
-Level      Share   Measured, worst rail
+Level      Share   Measured, worst rail, 0.980 / 0.943 ns
 =========  ======  ==============================================
-Top        2.4%    1.99% at 0.980 ns, 2.04% at 0.943 ns
-Bank       0.6%    0.38% at 0.980 ns, 0.39% at 0.943 ns
-Router     0.6%    0.25% at 0.980 ns, 0.26% at 0.943 ns
+Top        2.4%    release 1.3: 0.97% / 0.99%; release 1.2:
+                   1.99% / 2.04%
+Bank       0.6%    release 1.3: 0.45% / 0.47%; release 1.2:
+                   0.38% / 0.39%
+Router     0.6%    release 1.3: 0.33% / 0.34%; release 1.2:
+                   0.28% / 0.29%
 =========  ======  ==============================================
 
 The first split, 2% at the top and 1% in each partition, was set before any
@@ -769,7 +779,9 @@ where the figures alone give 22 mW. The whole exchange then draws 350 mW at
 TT in the sustained workload (signoff-top-1), 500 mA from 0.7 V: 120 mA in
 each bank, 16 mA in the router and 3 mA in the top's own logic. Nearly all
 of a bank's current is drawn over its SRAM columns, 71.5 x 106.92 um, at
-about 15 uA/um2.
+about 15 uA/um2. Release 1.3 gates the SRAM clocks and draws 176.6 mW in
+the same workload (power-2); the grid, sized for 350 mW, is kept as it is,
+and the drop limits are met with room (signoff-4).
 
 The chip must feed the exchange from its bump array over the die:
 
@@ -859,6 +871,135 @@ and the top misses its 1,638, since its input ends now take the 10.58 ps
 by which flat timing reads them worse (*Hold repair*), which census-2's
 margins did not hold.
 
+Memory clock gating
+-------------------
+
+Each SRAM clock pin is driven by a clock gate of its own, enabled by that
+port's access, so that an SRAM is clocked only at the edges that read or
+write it. The SRAM views charge their clock pins at every edge whatever the
+enables, and in release 1.2 the bank's twelve SRAMs drew 54.9 mW of the
+bank's 84.3 mW in the sustained workload at TT, against 5.8 mW for all its
+standard cells (power-1).
+
+========================  ========  =====================  ================================
+SRAM                      Pin       Gate                   Enable
+========================  ========  =====================  ================================
+``fakeregfile_128x64``    ``rclk``  ``u_read_gate``        ``read_enable`` (``ren_in``)
+``fakeregfile_128x64``    ``wclk``  ``u_write_gate``       ``write_enable`` (``wen_in``)
+``fakeram_256x64``        ``clk``   ``u_gate``             ``enable`` (``ce_in``)
+========================  ========  =====================  ================================
+
+The gates stand in the SRAM wrappers (``nrx_pram``, ``nrx_dram``), each
+behind the wrapper ``nrx_macro_clkgate``, and take the same enable that
+drives the SRAM's own enable pin. The SRAM's pins are driven as before, so
+at every edge that an SRAM receives it sees the enables that it saw in
+release 1.2, and an edge that it no longer receives was one at which it
+neither read nor wrote. The lane's function is therefore unchanged:
+
+- A read and a write of one partial address at one edge come through two
+  gates, whose edges may arrive at different times. The merge's bypass
+  already covers that read (*Bank lane*), so the word read is not used.
+- A frozen R1 reads its entry again at every edge, since its first read data
+  is gone by the time it moves on. Its read enable is high in each of those
+  cycles, so the read gate passes each of those edges.
+- Read data of a 128x64 SRAM holds between reads instead of going unknown at
+  an edge without a read. No user relies on either.
+
+The clock edge check (``make clock-edge-check``) counts, in the sustained
+workload of the testbench, every edge at every SRAM clock pin of the chip
+and every cycle that accesses that port, and fails on an edge without an
+access or an access without an edge. On the release RTL all 80 ports of the
+48 SRAMs match exactly; a copy with the read gates held open fails it.
+
+Gate cells
+~~~~~~~~~~
+
+One gate drives one SRAM clock pin of 25 fF over the branch from the first
+row to the pin, 3.9 to 57.1 um (route-4). The smallest gate (ICGx1) would
+drive that with 357 to 488 ps of transition at SS, past the library's
+320 ps and the SRAM view's 227 ps characterization (design review R26), and
+the tree builder buffers no net with one sink. ``nrx_macro_clkgate``
+therefore holds an ICGx5, which synthesis keeps with every other
+instantiated gate. At the tree stage the SRAM clock pins see 65 to 144 ps of
+transition at SS, and each gate runs 67 to 125 ps ahead of its SRAM
+(route-4).
+
+The gates take no scan enable (``SE`` is tied low), since no SRAM is on a
+chain. In scan shift the SRAMs' enables follow the registers being
+shifted, so an SRAM may be read or written at any shift edge, as it could
+be in release 1.2, and its contents are unknown after shift. The sweep that
+follows every reset writes every word to zero again. Before reset the gates'
+enables may be unknown and so may the SRAMs' edges; after reset they come
+from reset registers and the sweep.
+
+Clock tree
+~~~~~~~~~~
+
+The tree stage finds every SRAM clock pin by query and the gate that drives
+it, and stops if an SRAM clock pin has no gate or a bank has no gated SRAM
+(design review R27). Before the tree it takes the gates off ``clk`` and
+moves each gate to the first row beside its SRAM pin, so that the tree
+builder neither treats them as leaves nor balances them. After the tree
+each gate takes a buffer of its own, which stands at the driver of a tree
+net between the leaf nearest the SRAM pin and the root. Every net of that
+chain and every buffer size from BUFx2 to BUFx12f is tried in turn, and the
+pair that clocks the SRAM nearest 12.8 ps after the register mean at SS and
+11.4 ps after it at FF is kept, where release 1.2's SRAMs were clocked on
+average. A gate hung on a net near the root without its own buffer loaded
+that net with its branch and widened the register arrivals.
+
+The tree stage reports each SRAM's arrival against the register mean, its
+gate's feed, branch and transition, and its enable's slack before repair.
+On the bank of route-4 the SRAM pins arrive 0.5 to 21.4 ps after the
+register mean at SS (10.0 ps on average), and 5.6 ps before to 24.5 ps
+after it at FF (3.1 ps on average).
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate latches its enable while its clock is high, so the enable must meet
+the gate's setup at the gate's own edge, which the tree puts 67 to 125 ps
+ahead of the SRAM's. At 0.943 ns and SS an enable therefore has that much
+less time than the SRAM's own enable pin. With ideal clocks at placement
+the gate and its SRAM share one edge, so placement gives each gate's clock
+pin a latency of -130 ps (design review R28), and placement and the tree
+stage report each enable's slack at 0.943 ns and SS before repair:
+
+=================================  =============  ==========
+Worst enable slack, 0.943 ns, SS   Placement      Tree stage
+=================================  =============  ==========
+read, ``rclk`` (128x64)            +57.1 ps       +51.9 ps
+write, ``wclk`` (128x64)           +323.1 ps      +320.5 ps
+chip enable, ``clk`` (256x64)      +95.8 ps       +81.5 ps
+=================================  =============  ==========
+
+The read enables are the tightest, since a read is issued from the merge's
+freeze and the inbound buffer's head in the same cycle (route-4).
+
+Where an enable could not meet that budget, its gate would take an earlier,
+registered superset of the access (a cycle in which the SRAM may be
+accessed), since the SRAM's own enables still decide the access; such a
+gate saves power only in the cycles outside the superset. Every enable met
+its budget, so no gate takes a superset.
+
+Power
+~~~~~
+
+At TT in the sustained workload the exchange draws 176.6 mW in the base,
+where release 1.2 drew 350.1 mW, and a bank 41.0 mW against 84.3 mW
+(power-2). The SRAM clock pins take 47.0 mW of the exchange's power
+against 219.6 mW: a 128x64 SRAM's read and write clocks now pass 25% of the
+edges in sign-off's steady window, and a 256x64 SRAM's clock 7%. Everything
+else moves by less than 1 mW. With no traffic the estimate falls from
+334.7 to 114.2 mW, since every gate then stays closed. The 88 mW of SRAM
+figures that sign-off adds for IR analysis do not depend on the clock and
+are now half of the total. The plan expected about 200 mW.
+
+These figures rest on the SRAM views, which give one figure for each clock
+edge whatever the SRAM does at it, and are estimates; so is the gain. The
+gates change no grid, and the top's worst drop falls from 1.99% to 0.97%
+at 0.980 ns (signoff-4).
+
 Measured figures
 ----------------
 
@@ -869,9 +1010,14 @@ views, so those paths are estimates.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 258988b, with the sizes below; the outline of
-each level follows from them and is fixed with it. After the freeze an RTL
-change needs a reason from a sign-off report, a review or a failing test.
+The RTL was first frozen at commit 258988b. Release 1.3 freezes it again at
+commit e6e1c70, which puts a clock gate in front of every SRAM clock pin
+(*Memory clock gating*); its reason is power-1, which found 219.6 mW of the
+exchange's 350.1 mW on SRAM clock pins clocked whether or not they were
+accessed. Nothing else in the RTL changed, and the router's and the top's
+RTL are as at 258988b. The sizes are below; the outline of each level follows
+from them and is fixed with it. After the freeze an RTL change needs a reason
+from a sign-off report, a review or a failing test.
 Cells and cell area are synthesis's at SS and 0.980 ns, before scan flops,
 tree and repair; the routed core and cells are the final layouts' (standard
 cells without fillers and taps).
@@ -879,14 +1025,16 @@ cells without fillers and taps).
 ======  =======  =====  ===========  =========  ==========  ===================  ==============
 Level   Cells    Flops  Clock gates  Cell area  SRAM area   Routed core          Routed cells
 ======  =======  =====  ===========  =========  ==========  ===================  ==============
-bank    10,772   4,825  55           1,909 um2  5,056 um2   130.46 x 106.92 um   14,050, 2,692 um2
-router  23,150   8,669  139          4,207 um2  none        60.91 x 171.72 um    31,484, 5,666 um2
-top     4,591    1,714  20           756 um2    none        339.12 x 223.56 um   10,128 of its own
+bank    10,688   4,825  75           1,915 um2  5,056 um2   130.46 x 106.92 um   13,832, 2,688 um2
+router  23,150   8,669  139          4,207 um2  none        60.91 x 171.72 um    30,333, 5,572 um2
+top     4,591    1,714  20           756 um2    none        339.12 x 223.56 um   10,135 of its own
 ======  =======  =====  ===========  =========  ==========  ===================  ==============
 
-The placed exchange is 4 x 14,050 + 31,484 + 10,128 = 97,812 cells after the
-tree and repair, against the plan's estimate of 116,000 placed cells, and
-4 x 10,772 + 23,150 + 4,591 = 70,829 from synthesis. The bank has every unit
+The placed exchange is 4 x 13,832 + 30,333 + 10,135 = 95,796 cells after the
+tree and repair in release 1.3 (signoff-4), against the plan's estimate of
+116,000 placed cells, and 4 x 10,688 + 23,150 + 4,591 = 70,493 from
+synthesis. The bank's 20 SRAM gates, which synthesis keeps, bring its clock
+gates from 55 to 75; its cells fell from 10,772 at the first freeze. The bank has every unit
 of its lane pipeline at about half the estimated cells, because its storage
 is mostly SRAM and its registers are 4,825 flops. Neither size is padded or
 cut. ``INGRESS_DEPTH`` is 5, which brings the router nearest its planned
@@ -914,17 +1062,20 @@ overflowed at 4,712 edges (place-1).
 ==============  =====================  =========================================
 Level           Core                   Figure
 ==============  =====================  =========================================
-bank            130.46 x 106.92 um     55.4% utilization, target 56%
+bank            130.46 x 106.92 um     55.5% utilization, target 56%
 router          60.91 x 171.72 um      53.3% utilization, target 54%
 top             339.12 x 223.56 um     ratio 1.52; channels 8.64 um and 9.72 um
 ==============  =====================  =========================================
 
 Utilization is the routed standard-cell area without fillers and taps plus
 the SRAM area, over the core. The project's own scripts hold it to within
-half a point of the target and no more than 70%, which release 1.2 misses in
-both partitions: with fewer hold cells they route into less area than their
-outlines allow, and the three narrower fits that were tried made the top's
-routing fail where its wires cross into the east bank column (route-3). The
+half a point of the target and no more than 70%. Release 1.2 missed that
+band in both partitions (55.4% and 53.3%): with fewer hold cells they route
+into less area than their outlines allow, and the three narrower fits that
+were tried made the top's routing fail where its wires cross into the east
+bank column (route-3). Release 1.3's bank, with its SRAM gates and feed
+buffers, is at 55.5% and within the band; the router is unchanged at 53.3%
+and still misses it (signoff-4). The
 scripts also hold the SLVT share of every
 level's cells to at most 25%, and the top's channels to at most 10 um, with
 the two logic strips of the centre column, above and below the router,
@@ -943,31 +1094,64 @@ router and 99.1% and 99.0% in the top.
 Layout
 ~~~~~~
 
-Both revisions are signed off from one clean checkout (signoff-3), each
-level on its own with its port budgets, setup at SS and hold at FF:
+Both revisions are built and judged from one clean checkout (signoff-4),
+each level on its own with its port budgets, setup at SS and hold at FF.
+Every level passes with the release bars, except the bank's and the top's
+ECO revisions, which pass every check but the frozen check: it cannot run
+on an ECO layout that equals its base (``signoff/pending``).
 
 ======  =====================  =====================  =======================
 Level   Base, 0.980 ns         ECO, 0.943 ns          Clock at the registers
                                                       (SS, sign-off)
 ======  =====================  =====================  =======================
-bank    +34.2 ps / +8.0 ps     +23.2 ps / +8.3 ps     mean 188 ps, port skew
-                                                      15 ps
-router  +29.9 ps / +7.0 ps     +15.7 ps / +7.0 ps     mean 208 ps, port skew
-                                                      10 ps
-top     +97.9 ps / +12.1 ps    +43.8 ps / +12.1 ps    mean 505 ps, port skew
-                                                      72 ps
+bank    +31.9 ps / +5.4 ps     +20.9 ps / +5.4 ps     mean 200 ps, port skew
+                                                      12 ps
+router  +32.4 ps / +6.4 ps     +14.6 ps / +6.4 ps     mean 208 ps, port skew
+                                                      11 ps
+top     +47.8 ps / +11.6 ps    +28.8 ps / +11.6 ps    mean 483 ps, port skew
+                                                      59 ps
 ======  =====================  =====================  =======================
 
 Flat across the hierarchy in function mode, with the four bank placements
-each timed in place: +47.6 ps of setup at SS and +7.0 ps of hold at FF at
-0.980 ns, +10.6 ps and +7.0 ps at 0.943 ns, where the worst path lies
-inside the router. In shift mode, at 10 ns, setup is +283.3 ps at SS and
-+2,680.8 ps at FF (base), and hold is that of function mode. The mean
-clock arrivals at every partition's registers and the top's lie within
-19.3 ps of each other at SS and 12.6 ps at FF. Static drop on the worst
-rail is 0.38% in the bank and 0.28% in the router at 0.980 ns, 0.39% and
-0.29% at 0.943 ns, against each partition's 0.6%, and 1.99% at the top at
-0.980 ns and 2.04% at 0.943 ns against its 2.4%, fed at the chip's bump array. The timing ECO touched 50 of the
-bank's 13,728 instances (cap 549), 23 of the router's 30,330 (cap 1,213)
-and 300 of the top's 10,576 (cap 423); release 1.1's touched 72, 5 and 160
-(eco-1, eco-2, route-3).
+each timed in place: +62.0 ps of setup at SS and +7.1 ps of hold at FF at
+0.980 ns, +30.1 ps and +7.1 ps at 0.943 ns, where the worst path lies
+inside the router. In shift mode, at 10 ns, setup is +1,407.3 ps at SS and
++3,200.0 ps at FF, and hold is that of function mode. The mean clock
+arrivals at every partition's registers and the top's lie within 17.6 ps
+of each other at SS and 13.0 ps at FF. Static drop on the worst rail is
+0.45% in the bank and 0.33% in the router at 0.980 ns, 0.47% and 0.34% at
+0.943 ns, against each partition's 0.6%, and 0.97% at the top at 0.980 ns
+and 0.99% at 0.943 ns against its 2.4%, fed at the chip's bump array
+(power-2 gives the bank's rise and the top's fall). The timing ECO touched
+0 of the bank's 13,844 instances (cap 553), 2 of the router's 30,333 (cap
+1,213) and 0 of the top's 10,140 (cap 405); release 1.2's touched 50, 23
+and 300 (route-3, route-4).
+
+Release 1.2 (signoff-3) read +34.2 / +8.0 ps in the bank, +29.9 / +7.0 ps
+in the router and +97.9 / +12.1 ps in the top at 0.980 ns. The top's worst
+setup path now runs from the link input ``link_in_data[30]`` to the link
+adapter's head register against that port's budget, and flat timing reads
+the same end at +62.0 ps.
+
+Power
+~~~~~
+
+TT power of the exchange (four banks, the router and the top's own cells)
+from the power census on the signed-off build, checked against sign-off's
+own table (power-1 for release 1.2, power-2 for release 1.3). The SRAM
+figures are estimates (*Memory clock gating*), and so are the figures with
+no traffic, which come from propagated activity and not from a simulation.
+
+======================  =================  =================  ===================
+Case                    Release 1.2        Release 1.3        Of which a bank
+                                                              (1.2 / 1.3)
+======================  =================  =================  ===================
+Workload, 0.980 ns      350.1 mW           176.6 mW           84.3 / 41.0 mW
+Workload, 0.943 ns      360.0 mW           180.5 mW           86.7 / 41.8 mW
+No traffic, 0.980 ns    334.7 mW           114.2 mW           82.6 / 27.4 mW
+No traffic, 0.943 ns    344.2 mW           115.0 mW           84.9 / 27.6 mW
+======================  =================  =================  ===================
+
+Of release 1.3's 176.6 mW, 47.0 mW are SRAM clock pins (219.6 mW in
+release 1.2), 88.0 mW the SRAM figures that sign-off adds for IR analysis,
+6.2 mW the SRAMs' leakage, and 35.2 mW the standard cells.
