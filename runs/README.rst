@@ -149,3 +149,12 @@ Function runs:
      - ``make power-census`` on signoff-3's build: TT power of every level and the exchange by part, in the sustained workload and with no traffic, and the leakage of both revisions
      - exchange 350.117 mW in the workload (SRAM clock pins 219.59, sign-off's SRAM figures 88.00, clock tree 11.21, registers 17.24, other cells 7.57) and 334.72 mW with no traffic (estimate); every level within 0.002% of sign-off's table; the ECO rounds change standard-cell leakage by -0.062 uW (bank), +0.337 uW (router) and -0.623 uW (top); fails on its bad input
 
+   * - route-4
+     - the layout flow for gated SRAM clocks: gates found by query and placed beside their pins, a feed buffer of its own for each, the placement model of the gates' lead, the enables' slack, the top's scan enable and ``presetn`` repair at the stages that own them, and the keep-out at the channel between banks 1 and 3
+     - SRAM pins +0.5 to +21.4 ps after the register mean at SS; gates 67 to 125 ps ahead; worst enable slack +51.9 ps at 0.943 ns; flow base +28.5, +27.8, +47.2 ps and ECO +13.0, +10.4, +22.7 ps of setup (bank, router, top); the ECO rounds change 0, 2 and 0 cells
+   * - power-2
+     - ``make power-census`` and ``make cell-census`` on signoff-4's build: TT power of release 1.3 by part beside release 1.2's, leakage of the ECO rounds, IR drop of each level, the bank's hold cells by end against census-3
+     - exchange 176.573 mW in the workload (350.117 mW in release 1.2), 114.23 mW with no traffic (estimate); SRAM clock pins 47.01 mW (219.59); top drop 0.97%, bank 0.45%; bank hold cells 1,188 (1,296), 85 of them at SRAM inputs (43)
+   * - signoff-4
+     - ``make signoff`` and ``make handoff`` from a clean checkout of release 1.3, both revisions
+     - every level SIGNOFF PASS with ``--release`` but the bank's and the top's ECO revisions, SIGNOFF OPEN on the ``tool:`` rows of their frozen checks; the router's utilization fails

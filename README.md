@@ -10,58 +10,109 @@ their groups by a tree reduction over the link. It is built in ASAP7 as a
 router partition, four placements of one bank partition (two lanes and 12
 SRAMs each) and a top, for 1.02 GHz and then 1.06 GHz by a timing ECO.
 
-**Status: release 1.2.** Both revisions are signed off at every level from
-one clean checkout (signoff-3): the base at 0.980 ns (1.02 GHz) and the
-timing ECO at 0.943 ns (1.06 GHz). The bank, the router and the top end with
-SIGNOFF PASS under `--release` in each revision, and flat timing across the
-hierarchy, the top's model against flat timing and every own script but one
-pass: the partitions' utilization is 55.4% and 53.3%, outside the half-point
-band around 56% and 54% that this release set, after three fits of the
-outlines that the top's routing refused (route-3). Release 1.2 repairs hold
-against each corner's own budget reference at measured margins, which takes
-2,761 of the exchange's 13,301 hold cells out. What is still open is listed under
-*Known weaknesses*. The hand-off of both revisions is built by
-`make handoff`.
+**Status: release 1.3.** Both revisions were built and judged from one
+clean checkout (signoff-4): the base at 0.980 ns (1.02 GHz) and the timing
+ECO at 0.943 ns (1.06 GHz). Release 1.3 clocks each SRAM only in the
+cycles that access it, through a clock gate of its own, which halves the
+exchange's estimated power at TT in the sustained workload, from 350.1 mW
+to 176.6 mW (power-2). The bank, the router and the top end with SIGNOFF
+PASS under `--release` in the base, and so does the router's ECO revision.
+The bank's and the top's ECO revisions end SIGNOFF OPEN, with every check
+passed but one: the sign-off command's frozen check stops on an ECO layout
+that equals its base, and both rounds change nothing, since both bases
+meet 0.943 ns (`signoff/pending`, a `tool:` row each, with a comparison of
+the files and the grid check standing in).
+Flat timing, the top's model against flat timing and every own script but
+one pass: the router's utilization, 53.3%, stays outside the half-point
+band around 54%. What is still open is listed under *Known weaknesses*.
+The hand-off of both revisions is built by `make handoff`.
 
 ![Routed top: banks in the four corners, the router in the centre column](doc/images/top_route.png)
 
 ## Targets and results
 
 Figures are from the runs named in the last column, whose records are in
-`runs/`, from a clean checkout of the release commit (signoff-3). Setup is
+`runs/`, from a clean checkout of the release commit (signoff-4). Setup is
 timed at SS (0.63 V, 100 C) and hold at FF, on extracted parasitics. Paths
-through the SRAMs rest on their typical-only views, so they are estimates.
-The shift mode runs every clock at 10 ns.
+through the SRAMs rest on their typical-only views, so they are estimates,
+and so is every power figure that includes the SRAMs. The shift mode runs
+every clock at 10 ns.
 
 | Target | Specification | Base, 0.980 ns | Timing ECO, 0.943 ns | Run |
 |---|---|---|---|---|
-| Throughput, eight clusters on eight lanes | 8 contributions a cycle | 8.000 | 8.000 | bench `workload` (signoff-3) |
-| Latency, last contribution to every reader | at most 16 cycles | 15 (14 from a cluster to a cluster) | 15 | bench `latency` (signoff-3) |
-| Setup and hold, bank | WNS at least 0 | +34.2 / +8.0 ps | +23.2 / +8.3 ps | signoff-3 |
-| Setup and hold, router | WNS at least 0 | +29.9 / +7.0 ps | +15.7 / +7.0 ps | signoff-3 |
-| Setup and hold, top | WNS at least 0 | +97.9 / +12.1 ps | +43.8 / +12.1 ps | signoff-3 |
-| Setup and hold, flat, function mode | WNS at least 0 | +47.6 / +7.0 ps | +10.6 / +7.0 ps | signoff-3 |
-| Setup and hold, flat, shift mode (10 ns) | WNS at least 0 | +283.3 / +7.0 ps | +283.5 / +7.0 ps | signoff-3 |
-| Worst port, flat setup in function mode | more than the 10.9 ps that a port's figure moves between reference registers (design review R20) | +108.3 ps | +64.5 ps | signoff-3 |
-| Top's model against flat timing | no port more than 5 ps better in the model | none better; up to 43.4 ps pessimistic | the same | `make top-flat-model-check` (signoff-3) |
-| Clock at port registers, flat | within 50 ps of the top's | 19.3 ps at SS | 19.3 ps at SS | signoff-3 |
-| IR drop, worst rail | 0.6% a partition, 2.4% top (3% in all) | bank 0.38%, router 0.28%, top 1.99% | bank 0.39%, router 0.29%, top 2.04% | signoff-3 |
-| Instances touched by the ECO | at most 4% of the routed base | - | bank 50 of 549, router 23 of 1,213, top 300 of 423 | route-3, signoff-3 |
-| SLVT share | at most 25% a level | at most 0.2% | at most 0.3% | `make signoff-vt-share` (signoff-3) |
-| Bank and router utilization | 56% and 54%, within 0.5 points | **55.4% and 53.3%, missed** | the same | `make signoff-utilization` (signoff-3), route-3 |
-| Top channels | at most 10 um | 8.64 and 9.72 um | the same | `make signoff-channels` (signoff-3) |
-| Die area | bank 14,000, router 10,500, top 76,000 um2 | 13,949, 10,460, 75,814 um2 | the same | signoff-3 |
-| Hold cells | recovery targets of census-2: bank 209, router 385, top 1,638 | bank 318, router 831, top 658 taken out (**top missed**) | - | census-3 |
-| DRC and LVS | clean | no judged marker on the command's sample, LVS passes | the same | signoff-3 |
-| Scan shift through every chain | passes | bank 4, router 8, whole chip 9 chains | the same | signoff-3 |
-| Coverage | 90% lines and branches | bank and router 100%, top 99.1% / 99.0% | the same RTL | signoff-3 |
-| Mutants | 85% of 30 and 70% of 20 | bank 30/30, 20/20; router 30/30, 20/20; top 30/30, 19/20 | the same RTL | signoff-3, mutants-7 |
+| Throughput, eight clusters on eight lanes | 8 contributions a cycle | 8.000 | 8.000 | bench `workload` (signoff-4) |
+| Latency, last contribution to every reader | at most 16 cycles | 15 (14 from a cluster to a cluster) | 15 | bench `latency` (signoff-4) |
+| Setup and hold, bank | WNS at least 0 | +31.9 / +5.4 ps | +20.9 / +5.4 ps | signoff-4 |
+| Setup and hold, router | WNS at least 0 | +32.4 / +6.4 ps | +14.6 / +6.4 ps | signoff-4 |
+| Setup and hold, top | WNS at least 0 | +47.8 / +11.6 ps | +28.8 / +11.6 ps | signoff-4 |
+| Setup and hold, flat, function mode | WNS at least 0 | +62.0 / +7.1 ps | +30.1 / +7.1 ps | signoff-4 |
+| Setup and hold, flat, shift mode (10 ns) | WNS at least 0 | +1,407.3 / +7.1 ps | +1,407.3 / +7.1 ps | signoff-4 |
+| Worst port, flat setup in function mode | more than the 10.9 ps that a port's figure moves between reference registers (design review R20) | +62.0 ps | +43.0 ps | signoff-4 |
+| Top's model against flat timing | no port more than 5 ps better in the model | at most 0.6 ps better; up to 40.3 ps pessimistic | the same | `make top-flat-model-check` (signoff-4) |
+| Clock at port registers, flat | within 50 ps of the top's | 17.6 ps at SS, 13.0 ps at FF | the same | signoff-4 |
+| TT power, sustained workload | about 200 mW in the plan for release 1.3 | 176.6 mW (release 1.2: 350.1 mW) | 180.5 mW (360.0 mW) | power-2 |
+| TT power, no traffic (estimate) | - | 114.2 mW (334.7 mW) | 115.0 mW (344.2 mW) | power-2 |
+| IR drop, worst rail | 0.6% a partition, 2.4% top (3% in all) | bank 0.45%, router 0.33%, top 0.97% | bank 0.47%, router 0.34%, top 0.99% | signoff-4 |
+| Instances touched by the ECO | at most 4% of the routed base | - | bank 0 of 553, router 2 of 1,213, top 0 of 405 | route-4, signoff-4 |
+| SLVT share | at most 25% a level | at most 0.2% | at most 0.2% | `make signoff-vt-share` (signoff-4) |
+| Bank and router utilization | 56% and 54%, within 0.5 points | bank 55.5% met, **router 53.3% missed** | the same | `make signoff-utilization` (signoff-4), route-3 |
+| Top channels | at most 10 um | 8.64 and 9.72 um | the same | `make signoff-channels` (signoff-4) |
+| Die area | bank 14,000, router 10,500, top 76,000 um2 | 13,949, 10,460, 75,814 um2 | the same | signoff-4 |
+| Hold cells | recovery targets of census-2: bank 209, router 385, top 1,638 | bank 1,188, router 3,307, top 1,898: 426, 816 and 824 fewer than release 1.1 (**top missed**) | - | power-2, census-3 |
+| DRC and LVS | clean | no judged marker on the command's sample, LVS passes | the same | signoff-4 |
+| Scan shift through every chain | passes | bank 4, router 8, whole chip 9 chains | the same | signoff-4 |
+| Coverage | 90% lines and branches | bank and router 100%, top 99.1% / 99.0% | the same RTL | signoff-4 |
+| Mutants | 85% of 30 and 70% of 20 | bank 30/30, 20/20; router 30/30, 20/20; top 30/30, 19/20 | the same RTL | signoff-4, mutants-7 |
+| SRAM clock edges in the workload | one edge at each access and none without | all 80 ports of the 48 SRAMs | the same RTL | `make clock-edge-check` (signoff-4) |
 
-RTL is frozen at commit 258988b: sizes, cell area, SRAM area and routed core
-area of each level are in the specification's *Measured figures*, and an RTL
-change needs a reason from a sign-off report, a review or a failing test.
+The RTL is frozen at commit e6e1c70, which added the SRAM clock gates
+(release 1.2's freeze was 258988b): sizes, cell area, SRAM area and routed
+core area of each level are in the specification's *Measured figures*, and
+an RTL change needs a reason from a sign-off report, a review or a failing
+test.
 
 ## Release notes
+
+### 1.3
+
+The design of release 1.3 is that of commit f481aef, which signoff-4 built
+and signed off from a clean checkout with an empty build folder; its
+design (RTL, constraints, layout and ECO scripts, configurations) is that
+of commit fe602f5, and the commits between add the notes on synthesis, the
+ECO cap check's bad input and the sign-off record. The RTL is frozen again
+at e6e1c70, for the reason that power-1 gives. Release 1.2 stays buildable
+from its commit, d60d7bd.
+
+- Each SRAM clock pin has a clock gate of its own, an ICGx5 that synthesis
+  keeps, enabled by that port's access: the 128x64 SRAMs' read and write
+  clocks by their read and write enables and the 256x64 SRAMs' clock by its
+  chip enable (specification, *Memory clock gating*). TT power in the
+  sustained workload falls from 350.1 to 176.6 mW, with no traffic from
+  334.7 to 114.2 mW (power-2, estimates resting on the SRAM views).
+- `make clock-edge-check` counts, in the workload, every edge at every SRAM
+  clock pin against every access of that port, and fails on a copy with the
+  read gates held open; it is a step of `make signoff` and `make check`.
+- The tree stage finds the gates by query from the SRAM pins, takes them
+  off the clock before the tree, places each beside its SRAM pin, and feeds
+  each through a buffer of its own at the tree net and size that clock its
+  SRAM where release 1.2 did (0.5 to 21.4 ps after the registers at SS). It
+  stops on an SRAM pin without a gate, which `make tree-gate-fault` shows
+  (design review R26, R27; route-4).
+- Placement gives the gates' clock pins the lead that the tree gives them,
+  and placement and the tree stage report every enable's slack at 0.943 ns;
+  the worst is +51.9 ps, so no gate needs a registered superset of its
+  access (design review R28).
+- The top's scan enable nets and `presetn` are repaired at the stages that
+  own them, not after routing; the routed stage repairs only the nets that
+  break a limit on its own extraction (route-4).
+- A soft keep-out 6.48 um deep at the mouth of the channel between banks 1
+  and 3, where the top's detailed route did not converge (route-4).
+- The timing ECO rounds repair setup to 10 ps by sizes, thresholds and
+  buffers, and hold misses: the bank's and the top's change nothing, the
+  router's resizes 2 cells. Release 1.2's threshold swaps gave back
+  0.06 and 0.62 uW of leakage (power-1), and are gone.
+- The bank's utilization is 55.5%, inside its band; the router's 53.3% is
+  not.
 
 ### 1.2
 
@@ -159,31 +210,42 @@ them (checks-2).
 
 ## Known weaknesses
 
-- The partitions' utilization is 55.4% (bank) and 53.3% (router), outside
-  the half-point band around 56% and 54%, since their cells route into
-  less area than their outlines allow. Three fits were tried (route-3):
-  banks of 129.60 and 130.03 um made the top's global route overflow where
-  every wire to the link pins crosses into the east bank column, and
-  partitions fitted to 56.0% and 54.4% with the vertical channels widened
-  left the top's detailed route unfinished. Release 1.1's rule, at most 3
-  points below, is met.
-- The top's recovery target (1,638 hold cells, census-2) is missed: 658
-  cells came out. The top's input ends take 11 ps more margin than census-2
-  assumed, since flat timing reads them 10.58 ps worse (flat-2), and hold
-  cells at input ends rose from 344 to 961. At the flow's own margins the
-  census still finds 1,209 of the top's hold cells removable on paper
-  (census-3).
-- TT workload power barely moves: hold cells draw little. The exchange's
-  standard cells draw 36.03 mW against release 1.1's 36.08 mW (census-3).
+- The bank's and the top's ECO revisions are not signed off with
+  `--release`: the sign-off command's frozen check stops with "frozen.start
+  is the final layout itself" on an ECO layout that equals its base, and
+  neither round changes anything, since both bases meet 0.943 ns. The rows
+  `bank_eco:frozen` and `top_eco:frozen` in `signoff/pending` say so; in
+  their place `make signoff` compares the files and runs the grid check
+  (`make eco-grid-bank`, `make eco-grid-top`). Every other check of both
+  revisions passes.
+- The router's utilization is 53.3%, outside the half-point band around
+  54%, since its cells route into less area than its outline allows. The
+  fits tried for release 1.2 made the top's routing fail (route-3); none
+  was tried for release 1.3. The bank's 55.5% is inside its band.
+- Power figures that include the SRAMs are estimates: the SRAM views give
+  one figure for every clock edge whatever the SRAM does at it. The
+  figures with no traffic come from propagated activity, not from a
+  simulation (power-2).
+- The bank's SRAMs are clocked between 5.6 ps before and 24.5 ps after the
+  registers' mean at FF; lane 0's late descriptor SRAMs take 68 of the
+  bank's 85 hold cells at SRAM inputs, where release 1.2 had 43 (power-2).
+- The top's recovery target (1,638 hold cells, census-2) is missed: the
+  top has 1,898 hold cells against release 1.1's 2,722. Its input ends
+  take 11 ps more margin than census-2 assumed, since flat timing reads
+  them 10.58 ps worse (flat-2).
 - The timing ECO rounds read the constraints with both corners loaded and
   before the parasitics, and repair hold against one reference for both.
 - A port's flat figure moves with the register that a session picks for the
-  budget, by up to 10.9 ps (eco-2). The worst flat port has +64.5 ps of
+  budget, by up to 10.9 ps (eco-2). The worst flat port has +43.0 ps of
   setup at 0.943 ns.
 - The loader's surviving mutant (106 or 107 by the draw) is proved
   equivalent only under the banks' answer rule, which is taken from the
-  interface and not proved (mutants-7). It stays a listed survivor.
-- DRC ran on the sign-off command's sample of windows, not on the whole
+  interface and not proved (mutants-7). It stays a listed survivor. No
+  mutant was drawn whose only effect is on an SRAM gate's enable; such a
+  mutant changes power and not function, and the clock edge check, not the
+  testbench, would see it.
+- DRC ran on the sign-off command's sample of windows (36 of 154 in the
+  bank, 36 of 126 in the router, 157 of 782 in the top), not on the whole
   layout of each level.
 - The typical SPEF of the hand-off is the flow's one extraction, since the
   kit has one RC rule set. Scan capture is not simulated; scan shift is.
@@ -198,7 +260,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. A level is signed off only when
 
 | Command | What it does |
 |---|---|
-| `make check` | the landing checks, and the project's test command: the reference model's tests, the bank through placement with its floorplan, scan and landing checks and the equivalence of its placed netlist, the four-state check, the clock edges at every SRAM pin in the workload, the proof of the loader's surviving mutant, each own check on its bad input, and the testbench, coverage and mutants at every level through `signoff`, and the early constraint checks of every level, side by side (`CHECK_JOBS`); its time on a clean clone is in signoff-2 |
+| `make check` | the landing checks, and the project's test command: the reference model's tests, the bank through placement with its floorplan, scan and landing checks and the equivalence of its placed netlist, the four-state check, the clock edges at every SRAM pin in the workload, the proof of the loader's surviving mutant, each own check on its bad input, and the testbench, coverage and mutants at every level through `signoff`, and the early constraint checks of every level, side by side (`CHECK_JOBS`); its time on a clean clone is in signoff-4 |
 | `make signoff` | both revisions from a clean checkout: every level to GDS with the top's hold ECO, the timing ECO of every level, their views, the sign-off command on each (with `--release` where nothing is pending), then flat timing, the top's model against flat timing, utilization, SLVT share, channels, scan shift, the ECO's grid check, the four-state script and the SRAM clock edge check; steps go side by side (`SIGNOFF_JOBS`), and it ends with a summary of every step |
 | `make handoff` | the chip team's files of both revisions in `build/handoff/` with a manifest (after `make signoff`) |
 | `make LEVEL-final`, `make top-eco`, `make LEVEL-views` | one level through its layout stages, the top's hold ECO, a level's views (LEF, Liberty at each corner, netlist, SPEF, SDC) in `build/LEVEL/views/` |
@@ -208,6 +270,8 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. A level is signed off only when
 | `make cell-census CENSUS_BUILD=DIR CENSUS_OUT=DIR`, `make hold-census ...` | the cells that synthesis did not make, by class, stage, area and TT power, and the hold cells that no one-corner check needs at the stated margins, of a signed-off build |
 | `make power-census CENSUS_BUILD=DIR CENSUS_OUT=DIR` | a signed-off build's TT power at every level and for the exchange, by part (SRAM clock and other pins, the SRAM figures that sign-off adds, clock tree, registers, other cells, leakage), in the sustained workload and with no traffic, checked against sign-off's own per-instance tables; the leakage of both revisions |
 | `make flat-own-hold FLAT_SOURCE=DIR CENSUS_TABLES=DIR OUT=DIR` | each end's hold in flat timing against its level's own |
+| `make clock-edge-check`, `make clock-edge-fault` | every edge at every SRAM clock pin in the sustained workload against that port's accesses, and the same on a copy with the read gates held open, which must fail (both part of `make check`) |
+| `make tree-gate-fault` | the tree stage on a bank whose SRAM clock pins are on `clk` without gates, which must stop (part of `make check`) |
 | `make mutant-proof-top` | the proof that the loader's surviving mutant changes no output of the loader (part of `make check`) |
 | `make LEVEL-route-picture` | the routed layout pictures in `doc/images/` |
 | `make model` | the protocol model checks (outside CI) |
