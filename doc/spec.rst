@@ -1097,8 +1097,9 @@ Layout
 Both revisions are built and judged from one clean checkout (signoff-4),
 each level on its own with its port budgets, setup at SS and hold at FF.
 Every level passes with the release bars, except the bank's and the top's
-ECO revisions, which pass every check but the frozen check: it cannot run
-on an ECO layout that equals its base (``signoff/pending``).
+ECO revisions, which pass every check but the frozen check, which cannot
+run on an ECO layout that equals its base (``signoff/pending``), and, at
+the top, the levels check, which follows the bank's open report.
 
 ======  =====================  =====================  =======================
 Level   Base, 0.980 ns         ECO, 0.943 ns          Clock at the registers

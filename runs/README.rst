@@ -157,4 +157,4 @@ Function runs:
      - exchange 176.573 mW in the workload (350.117 mW in release 1.2), 114.23 mW with no traffic (estimate); SRAM clock pins 47.01 mW (219.59); top drop 0.97%, bank 0.45%; bank hold cells 1,188 (1,296), 85 of them at SRAM inputs (43)
    * - signoff-4
      - ``make signoff`` and ``make handoff`` from a clean checkout of release 1.3, both revisions
-     - every level SIGNOFF PASS with ``--release`` but the bank's and the top's ECO revisions, SIGNOFF OPEN on the ``tool:`` rows of their frozen checks; the router's utilization fails
+     - every level SIGNOFF PASS with ``--release`` but the bank's and the top's ECO revisions, SIGNOFF OPEN on the ``tool:`` rows of their frozen checks (and the top's levels check, which follows the bank's); 32 of 34 steps pass in 12,854 s, the router's utilization fails in both revisions; 78 hand-off files

@@ -16,7 +16,7 @@ The census is power-1's (``flow/power_census.tcl``,
 the layout tool with its routed database, sign-off's TT SPEF, its own
 constraints and sign-off's activity table of the sustained workload, and
 once more with no traffic. The 13 sessions ran one after another with 2
-threads each, and the target took 107 s. The SRAM gates and the buffers
+threads each, and the target took 120 s. The SRAM gates and the buffers
 that feed them are counted in the clock tree, as every other clock gate
 is.
 
@@ -199,7 +199,7 @@ mean at FF (lane 1's: 2.4 and 5.9 ps; route-4). The tree stage aims each
 SRAM at release 1.2's mean, 11.4 ps after the registers at FF, and lands
 them between 5.6 ps before and 24.5 ps after it. An SRAM clocked late
 shows here as a few dozen delay cells on its write data (the 42 more take
-about 3.2 um2), and in no other figure. This was counted by a script outside the census
+about 3.2 um2), and in no other figure. This was counted by a script outside the census, which is not committed,
 that follows each SRAM-input hold cell to the SRAM pin it pads; the
 census's own table is ``hold_ends.tsv``.
 

@@ -17,11 +17,12 @@ cycles that access it, through a clock gate of its own, which halves the
 exchange's estimated power at TT in the sustained workload, from 350.1 mW
 to 176.6 mW (power-2). The bank, the router and the top end with SIGNOFF
 PASS under `--release` in the base, and so does the router's ECO revision.
-The bank's and the top's ECO revisions end SIGNOFF OPEN, with every check
-passed but one: the sign-off command's frozen check stops on an ECO layout
-that equals its base, and both rounds change nothing, since both bases
-meet 0.943 ns (`signoff/pending`, a `tool:` row each, with a comparison of
-the files and the grid check standing in).
+The bank's and the top's ECO revisions end SIGNOFF OPEN: the sign-off
+command's frozen check stops on an ECO layout that equals its base, and
+both rounds change nothing, since both bases meet 0.943 ns
+(`signoff/pending`, a `tool:` row each, with a comparison of the files and
+the grid check standing in); the top's levels check follows the bank's
+open report. Every other check of both passes.
 Flat timing, the top's model against flat timing and every own script but
 one pass: the router's utilization, 53.3%, stays outside the half-point
 band around 54%. What is still open is listed under *Known weaknesses*.
@@ -216,8 +217,9 @@ them (checks-2).
   neither round changes anything, since both bases meet 0.943 ns. The rows
   `bank_eco:frozen` and `top_eco:frozen` in `signoff/pending` say so; in
   their place `make signoff` compares the files and runs the grid check
-  (`make eco-grid-bank`, `make eco-grid-top`). Every other check of both
-  revisions passes.
+  (`make eco-grid-bank`, `make eco-grid-top`). The top's ECO revision is
+  also open on its levels check, which stays open while the bank's ECO
+  report is. Every other check of both revisions passes.
 - The router's utilization is 53.3%, outside the half-point band around
   54%, since its cells route into less area than its outline allows. The
   fits tried for release 1.2 made the top's routing fail (route-3); none
