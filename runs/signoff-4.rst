@@ -138,3 +138,13 @@ DRC ran on the sign-off command's sample of windows: 36 of 154 in the bank,
 36 of 126 in the router and 157 of 782 in the top. Scan capture is not
 simulated. The drop with the top fed at its edge pins alone was not run on
 this release.
+
+Landing checks
+--------------
+
+``.ci/run`` ran on clean clones of main with an empty HOME. At de7b531 it
+failed after 27 minutes, run beside the top's sign-off, on one test: the
+test cases' generated description had been edited by hand for the power
+census's bad input and no longer matched its generator. Commit 55c2dde put
+the text into the generator, and the landing checks then passed in 1,089 s
+(18 minutes). The commits after it change only documents.
