@@ -89,7 +89,24 @@ foreach {name row} $clock_rows {
     error "clock tree cell or sink $name changed"
   }
 }
-count_changes final
+set round_changes [count_changes final]
+
+# the ends that the round's added, resized and moved cells reach, which
+# flat timing reads at FF
+set touched_pins {}
+foreach kind {added resized moved} {
+  foreach name [dict get $round_changes $kind] {
+    lappend touched_pins {*}[get_pins -quiet $name/* -filter "direction == output"]
+  }
+}
+set touched_ends {}
+if {[llength $touched_pins]} {
+  set touched_ends [lsort -unique [lmap pin [get_fanout -from $touched_pins -endpoints_only] {get_full_name $pin}]]
+}
+set channel [open $out_dir/touched_ends.txt w]
+puts $channel [join $touched_ends "\n"]
+close $channel
+summary_line "ends reached by the round's changes: [llength $touched_ends]"
 
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
@@ -105,12 +122,21 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 write_spef $out_dir/final.spef
 timing_line extracted
 set report_file $out_dir/eco_report.txt
-report_checks -corner ss -path_delay max -group_path_count 10 -format end > $report_file
-report_checks -corner ff -path_delay min -group_path_count 10 -format end >> $report_file
-report_checks -corner ss -path_delay max -fields {fanout cap slew} >> $report_file
+file delete $report_file
+if {"ss" in $flow_corners} {
+  report_checks -corner ss -path_delay max -group_path_count 10 -format end >> $report_file
+}
+if {"ff" in $flow_corners} {
+  report_checks -corner ff -path_delay min -group_path_count 10 -format end >> $report_file
+}
+if {"ss" in $flow_corners} {
+  report_checks -corner ss -path_delay max -fields {fanout cap slew} >> $report_file
+}
 unset_case_analysis [get_ports scan_en]
-report_checks -corner ff -path_delay min -group_path_count 10 -format end >> $report_file
-summary_line [format "extracted, scan_en free  hold_ff_ps %7.1f" [worst_slack -min -corner ff]]
+if {"ff" in $flow_corners} {
+  report_checks -corner ff -path_delay min -group_path_count 10 -format end >> $report_file
+}
+summary_line [format "extracted, scan_en free  hold_ff_ps %s" [corner_slack ff min]]
 set_case_analysis 0 [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
 report_design_area >> $report_file

@@ -21,8 +21,8 @@ if {[info exists ::env(ECO_TOUCH_CAP)]} {
   set touch_cap $::env(ECO_TOUCH_CAP)
 }
 
-# parasitics of the routed source, for each corner
-foreach corner {ss ff} {
+# parasitics of the routed source, for each corner of the session
+foreach corner $flow_corners {
   read_spef -corner $corner $source_dir/final.spef
 }
 
@@ -36,10 +36,24 @@ proc summary_line {line} {
   close $channel
 }
 
+# a corner that the session has not loaded reads n/a
+proc corner_slack {corner delay} {
+  upvar #0 flow_corners flow_corners
+  if {$corner ni $flow_corners} {
+    return "    n/a"
+  }
+  return [format %7.1f [worst_slack -$delay -corner $corner]]
+}
+
 proc timing_line {stage} {
-  summary_line [format "%-16s period_ps %4.0f  wns_ss_ps %7.1f  tns_ss_ps %9.1f  hold_ff_ps %7.1f  hold_ss_ps %7.1f" \
-    $stage [get_property [get_clocks clk] period] [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] \
-    [worst_slack -min -corner ff] [worst_slack -min -corner ss]]
+  upvar #0 flow_corners flow_corners
+  set tns "      n/a"
+  if {"ss" in $flow_corners} {
+    set tns [format %9.1f [total_negative_slack -max -corner ss]]
+  }
+  summary_line [format "%-16s period_ps %4.0f  wns_ss_ps %s  tns_ss_ps %s  hold_ff_ps %s  hold_ss_ps %s" \
+    $stage [get_property [get_clocks clk] period] [corner_slack ss max] $tns \
+    [corner_slack ff min] [corner_slack ss min]]
 }
 
 # cells by name: master, place and orientation, fillers left out

@@ -56,7 +56,8 @@ foreach line [split [read $sdc_in] "\n"] {
 close $sdc_in
 close $sdc_out
 set ::clock_tree_built 1
-set CLK_PERIOD 943
+# the revision's clock: 0.943 ns, or the speed grade's 0.909 ns
+set CLK_PERIOD [expr {[info exists ::env(FLOW_PERIOD_PS)] ? $::env(FLOW_PERIOD_PS) : 943}]
 read_sdc $out_dir/$top.sdc
 read_spef $layout_dir/final.spef
 
