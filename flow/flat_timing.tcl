@@ -242,6 +242,60 @@ if {[setting FLAT_HOLD_ENDS 0] eq "1"} {
     -endpoint_path_count 1 > $out_dir/hold_ends.txt
 }
 
+# hold at the ends that each ECO round touched, as the round listed them in
+# its level's names (FLAT_TOUCHED: LEVEL:ROUND:FILE ...); a partition's
+# ends are read in every placement of it
+foreach entry [setting FLAT_TOUCHED ""] {
+  lassign [split $entry :] level round file
+  if {![file isfile $file]} {
+    fail "no list of touched ends $file for $level round $round"
+    continue
+  }
+  set channel [open $file]
+  set names [lsearch -all -inline -not [split [read $channel] "\n"] ""]
+  close $channel
+  set prefixes {}
+  if {$level eq "top"} {
+    set prefixes {""}
+  } else {
+    foreach {instance partition} $partitions {
+      if {$partition eq $level} {
+        lappend prefixes $instance/
+      }
+    }
+  }
+  set pins {}
+  set missing 0
+  foreach name $names {
+    foreach prefix $prefixes {
+      set pin [get_pins -quiet $prefix$name]
+      if {![llength $pin] && $prefix eq ""} {
+        set pin [get_ports -quiet $name]
+      }
+      if {[llength $pin]} {
+        lappend pins {*}$pin
+      } else {
+        incr missing
+      }
+    }
+  }
+  if {$missing} {
+    fail "$missing touched ends of $level round $round not found in the flat netlist"
+  }
+  if {![llength $pins]} {
+    summary_line [format "touched %-6s round %s  ends 0" $level $round]
+    continue
+  }
+  set worst [find_timing_paths -path_delay [expr {$corner eq "ff" ? "min" : "max"}] -to $pins -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $worst]} {
+    fail "no timed path to the touched ends of $level round $round"
+    continue
+  }
+  set path [lindex $worst 0]
+  summary_line [format "touched %-6s round %s  ends %d  worst_%s_ps %7.2f  at %s" $level $round [llength $pins] \
+    [expr {$corner eq "ff" ? "hold" : "setup"}] [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+
 # port budgets and the register they count from
 # A port's figure moves with the register that a session picks near the
 # mean arrival, and with the clock path that it shares with the launch

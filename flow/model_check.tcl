@@ -5,7 +5,8 @@ set side $::env(MODEL_SIDE)
 set model_corner $::env(MODEL_CORNER)
 set out_dir $::env(FLOW_OUT)
 set top $::env(FLOW_TOP)
-set period 943
+# the revision's clock; the speed grade's is 909 ps
+set period [expr {[info exists ::env(MODEL_PERIOD_PS)] ? $::env(MODEL_PERIOD_PS) : 943}]
 file mkdir $out_dir
 
 if {$side eq "layout"} {

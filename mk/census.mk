@@ -96,23 +96,27 @@ POWER_CENSUS_SRAMS ?= bank:fakeregfile_128x64=8,fakeram_256x64=4 router: top:
 POWER_CENSUS_IR_MW ?= fakeregfile_128x64=1.5,fakeram_256x64=2.5
 POWER_CENSUS_HELD_HIGH ?= rst_n presetn
 power_census_levels := bank router top
-power_census_revisions := base eco
+power_census_revisions := base eco fast
 power_census_cases := workload idle
 
 # the top's signed-off base is its hold ECO; its routed layout before that
 # is timed for leakage alone, since no activity of the testbench names its cells
 power_census_db_base = $(CENSUS_BUILD)/$(1)/$(if $(filter top,$(1)),eco,layout)/final.odb
 power_census_db_eco = $(CENSUS_BUILD)/$(1)/eco943/final.odb
+power_census_db_fast = $(CENSUS_BUILD)/$(1)/eco909/final.odb
 power_census_db_routed = $(CENSUS_BUILD)/$(1)/layout/final.odb
 power_census_spef_base = $(CENSUS_BUILD)/signoff/$(1)/parasitics/TT.spef
 power_census_spef_eco = $(CENSUS_BUILD)/signoff/$(1)_eco/parasitics/TT.spef
+power_census_spef_fast = $(CENSUS_BUILD)/signoff/$(1)_fast/parasitics/TT.spef
 power_census_spef_routed = $(CENSUS_BUILD)/$(1)/layout/final.spef
 power_census_activity_base = $(CENSUS_BUILD)/signoff/$(1)/activity/activity.tcl
 power_census_activity_eco = $(CENSUS_BUILD)/signoff/$(1)_eco/activity/activity.tcl
+power_census_activity_fast = $(CENSUS_BUILD)/signoff/$(1)_fast/activity/activity.tcl
 power_census_views_base = $(CENSUS_BUILD)/$(1)/views
 power_census_views_eco = $(CENSUS_BUILD)/$(1)/eco943/views
+power_census_views_fast = $(CENSUS_BUILD)/$(1)/eco909/views
 power_census_views_routed = $(CENSUS_BUILD)/$(1)/views
-power_census_period = $(if $(filter eco,$(1)),$(eco_period),$(base_period))
+power_census_period = $(or $($(1)_period),$(base_period))
 power_census_blocks_top := bank:nrx_bank router:nrx_router
 power_census_libs = $(foreach block,$(power_census_blocks_$(1)), \
   $(call power_census_views_$(2),$(firstword $(subst :, ,$(block))))/$(lastword $(subst :, ,$(block)))_typical.lib)

@@ -33,11 +33,11 @@ scan_blocks_top := bank router
 
 # the layout stage whose netlists are shifted; sign-off takes the final
 # ones, which the views hold for every level (the top's after its hold
-# ECO), and those of the timing ECO (eco943)
+# ECO), and those of the timing ECO (eco943) and of the speed grade (eco909)
 SCAN_STAGE ?= place
 SCAN_DIR := $(CHECKS_DIR)/scan$(if $(filter-out place,$(SCAN_STAGE)),_$(SCAN_STAGE))
 scan_netlist = $(if $(filter final,$(SCAN_STAGE)),build/$(1)/views/$(scan_top_$(1)).v,$(if \
-  $(filter eco943,$(SCAN_STAGE)),build/$(1)/eco943/views/$(scan_top_$(1)).v,build/$(1)/layout/$(SCAN_STAGE).v))
+  $(filter eco943 eco909,$(SCAN_STAGE)),build/$(1)/$(SCAN_STAGE)/views/$(scan_top_$(1)).v,build/$(1)/layout/$(SCAN_STAGE).v))
 
 define scan_level
 $(SCAN_DIR)/$(1)/netlist.v: $(call scan_netlist,$(1))

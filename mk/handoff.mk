@@ -1,4 +1,4 @@
-# hand-off of both revisions to the chip team, from the signed-off builds:
+# hand-off of the three revisions to the chip team, from the signed-off builds:
 # every level's routed database and GDS, abstract, Liberty at SS, TT and
 # FF, netlist, SPEF of each corner and the SDC of each mode, with a
 # manifest of every file, its revision, the commit and the sign-off run
@@ -9,6 +9,7 @@ HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST.txt
 
 base_db = $(if $(filter top,$(1)),build/top/eco,build/$(1)/layout)
 eco_db = build/$(1)/eco943
+fast_db = build/$(1)/eco909
 
 # $(call handoff_level,REVISION,LEVEL): one level's files and its lines of the manifest
 define handoff_level
@@ -38,7 +39,7 @@ handoff-$(1)-$(2): handoff-clean
 	done > $(HANDOFF_DIR)/$(1)/$(2)/manifest.part
 endef
 
-$(foreach rev,base eco,$(foreach level,bank router top,$(eval $(call handoff_level,$(rev),$(level)))))
+$(foreach rev,base eco fast,$(foreach level,bank router top,$(eval $(call handoff_level,$(rev),$(level)))))
 
 .PHONY: handoff handoff-clean
 # From a clean checkout the sign-off is run first; its summary says what
@@ -48,10 +49,10 @@ handoff-clean:
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 
-handoff: $(foreach rev,base eco,$(foreach level,bank router top,handoff-$(rev)-$(level)))
-	@{ echo "# file, revision, commit, sign-off run and its verdict; base at 0.980 ns, eco at 0.943 ns"; \
+handoff: $(foreach rev,base eco fast,$(foreach level,bank router top,handoff-$(rev)-$(level)))
+	@{ echo "# file, revision, commit, sign-off run and its verdict; base at 0.980 ns, eco at 0.943 ns, fast (the 1.10 GHz grade) at 0.909 ns"; \
 	  echo "# the typical SPEF is the layout flow's extraction, SS and FF the sign-off command's"; \
-	  cat $(foreach rev,base eco,$(foreach level,bank router top,$(HANDOFF_DIR)/$(rev)/$(level)/manifest.part)); \
+	  cat $(foreach rev,base eco fast,$(foreach level,bank router top,$(HANDOFF_DIR)/$(rev)/$(level)/manifest.part)); \
 	  if git status --porcelain --untracked-files=no | grep -q .; then \
 	    echo "# the working tree differs from commit $$(git rev-parse --short HEAD)"; fi; } > $(HANDOFF_MANIFEST)
 	@echo "hand-off: $$(grep -vc '^#' $(HANDOFF_MANIFEST)) files in $(HANDOFF_DIR), listed in $(HANDOFF_MANIFEST)"
@@ -60,7 +61,7 @@ handoff: $(foreach rev,base eco,$(foreach level,bank router top,handoff-$(rev)-$
 # the fast model set against the slow layout must fail
 MODEL_CHECK_DIR = build/top/model_check_$(REVISION)
 model_check_env = FLOW_LEVEL=top FLOW_TOP=nrx_top FLOW_OUT=$(MODEL_CHECK_DIR) FLOW_THREADS=$(LAYOUT_THREADS) \
-  PLATFORM_DIR=$(PLATFORM_DIR) MODEL_CORNER=ss \
+  PLATFORM_DIR=$(PLATFORM_DIR) MODEL_CORNER=ss $(if $(filter fast,$(REVISION)),MODEL_PERIOD_PS=$(fast_period)) \
   FLOW_BLOCK_LEFS="$(foreach block,bank router,$(call $(REVISION)_views,$(block))/$($(block)_TOP).lef)" \
   FLOW_BLOCK_LIBS_SS="$(foreach block,bank router,$(call $(REVISION)_views,$(block))/$($(block)_TOP)_slow.lib)" \
   FLOW_BLOCK_LIBS_FF="$(foreach block,bank router,$(call $(REVISION)_views,$(block))/$($(block)_TOP)_fast.lib)"

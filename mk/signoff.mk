@@ -1,5 +1,5 @@
-# sign-off from a clean checkout, for both revisions: the base at 0.980 ns
-# and the timing ECO at 0.943 ns. Every level goes to GDS and its views, the
+# sign-off from a clean checkout, for the three revisions: the base at
+# 0.980 ns, the timing ECO at 0.943 ns and the speed grade at 0.909 ns. Every level goes to GDS and its views, the
 # sign-off command runs on each, then flat timing and the project's own
 # scripts. Steps go side by side as their inputs allow; a step that fails
 # leaves those after it unrun, the others go on, and the summary decides.
@@ -29,6 +29,13 @@ eco_views = build/$(1)/eco943/views
 eco_config = signoff/$(1)_eco.toml
 eco_name = $(1)_eco
 eco_period := 943
+fast_def_bank := build/bank/eco909/final.def
+fast_def_router := build/router/eco909/final.def
+fast_def_top := build/top/eco909/final.def
+fast_views = build/$(1)/eco909/views
+fast_config = signoff/$(1)_fast.toml
+fast_name = $(1)_fast
+fast_period := 909
 
 # $(call step,NAME,COMMAND): the step's log, and its verdict in a file of its own
 step = mkdir -p $(SIGNOFF_STEPS) $(SIGNOFF_LOGS); rm -f $(SIGNOFF_STEPS)/$(1); echo "signoff step $(1)"; \
@@ -41,10 +48,11 @@ step = mkdir -p $(SIGNOFF_STEPS) $(SIGNOFF_LOGS); rm -f $(SIGNOFF_STEPS)/$(1); e
 # configuration's name.
 release_flag = $(if $(shell grep -s '^$(1):' signoff/pending),,--release)
 
-SIGNOFF_ORDER := $(foreach rev,base eco,layout-$(rev)-bank layout-$(rev)-router layout-$(rev)-top \
+SIGNOFF_ORDER := $(foreach rev,base eco fast,layout-$(rev)-bank layout-$(rev)-router layout-$(rev)-top \
   signoff-$(rev)-bank signoff-$(rev)-router signoff-$(rev)-top flat-$(rev) model-flat-$(rev) utilization-$(rev) slvt-share-$(rev) \
   channels-$(rev) scan-shift-$(rev)-bank scan-shift-$(rev)-router scan-shift-$(rev)-top) \
-  grid-frozen-bank grid-frozen-router grid-frozen-top eco-faults fourstate clock-edges
+  grid-frozen-bank grid-frozen-router grid-frozen-top grid-frozen-bank-fast grid-frozen-router-fast grid-frozen-top-fast \
+  eco-faults fourstate clock-edges
 
 .PHONY: signoff signoff-steps signoff-flat signoff-utilization signoff-vt-share signoff-channels signoff-faults-own
 
@@ -76,6 +84,12 @@ step-layout-eco-bank step-layout-eco-router: step-layout-eco-%: step-layout-base
 	@$(call step,layout-eco-$*,$(MAKE) --no-print-directory eco-$* eco-$*-views)
 step-layout-eco-top: step-layout-base-top step-layout-eco-bank step-layout-eco-router
 	@$(call step,layout-eco-top,$(MAKE) --no-print-directory eco-top eco-top-views)
+# the speed grade goes on from the 1.06 GHz layouts, the top on the
+# partitions' grade views
+step-layout-fast-bank step-layout-fast-router: step-layout-fast-%: step-layout-eco-top
+	@$(call step,layout-fast-$*,$(MAKE) --no-print-directory eco-$*-fast eco-$*-fast-views)
+step-layout-fast-top: step-layout-eco-top step-layout-fast-bank step-layout-fast-router
+	@$(call step,layout-fast-top,$(MAKE) --no-print-directory eco-top-fast eco-top-fast-views)
 
 # the sign-off command on each level; the top's levels check reads the
 # partitions' reports of the same revision
@@ -98,15 +112,21 @@ step-slvt-share-$(1): step-layout-$(1)-top
 step-channels-$(1): step-layout-$(1)-top
 	@$$(call step,channels-$(1),$(MAKE) --no-print-directory signoff-channels REVISION=$(1))
 step-scan-shift-$(1)-bank step-scan-shift-$(1)-router: step-scan-shift-$(1)-%: step-layout-$(1)-%
-	@$$(call step,scan-shift-$(1)-$$*,$(MAKE) --no-print-directory scan-shift-$$* SCAN_STAGE=$$(if $$(filter eco,$(1)),eco943,final))
+	@$$(call step,scan-shift-$(1)-$$*,$(MAKE) --no-print-directory scan-shift-$$* SCAN_STAGE=$$(call $(1)_scan_stage))
 step-scan-shift-$(1)-top: step-layout-$(1)-top
-	@$$(call step,scan-shift-$(1)-top,$(MAKE) --no-print-directory scan-shift-top SCAN_STAGE=$$(if $$(filter eco,$(1)),eco943,final))
+	@$$(call step,scan-shift-$(1)-top,$(MAKE) --no-print-directory scan-shift-top SCAN_STAGE=$$(call $(1)_scan_stage))
 endef
+base_scan_stage := final
+eco_scan_stage := eco943
+fast_scan_stage := eco909
 $(eval $(call signoff_revision,base))
 $(eval $(call signoff_revision,eco))
+$(eval $(call signoff_revision,fast))
 
 step-grid-frozen-bank step-grid-frozen-router step-grid-frozen-top: step-grid-frozen-%: step-layout-eco-top
 	@$(call step,grid-frozen-$*,$(MAKE) --no-print-directory eco-grid-$*)
+step-grid-frozen-bank-fast step-grid-frozen-router-fast step-grid-frozen-top-fast: step-grid-frozen-%-fast: step-layout-fast-top
+	@$(call step,grid-frozen-$*-fast,$(MAKE) --no-print-directory eco-grid-$*-fast)
 # the ECO's own checks on their bad inputs: a moved strap, and a cap that
 # the round exceeds
 step-eco-faults: step-layout-eco-top
@@ -119,13 +139,17 @@ step-clock-edges:
 # flat timing of a revision, one session for each mode and corner, with the
 # four bank placements each timed in place
 REVISION ?= base
-FLAT_DIR = $(SIGNOFF_DIR)/flat$(if $(filter eco,$(REVISION)),_eco)
+FLAT_DIR = $(SIGNOFF_DIR)/flat$(if $(filter-out base,$(REVISION)),_$(REVISION))
+# the grade's flat timing reads hold and setup at the ends that each of its
+# rounds touched
+flat_touched_fast = $(foreach level,bank router top,$(foreach round,$(call eco_rounds,$(level),eco909), \
+  $(level):$(round):build/$(level)/eco909/round_$(round)/touched_ends.txt))
 signoff-flat:
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  FLOW_THREADS=$(FLAT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_OUT=$(FLAT_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	    CLK_PERIOD=$($(REVISION)_period) \
+	    CLK_PERIOD=$($(REVISION)_period) FLAT_TOUCHED="$(flat_touched_$(REVISION))" \
 	    $(foreach level,top bank router,FLAT_$(shell echo $(level) | tr a-z A-Z)_NETLIST=$(call $(REVISION)_views,$(level))/$($(level)_TOP).v \
 	      FLAT_$(shell echo $(level) | tr a-z A-Z)_SPEF=$(call $(REVISION)_views,$(level))/$($(level)_TOP).spef) \
 	    $(PNR) -exit flow/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \

@@ -10,7 +10,7 @@ from cell_census import PLACEMENTS, CensusError, need, plain
 from layout_reader import DEFAULT_PLATFORM_DIR, SRAM_MASTERS
 
 LEVELS = ("bank", "router", "top")
-REVISIONS = ("base", "eco")
+REVISIONS = ("base", "eco", "fast")
 CASES = ("workload", "idle")
 CLASS_PARTS = (("clock", "clock tree"), ("register", "registers"), ("other", "other cells"))
 PARTS = ("SRAM clock pins", "SRAM other pins", "SRAM outputs", "SRAM leakage", "SRAM figures added by sign-off",
@@ -326,7 +326,7 @@ def total_of(parts):
 
 def signoff_tables(build, level, revision):
     """What sign-off's report adds to the sum of its own per-instance table."""
-    name = level if revision == "base" else f"{level}_eco"
+    name = level if revision == "base" else f"{level}_{revision}"
     table = table_rows(os.path.join(build, "signoff", name, "power", "instances.tsv"),
                        {"total_w": float, "leakage_w": float})
     path = os.path.join(build, "signoff", name, "report.json")
@@ -411,10 +411,10 @@ def main():
                 # sign-off's SRAM views, priced with the same activities
                 if case == "workload" and found:
                     for path in sorted(os.listdir(os.path.join(build, "signoff", level if revision == "base"
-                                                               else f"{level}_eco", "power"))):
+                                                               else f"{level}_{revision}", "power"))):
                         if not re.fullmatch(r"macro\d+\.lib", path):
                             continue
-                        full = os.path.join(build, "signoff", level if revision == "base" else f"{level}_eco",
+                        full = os.path.join(build, "signoff", level if revision == "base" else f"{level}_{revision}",
                                             "power", path)
                         with open(need(full)) as handle:
                             head = handle.read(4096)
@@ -521,6 +521,10 @@ def main():
             print(f"leakage {level} {case}: {base * 1e3:#.4g} mW base, {eco * 1e3:#.4g} mW ECO; standard cells "
                   f"{base_cells * 1e6:#.4g} uW base, {eco_cells * 1e6:#.4g} uW ECO, {(eco_cells - base_cells) * 1e6:+#.4g} uW "
                   f"({100 * (eco_cells - base_cells) / base_cells:+.2f}%)")
+            fast, fast_cells = leakage[(level, "fast", case)]
+            print(f"leakage {level} {case}: {fast * 1e3:#.4g} mW grade against {eco * 1e3:#.4g} mW ECO; standard cells "
+                  f"{fast_cells * 1e6:#.4g} uW grade, {(fast_cells - eco_cells) * 1e6:+#.4g} uW "
+                  f"({100 * (fast_cells - eco_cells) / eco_cells:+.2f}%) against the ECO")
     print(f"leakage top idle, routed layout before its hold ECO: {leakage[('top', 'routed', 'idle')][1] * 1e6:#.4g} uW")
 
     # the top's report holds the partitions' reports and its own table
