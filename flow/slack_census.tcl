@@ -123,8 +123,7 @@ foreach class $classes {
 census_line "bins count each end under its upper edge and at or above the edge before it"
 
 set worst_ends {}
-# the worst path of each class: launch and capture clock arrival, the
-# start's own delay (clock to output, or an SRAM's access), cells and wire
+# the worst path of each class: launch, cells and wire
 foreach class $classes {
   if {![dict exists $worst $class]} {
     continue
@@ -134,14 +133,15 @@ foreach class $classes {
   set end [get_full_name [get_property $path_end endpoint]]
   set cell_delay 0.0
   set wire_delay 0.0
-  set first_delay ""
   set previous ""
   set stages 0
   set rows {}
   foreach point [get_property $path_end points] {
     lappend rows [list [get_property $point arrival] [get_full_name [get_property $point pin]]]
   }
-  # points in order of arrival, from the start's clock pin to the end
+  # points in order of arrival, from the start's clock pin to the end; a
+  # step into an output pin is a cell's delay (the start's clock to output
+  # among them), a step into an input pin a wire's
   set rows [lsort -real -index 0 $rows]
   foreach row $rows {
     lassign $row arrival name
@@ -149,9 +149,7 @@ foreach class $classes {
       set step [expr {$arrival - $previous}]
       set is_port [expr {[llength [get_ports -quiet $name]] > 0}]
       set output [expr {!$is_port && [get_property [get_pins $name] direction] eq "output"}]
-      if {$first_delay eq ""} {
-        set first_delay $step
-      } elseif {$output} {
+      if {$output} {
         set cell_delay [expr {$cell_delay + $step}]
         incr stages
       } else {
@@ -160,13 +158,17 @@ foreach class $classes {
     }
     set previous $arrival
   }
-  if {$first_delay eq ""} {
-    set first_delay 0.0
-  }
   set launch [lindex $rows 0 0]
+  set arrival [lindex $rows end 0]
   census_line [format "worst %-18s %7.1f ps  %s -> %s" $class $slack $start $end]
-  census_line [format "      launch clock %6.1f  first step %6.1f  cells %6.1f in %d  wire %6.1f ps" \
-    $launch $first_delay $cell_delay $stages $wire_delay]
+  # the parts must add up to the data arrival, or they are not given
+  set data_arrival [get_property $path_end arrival]
+  if {[llength $rows] < 2 || abs($launch + $cell_delay + $wire_delay - $data_arrival) > 0.5} {
+    census_line "      composition not read from the path's points; see the path report"
+  } else {
+    census_line [format "      launch %6.1f  cells %6.1f in %d  wire %6.1f  arrival %6.1f ps" \
+      $launch $cell_delay $stages $wire_delay $data_arrival]
+  }
   lappend worst_ends $end
 }
 close $channel

@@ -5,9 +5,11 @@ design = "design.json"
 # alone (edge), which only the run record reads
 [vars]
 feed = "bumps"
-# the grade's layouts; the first record of the grade times the 1.06 GHz
-# layouts at its clock with -D layout=eco943
+# the grade's layout and the partitions' grade views; the first record of
+# the grade times the 1.06 GHz layouts at its clock with -D layout=eco943
+# -D views=eco943, and a round's frozen check names its folder as layout
 layout = "eco909"
+views = "eco909"
 
 [files]
 synth = "build/top/synth/synth.v"
@@ -37,16 +39,16 @@ model = ["tb/sram/fakeram_256x64.sv"]
 
 [[macro]]
 name = "nrx_bank"
-lef = "build/bank/$layout/views/nrx_bank.lef"
-gds = "build/bank/$layout/final.gds"
-lib = { slow = "build/bank/$layout/views/nrx_bank_slow.lib", typical = "build/bank/$layout/views/nrx_bank_typical.lib", fast = "build/bank/$layout/views/nrx_bank_fast.lib" }
+lef = "build/bank/$views/views/nrx_bank.lef"
+gds = "build/bank/$views/final.gds"
+lib = { slow = "build/bank/$views/views/nrx_bank_slow.lib", typical = "build/bank/$views/views/nrx_bank_typical.lib", fast = "build/bank/$views/views/nrx_bank_fast.lib" }
 report = "build/signoff/bank_fast/report.json"
 
 [[macro]]
 name = "nrx_router"
-lef = "build/router/$layout/views/nrx_router.lef"
-gds = "build/router/$layout/final.gds"
-lib = { slow = "build/router/$layout/views/nrx_router_slow.lib", typical = "build/router/$layout/views/nrx_router_typical.lib", fast = "build/router/$layout/views/nrx_router_fast.lib" }
+lef = "build/router/$views/views/nrx_router.lef"
+gds = "build/router/$views/final.gds"
+lib = { slow = "build/router/$views/views/nrx_router_slow.lib", typical = "build/router/$views/views/nrx_router_typical.lib", fast = "build/router/$views/views/nrx_router_fast.lib" }
 report = "build/signoff/router_fast/report.json"
 
 [[mode]]
