@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work started, by
 working concrete cases through it and recomputing its budgets; R14 and R15
 came later, from the implementation and the testbench, R16 to R19 from a
 second review of the plan, R20 to R23 from a review of release 1.0, R24 and
-R25 from the work on release 1.2, and R26 to R28 from a review of the plan
-for memory clock gating. Each finding
+R25 from the work on release 1.2, R26 to R28 from a review of the plan
+for memory clock gating, and R29 to R33 from a review of the plan for the
+1.10 GHz speed grade. Each finding
 has the failing case, its severity, the fix taken into the specification (or
 the reason for none) and the test or run that covers it. A finding counts as
 closed only when its test or run passes. The status column says what has been
@@ -190,6 +191,36 @@ run so far.
      - Placement gives each SRAM gate's clock pin a latency of -130 ps, above the lead that the tree stage measures (67 to 125 ps in route-4). Placement and the tree stage report every enable's slack at 0.943 ns and SS before repair. An enable that could not meet it would take an earlier, registered superset of the access.
      - Placement and tree-stage reports of the enables' slack
      - closed: route-4; every enable meets its budget, so no gate takes a superset
+   * - R29
+     - The plan repaired hold at FF in a session of FF alone. The base repairs FF hold with SS loaded beside it, against references that an FF-only session picks, because a repair with FF alone broke the router's setup to -16.3 ps after the tree and -20.2 ps on global routes (route-3). At 0.909 ns the ends that miss FF hold are the ones that the SS round has just brought to its 10 ps margin, so such an end lands near -6 ps unseen.
+     - serious
+     - The grade's rounds repair as the base does: on the extracted wires of their start, setup and SS hold with SS alone (round 2), FF references from an FF-only session and FF hold with SS loaded (round 3), where a buffer goes in only if setup keeps 10 ps at SS counted from SS's own reference (specification, *Speed grade at 1.10 GHz*).
+     - Each round's setup at SS after its FF pass, read in a session of SS alone (eco-3); the grade's sign-off
+     - closed by eco-3: after round 3 a session of SS alone reads +10.2 ps of setup at every level; two first tries that lost it (+5.4 ps in the bank, +5.5 ps at the top) were replaced
+   * - R30
+     - The plan took the whole 34 ps off every level's worst end (bank -13, router -19, top -5 ps). Those worst ends are port ends, which lose only the share that lies inside the level; at 0.909 ns they read about +10.9, -0.4 and +11.8 ps, and only register-to-register ends lose all 34 ps (flat -3.9 ps). Sized to the plan's figure, the rounds would spend cap and hold margin on port paths.
+     - moderate
+     - The rounds are sized from one timing run at 0.909 ns of each level's 1.06 GHz layout, with its failing ends by class and slack.
+     - The grade's first timing record (eco-3)
+     - closed: eco-3 reads +10.9, +11.8 ps (bank, top) and -3.9 ps flat from sign-off and flat timing as estimated; the router's sign-off reads -2.4 ps at ``link_in_data[0]``, 2.0 ps under the estimate
+   * - R31
+     - The ECO rounds pad missed hold to 2 ps against the level's own reference, while flat timing reads the top's input ends 10.58 ps and the router's up to 6.48 ps worse (flat-2). A top input end padded to +2 ps reads about -8.6 ps flat, and flat timing runs last with no repair after it.
+     - moderate
+     - The grade's rounds keep the routed margins of *Hold repair* at the ports (11 ps more at the top's inputs and outputs, 7 ps more at the router's inputs), and flat timing reports hold at the ends that each round touched.
+     - Flat timing of the grade at FF, with each round's touched ends
+     - closed by eco-3: flat hold at FF at the ends each round touched is +19.8 ps at least, and +8.6 ps over all ends
+   * - R32
+     - The plan said the 1.06 GHz revisions stay signed off, while signoff-4 leaves the bank's and the top's open on the frozen check; it gave the caps as 562, 1,260 and 464, where release 1.3's bases allow 553, 1,213 and 405; and the ECO's base table is written at round 1 from that round's own source, so a grade restarting at round 1 on the router's 1.06 GHz database would not count its two resizes.
+     - moderate
+     - The plan states the status and release 1.3's caps; the grade's frozen check starts from the 1.02 GHz base, and its rounds are numbered 2 and 3 after the 1.06 GHz round and count against the base's table that round 1 writes.
+     - The ECO's cap count in each round of the grade (eco-3)
+     - closed: eco-3 counts the router's two resizes among its 578 touched instances
+   * - R33
+     - The grade keeps the port shares, so at 0.909 ns the exchange is signed off against 364 ps outside a cluster port and 455 ps on the link, where the cluster tiles closed to 377 and 472 ps at 1.06 GHz. A tile that uses its 1.06 GHz budget misses by 13 ps at every cluster port, and the link layer by 17 ps, which the exchange's sign-off cannot see.
+     - moderate
+     - The integration notes state that the grade needs cluster tiles and a link layer closed to 364 and 455 ps.
+     - The integration notes' table of port budgets by revision
+     - closed: the table and its note are in the integration notes (*Clocks*)
 
 The IR-drop split changed after release 1.0: the 3% of each rail is shared
 2.4% at the top and 0.6% inside each partition, where it was 2% and 1%

@@ -127,14 +127,24 @@ the macro uses the rest. Hold is checked with a minimum delay of 0 from the
 same reference. The chip's port registers must thus be clocked with the
 macro's insertion delay for the budgets to add up.
 
-===============  ===================  ========  ========  ============
-Ports            Function mode        0.980 ns  0.943 ns  Shift
-===============  ===================  ========  ========  ============
-Clusters         40% of ``clk``       392 ps    377 ps    50% of 10 ns
-Link             50% of ``clk``       490 ps    472 ps    50% of 10 ns
-Step and status  45% of ``clk``       441 ps    424 ps    50% of 10 ns
-APB              50% of ``pclk``      5 ns      5 ns      50% of 10 ns
-===============  ===================  ========  ========  ============
+Each revision keeps the ports' shares of its period, so the time left
+outside the exchange shrinks with the period:
+
+===============  ===================  ========  ========  ========  ============
+Ports            Function mode        0.980 ns  0.943 ns  0.909 ns  Shift
+===============  ===================  ========  ========  ========  ============
+Clusters         40% of ``clk``       392 ps    377 ps    364 ps    50% of 10 ns
+Link             50% of ``clk``       490 ps    472 ps    455 ps    50% of 10 ns
+Step and status  45% of ``clk``       441 ps    424 ps    409 ps    50% of 10 ns
+APB              50% of ``pclk``      5 ns      5 ns      5 ns      50% of 10 ns
+===============  ===================  ========  ========  ========  ============
+
+The 1.10 GHz speed grade (0.909 ns) is signed off against these budgets,
+so it needs cluster tiles closed to 364 ps and a link layer closed to
+455 ps at their ports. A cluster tile that uses the whole 377 ps of the
+1.06 GHz revision misses by 13 ps at every cluster port, and a link layer
+that uses its 472 ps misses by 17 ps; the exchange's own sign-off cannot
+see either, since it holds only its side of each budget.
 
 Inputs are timed as driven by a BUFx2 cell and outputs as loaded by 10 fF,
 with at most 80 ps of transition at an output. The scan ports are given in

@@ -677,6 +677,103 @@ placement estimates, but on the global routes the feeds' nets came some
 170 ps later at FF and the trimmed branches no longer matched. A root
 beside the west channel sent the east half's clock around the router.
 
+Speed grade at 1.10 GHz
+-----------------------
+
+The exchange has a third revision: a speed grade at 1.10 GHz (0.909 ns) at
+SS, 0.63 V and 100 C, made by timing ECO on the routed layouts, beside the
+1.02 GHz base and the 1.06 GHz timing ECO, which stay as they are. Every
+other requirement holds at the new period: hold at FF, uncertainty of 25 ps
+(setup) and 8 ps (hold), 5% OCV, shift at 10 ns, the port budgets as shares
+of the period (*Clocks and modes*), the IR-drop shares (*Power*), SLVT at
+most 25% of a level's cells, DRC and LVS, and throughput and latency in
+cycles. The grade keeps the RTL frozen at e6e1c70, the floorplan, pins,
+outlines, macro placement, power grid and clock tree. Its sign-off
+configurations are ``bank_fast``, ``router_fast`` and ``top_fast``, its
+layouts are built in ``build/LEVEL/eco909`` and its views beside them.
+
+Its frozen check compares each level with the signed-off 1.02 GHz base,
+the database that the 1.06 GHz ECO starts from: logic, pins, pin order,
+outline and clock tree, and the top's M8 and M9. The grid check covers
+macro placement and the partitions' supply shapes, as for 1.06 GHz.
+
+Where the grade starts
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each level's 1.06 GHz layout timed at 0.909 ns on its extracted wires,
+setup at SS and hold at FF, each corner in a session of its own (eco-3):
+
+======  ======================  ======================  =========================
+Level   Flow's timing           Sign-off's timing       Ends under +10 ps at SS
+======  ======================  ======================  =========================
+bank    +7.7 / +5.3 ps          +10.9 / +5.4 ps         1, an input port
+router  -7.5 / +7.1 ps          -2.4 / +6.4 ps          68: 50 from input ports,
+                                                        18 register to register
+top     +5.7 / +11.9 ps         +11.8 / +11.6 ps        4, all from link inputs
+======  ======================  ======================  =========================
+
+The top's sign-off run also failed the router view's minimum period by
+3.9 ps, which is the router's own register-to-register miss carried in its
+1.06 GHz view.
+
+Flat timing of the 1.06 GHz revision at 0.909 ns reads -3.9 ps of setup at
+SS in function mode (TNS -8.6 ps), at the router's ingress queue
+(``rank_q``), and +7.1 ps of hold at FF. The review's estimate (design
+review R30) held: a level's worst end is a port end, which loses only the
+share of the 34 ps that lies inside the level, and only register-to-register
+ends lose all of it. No failing end is dominated by an SRAM's access or
+setup, so the grade has no limit of that kind.
+
+Rounds
+~~~~~~
+
+The grade's rounds continue from each level's 1.06 GHz database, are
+numbered after its round 1, and count every instance changed since the base
+against the base's table, over the rounds of both ECOs (design review R32):
+553 in the bank, 1,213 in the router and 405 in the top. Each is a script
+on the routed database that ends routed, filled and extracted, and the
+partitions go first, since the top is repaired on their grade views.
+
+- Round 2 repairs setup at SS to 10 ps by sizes, threshold swaps and
+  buffers, then hold at SS, in a session of SS alone on the extracted wires
+  of its start.
+- Round 3 repairs hold at FF on the extracted wires of round 2, against the
+  references that a session of FF alone picks, with SS loaded beside it,
+  at the routed margins of *Hold repair* (4 ps at every end, 7 ps more at
+  the router's input ends, 11 ps more at the top's input ends and outputs;
+  design review R29 and R31). A buffer goes in only where setup keeps 10 ps
+  at SS. At the top the FF references read the ports' setup at SS 5.6 ps
+  later than SS's own reference does, so the top's round keeps that much
+  more: its first try, with 10 ps counted from the FF references, left
+  +5.5 ps at the link inputs in a session of SS alone.
+
+Each round reports setup and hold with the corners it loads, the instances
+added, removed, resized and moved against the cap, and the SLVT share; a
+session of each corner alone then reads the result (eco-3), and flat timing
+reads setup and hold at the ends that each round reached.
+
+======  ========================  ========================  ==================  =====
+Level   Round 2, SS alone         Round 3, FF hold          Touched (cap)       SLVT
+======  ========================  ========================  ==================  =====
+bank    +7.7 to +10.3 ps          241 buffers,              267 (553)           0%
+        1 buffer, 1 resize        24 resized
+router  -7.5 to +10.2 ps          441 buffers,              578 (1,213)         0.45%
+        82 resized, 1 buffer      52 resized
+top     +5.7 to +10.2 ps          112 buffers,              158 (405)           0%
+        7 resized, 1 buffer       38 resized
+======  ========================  ========================  ==================  =====
+
+Timed one corner at a time after round 3, the bank reads +10.2 ps at SS,
+the router +10.2 ps and the top +10.2 ps, and +9.3, +8.6 and +11.9 ps of
+hold at FF. Flat timing of the grade reads +10.2 ps of setup at SS and
++8.6 ps of hold at FF in function mode (eco-3); the sign-off figures are
+under *Measured figures*.
+
+The grade asks more of the exchange's neighbours: its port budgets leave
+364 ps outside a cluster port and 455 ps on the link, where the 1.06 GHz
+revision leaves 377 and 472 ps (design review R33), which the integration
+notes state.
+
 Memories
 --------
 

@@ -171,3 +171,13 @@ eco-slack-census:
 	    { tail -20 $(CENSUS_OUT)/census_$$corner.log; exit 1; }; \
 	  cat $(CENSUS_OUT)/census_$$corner.txt || exit 1; \
 	done
+
+# the routed top of the 1.10 GHz grade
+doc/images/top_fast_route.png: build/top/eco909/final.def flow/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/top/eco909/final.def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.3 \
+	  PICTURE_LEFS="$(foreach block,$(top_BLOCKS),build/$(block)/eco909/views/$($(block)_TOP).lef)" \
+	  $(PICTURE_TOOL) -exit flow/route_picture.tcl > build/top/eco909/route_picture.log 2>&1 || \
+	  { tail -20 build/top/eco909/route_picture.log; exit 1; }
+
+.PHONY: fast-top-picture
+fast-top-picture: doc/images/top_fast_route.png
