@@ -10,6 +10,8 @@ SIGNOFF_LOGS := $(SIGNOFF_DIR)/logs
 SIGNOFF_SUMMARY := $(SIGNOFF_DIR)/summary.txt
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RUN_CORES ?= 4
+# the tops' runs, whose mutants take most of a release run
+SIGNOFF_TOP_CORES ?= $(SIGNOFF_RUN_CORES)
 FLAT_THREADS ?= 4
 FLAT_MODES := func shift
 FLAT_CORNERS := ss ff
@@ -99,7 +101,7 @@ step-signoff-$(1)-bank step-signoff-$(1)-router: step-signoff-$(1)-%: step-layou
 	  --out $(SIGNOFF_DIR)/$$(call $(1)_name,$$*) -j $(SIGNOFF_RUN_CORES))
 step-signoff-$(1)-top: step-layout-$(1)-top step-signoff-$(1)-bank step-signoff-$(1)-router
 	@$$(call step,signoff-$(1)-top,$(SIGNOFF) run $$(call $(1)_config,top) $$(call release_flag,$$(call $(1)_name,top)) \
-	  --out $(SIGNOFF_DIR)/$$(call $(1)_name,top) -j $(SIGNOFF_RUN_CORES))
+	  --out $(SIGNOFF_DIR)/$$(call $(1)_name,top) -j $(SIGNOFF_TOP_CORES))
 
 step-flat-$(1): step-layout-$(1)-top
 	@$$(call step,flat-$(1),$(MAKE) --no-print-directory signoff-flat REVISION=$(1))

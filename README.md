@@ -263,19 +263,21 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. A level is signed off only when
 | Command | What it does |
 |---|---|
 | `make check` | the landing checks, and the project's test command: the reference model's tests, the bank through placement with its floorplan, scan and landing checks and the equivalence of its placed netlist, the four-state check, the clock edges at every SRAM pin in the workload, the proof of the loader's surviving mutant, each own check on its bad input, and the testbench, coverage and mutants at every level through `signoff`, and the early constraint checks of every level, side by side (`CHECK_JOBS`); its time on a clean clone is in signoff-4 |
-| `make signoff` | both revisions from a clean checkout: every level to GDS with the top's hold ECO, the timing ECO of every level, their views, the sign-off command on each (with `--release` where nothing is pending), then flat timing, the top's model against flat timing, utilization, SLVT share, channels, scan shift, the ECO's grid check, the four-state script and the SRAM clock edge check; steps go side by side (`SIGNOFF_JOBS`), and it ends with a summary of every step |
-| `make handoff` | the chip team's files of both revisions in `build/handoff/` with a manifest (after `make signoff`) |
+| `make signoff` | the three revisions from a clean checkout: every level to GDS with the top's hold ECO, the 1.06 GHz timing ECO and the 1.10 GHz grade of every level, their views, the sign-off command on each (with `--release` where nothing is pending), then flat timing, the top's model against flat timing, utilization, SLVT share, channels, scan shift, the ECO's grid check, the four-state script and the SRAM clock edge check; steps go side by side (`SIGNOFF_JOBS`), and it ends with a summary of every step |
+| `make handoff` | the chip team's files of the three revisions in `build/handoff/` with a manifest (after `make signoff`) |
 | `make LEVEL-final`, `make top-eco`, `make LEVEL-views` | one level through its layout stages, the top's hold ECO, a level's views (LEF, Liberty at each corner, netlist, SPEF, SDC) in `build/LEVEL/views/` |
-| `make eco-LEVEL`, `make eco-LEVEL-views` | a level's timing ECO rounds (`eco/`) and its views in `build/LEVEL/eco943/` |
-| `make signoff-flat REVISION=base` or `eco` | flat timing across the hierarchy in both modes at SS and FF |
-| `make top-model-check REVISION=base` or `eco`, `make top-flat-model-check REVISION=base` or `eco` | the top's timing model against its own layout at SS, and against flat timing at SS and FF |
+| `make eco-LEVEL`, `make eco-LEVEL-views` | a level's 1.06 GHz timing ECO round (`eco/LEVEL_1.tcl`) and its views in `build/LEVEL/eco943/` |
+| `make eco-LEVEL-fast`, `make eco-LEVEL-fast-views` | a level's 1.10 GHz grade rounds (`eco/LEVEL_2.tcl`, `eco/LEVEL_3.tcl`) on its 1.06 GHz database, and its views in `build/LEVEL/eco909/` |
+| `make eco-slack-census LEVEL=L` | a level's routed layout timed at a revision's clock, setup at SS and hold at FF in a session of one corner each, with the ends under +10 ps by class and slack bin and the worst path of each class (`CENSUS_LAYOUT`, `CENSUS_PERIOD_PS`, `CENSUS_OUT`) |
+| `make signoff-flat REVISION=base`, `eco` or `fast` | flat timing across the hierarchy in both modes at SS and FF; for the grade, also at the ends that each of its rounds reached |
+| `make top-model-check REVISION=base`, `eco` or `fast`, `make top-flat-model-check REVISION=...` | the top's timing model against its own layout at SS, and against flat timing at SS and FF |
 | `make cell-census CENSUS_BUILD=DIR CENSUS_OUT=DIR`, `make hold-census ...` | the cells that synthesis did not make, by class, stage, area and TT power, and the hold cells that no one-corner check needs at the stated margins, of a signed-off build |
 | `make power-census CENSUS_BUILD=DIR CENSUS_OUT=DIR` | a signed-off build's TT power at every level and for the exchange, by part (SRAM clock and other pins, the SRAM figures that sign-off adds, clock tree, registers, other cells, leakage), in the sustained workload and with no traffic, checked against sign-off's own per-instance tables; the leakage of both revisions |
 | `make flat-own-hold FLAT_SOURCE=DIR CENSUS_TABLES=DIR OUT=DIR` | each end's hold in flat timing against its level's own |
 | `make clock-edge-check`, `make clock-edge-fault` | every edge at every SRAM clock pin in the sustained workload against that port's accesses, and the same on a copy with the read gates held open, which must fail (both part of `make check`) |
 | `make tree-gate-fault` | the tree stage on a bank whose SRAM clock pins are on `clk` without gates, which must stop (part of `make check`) |
 | `make mutant-proof-top` | the proof that the loader's surviving mutant changes no output of the loader (part of `make check`) |
-| `make LEVEL-route-picture` | the routed layout pictures in `doc/images/` |
+| `make LEVEL-route-picture`, `make eco-top-picture`, `make fast-top-picture` | the routed layout pictures in `doc/images/` |
 | `make model` | the protocol model checks (outside CI) |
 
 The documents are in `doc/`, written as a reference manual: the
