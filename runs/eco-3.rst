@@ -99,7 +99,12 @@ top 3          +10.2 to +10.2 (alone)    112, 38, 0                 158 (405)   
 =============  ========================  =========================  ====================  ======
 
 No round removed an instance. The router's 578 include the two resizes of
-its 1.06 GHz round (design review R32). Round 3's hold at FF in its own
+its 1.06 GHz round (design review R32). Against the 1.06 GHz layouts, the
+grade's threshold changes are: in the router 65 cells from LVT to SLVT and
+13 resized into SLVT (59 to 137 SLVT cells), 2 from RVT to LVT; at the top
+4 from RVT to LVT and 1 back; none in the bank, whose 25 changes are sizes
+alone. The bank's round 2 ran with 3 threads and every other round with 4;
+the release run (signoff-5) builds every round again with 4. Round 3's hold at FF in its own
 session (FF references, port extras, ``scan_en`` free) rose from +4.8 to
 +8.7 ps (bank), +4.6 to +8.6 ps (router) and stayed +11.7 ps (top).
 
@@ -173,5 +178,11 @@ The project's own checks on the grade
 - Grid check: every supply shape and macro unchanged against the 1.02 GHz
   base in all three levels.
 
-Not run here: power, IR drop and the rest of sign-off, which signoff-5 and
-power-3 record.
+Sign-off of the grade on this build, each with ``--record`` (its figures
+are the rows of ``runs/signoff.csv``): ``bank_fast`` SIGNOFF PASS with
++11.2 ps of setup and +7.9 ps of hold; ``router_fast`` SIGNOFF PASS with
++16.9 and +8.0 ps; ``top_fast`` run without its mutants, coverage,
+gate-level simulation and DRC, +15.9 and +11.6 ps, its power and drop
+recorded in a run of their own once the partitions' reports were there.
+signoff-5 runs all three in full from a clean checkout, and power-3 reads
+the grade's power.

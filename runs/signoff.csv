@@ -43,6 +43,28 @@ bank_eco,setup_slack_ns,0.020278
 bank_eco,synth_cells,10760
 bank_eco,timed_endpoints,26342
 bank_eco,wire_length_um,165101
+bank_fast,bench_contributions_per_cycle,8
+bank_fast,bench_keeper_rate,0.515
+bank_fast,bench_keeper_spread_rate,0.601
+bank_fast,bench_keeper_write_rate0,0.6
+bank_fast,bench_keeper_write_rate1,0.6
+bank_fast,bench_latency_cycles,15
+bank_fast,bench_random_lane_rate,5.478
+bank_fast,bench_steady_end_ns,23325
+bank_fast,bench_steady_start_ns,13352.5
+bank_fast,cell_area_um2,2705.8
+bank_fast,core_area_um2,6304.86
+bank_fast,die_area_um2,13949.2
+bank_fast,excepted_endpoints,32
+bank_fast,exceptions,3
+bank_fast,hold_slack_ns,0.007882
+bank_fast,multicycles,3
+bank_fast,period_ns,0.909
+bank_fast,power_mw,42.4231
+bank_fast,setup_slack_ns,0.011159
+bank_fast,synth_cells,10676
+bank_fast,timed_endpoints,26382
+bank_fast,wire_length_um,165277
 router,bench_contributions_per_cycle,8
 router,bench_keeper_rate,0.515
 router,bench_keeper_spread_rate,0.601
@@ -85,6 +107,27 @@ router_eco,setup_slack_ns,0.015818
 router_eco,synth_cells,23150
 router_eco,timed_endpoints,45942
 router_eco,wire_length_um,336188
+router_fast,bench_contributions_per_cycle,8
+router_fast,bench_keeper_rate,0.515
+router_fast,bench_keeper_spread_rate,0.601
+router_fast,bench_keeper_write_rate0,0.6
+router_fast,bench_keeper_write_rate1,0.6
+router_fast,bench_latency_cycles,15
+router_fast,bench_random_lane_rate,5.478
+router_fast,bench_steady_end_ns,23325
+router_fast,bench_steady_start_ns,13352.5
+router_fast,cell_area_um2,5605.37
+router_fast,core_area_um2,10459.8
+router_fast,die_area_um2,10459.8
+router_fast,excepted_endpoints,0
+router_fast,exceptions,1
+router_fast,hold_slack_ns,0.007959
+router_fast,period_ns,0.909
+router_fast,power_mw,11.6235
+router_fast,setup_slack_ns,0.016898
+router_fast,synth_cells,23150
+router_fast,timed_endpoints,45942
+router_fast,wire_length_um,336131
 top,bench_contributions_per_cycle,8
 top,bench_keeper_rate,0.515
 top,bench_keeper_spread_rate,0.601
@@ -131,3 +174,26 @@ top_eco,setup_slack_ns,0.028771
 top_eco,synth_cells,4586
 top_eco,timed_endpoints,12069
 top_eco,wire_length_um,219536
+top_fast,bench_contributions_per_cycle,8
+top_fast,bench_keeper_rate,0.515
+top_fast,bench_keeper_spread_rate,0.601
+top_fast,bench_keeper_write_rate0,0.6
+top_fast,bench_keeper_write_rate1,0.6
+top_fast,bench_latency_cycles,15
+top_fast,bench_random_lane_rate,5.478
+top_fast,bench_steady_end_ns,23325
+top_fast,bench_steady_start_ns,13352.5
+top_fast,cell_area_um2,1462.74
+top_fast,core_area_um2,75813.7
+top_fast,die_area_um2,75813.7
+top_fast,excepted_endpoints,5627
+top_fast,exceptions,15
+top_fast,hold_slack_ns,0.011565
+top_fast,max_delays_ns,15.909
+top_fast,multicycles,3
+top_fast,period_ns,0.909
+top_fast,power_mw,183.316
+top_fast,setup_slack_ns,0.015944
+top_fast,synth_cells,4586
+top_fast,timed_endpoints,12069
+top_fast,wire_length_um,219629
