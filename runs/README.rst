@@ -38,6 +38,7 @@ eco-1             all       timing ECO     +0.7 flat    0          +7.8   0 (1) 
 signoff-1         all       signed off     see record   0          -      0 (1)     0      -
 eco-2             top       timing ECO     +21.4 flat   0          +7.5   -         0      160 hold buffers out
 signoff-2         all       signed off     see record   0          -      0 (1)     0      -
+eco-3             all       grade ECO      +10.2 flat   0          +8.6   -         0      267, 578 and 158 touched
 ================  ========  =============  ===========  =========  =====  ========  =====  =========================
 
 (1) none over the real capacity. Over the adjusted capacity: route-1 233
@@ -158,3 +159,12 @@ Function runs:
    * - signoff-4
      - ``make signoff`` and ``make handoff`` from a clean checkout of release 1.3, both revisions
      - every level SIGNOFF PASS with ``--release`` but the bank's and the top's ECO revisions, SIGNOFF OPEN on the ``tool:`` rows of their frozen checks (and the top's levels check, which follows the bank's); 32 of 34 steps pass in 12,854 s, the router's utilization fails in both revisions; 78 hand-off files
+   * - eco-3
+     - the 1.10 GHz grade: each level's 1.06 GHz layout timed at 0.909 ns by the flow's slack census, sign-off's timing group and flat timing, and rounds 2 and 3 of every level on it
+     - at the start: flow +7.7, -7.5, +5.7 ps, sign-off +10.9, -2.4, +11.8 ps (bank, router, top), flat -3.9 ps at the router's ``rank_q``; after the rounds +10.2 ps of setup at SS and +9.3, +8.6, +11.9 ps of hold at FF, one corner a session; flat +10.2 / +8.6 ps; 267, 578 and 158 instances touched against caps of 553, 1,213 and 405; two first tries replaced
+   * - power-3
+     - ``make power-census`` on signoff-5's build: TT power of the three revisions by part, the leakage of the grade against the 1.06 GHz revision, and each level's drop at 0.909 ns
+     - exchange 183.315 mW in the grade's workload (180.454 mW at 0.943 ns), 115.80 mW with no traffic (estimate); standard-cell leakage +0.71%, +6.70%, +0.61% (bank, router, top); drops 0.49%, 0.36%, 1.00%
+   * - signoff-5
+     - ``make signoff`` and ``make handoff`` from a clean checkout of release 1.4, three revisions
+     - every level SIGNOFF PASS with ``--release`` in the base and the grade and the router's 1.06 GHz revision; the bank's and the top's 1.06 GHz revisions OPEN on their frozen ``tool:`` rows (and the top's levels check); 47 of 51 steps pass in 12,291 s, the router's utilization fails in the base and the 1.06 GHz revision; grade +11.2 / +7.9, +16.9 / +8.0, +15.9 / +11.6 ps; 117 hand-off files

@@ -37,14 +37,14 @@ setup (``link_in_data`` into the link adapter's head register).
 Ends under +10 ps of setup at SS on the flow's census, by class and bin
 (each bin counts the ends under its upper edge, in ps):
 
-=============  ==========  ========  ========  ========  ========
-Level, class   -10 to -5   -5 to 0   0 to 5    5 to 10   Total
-=============  ==========  ========  ========  ========  ========
-bank, inputs   0           0         0         1         1
-router, regs   0           4         11        3         18
-router, inputs 5           32        9         4         50
-top, inputs    0           0         0         4         4
-=============  ==========  ========  ========  ========  ========
+===============  ==========  ========  ========  ========  ========
+Level, class     -10 to -5   -5 to 0   0 to 5    5 to 10   Total
+===============  ==========  ========  ========  ========  ========
+bank, inputs     0           0         0         1         1
+router, regs     0           4         11        3         18
+router, inputs   5           32        9         4         50
+top, inputs      0           0         0         4         4
+===============  ==========  ========  ========  ========  ========
 
 No end from or to an SRAM, no output port and no clock gate enable is under
 +10 ps at any level, so no end is dominated by an SRAM's access or setup.
