@@ -196,7 +196,7 @@ run so far.
      - serious
      - The grade's rounds repair as the base does: on the extracted wires of their start, setup and SS hold with SS alone (round 2), FF references from an FF-only session and FF hold with SS loaded (round 3), where a buffer goes in only if setup keeps 10 ps at SS counted from SS's own reference (specification, *Speed grade at 1.10 GHz*).
      - Each round's setup at SS after its FF pass, read in a session of SS alone (eco-3); the grade's sign-off
-     - closed by eco-3: after round 3 a session of SS alone reads +10.2 ps of setup at every level; two first tries that lost it (+5.4 ps in the bank, +5.5 ps at the top) were replaced
+     - closed by eco-3 and signoff-5: after round 3 a session of SS alone reads +10.2 ps of setup at every level, and sign-off +11.2, +16.9 and +15.9 ps with hold +7.9, +8.0 and +11.6 ps; two first tries that lost setup (+5.4 ps in the bank, +5.5 ps at the top) were replaced
    * - R30
      - The plan took the whole 34 ps off every level's worst end (bank -13, router -19, top -5 ps). Those worst ends are port ends, which lose only the share that lies inside the level; at 0.909 ns they read about +10.9, -0.4 and +11.8 ps, and only register-to-register ends lose all 34 ps (flat -3.9 ps). Sized to the plan's figure, the rounds would spend cap and hold margin on port paths.
      - moderate
@@ -208,7 +208,7 @@ run so far.
      - moderate
      - The grade's rounds keep the routed margins of *Hold repair* at the ports (11 ps more at the top's inputs and outputs, 7 ps more at the router's inputs), and flat timing reports hold at the ends that each round touched.
      - Flat timing of the grade at FF, with each round's touched ends
-     - closed by eco-3: flat hold at FF at the ends each round touched is +19.8 ps at least, and +8.6 ps over all ends
+     - closed by eco-3 and signoff-5: flat hold at FF at the ends each round touched is +19.8 ps at least, and +8.6 ps over all ends
    * - R32
      - The plan said the 1.06 GHz revisions stay signed off, while signoff-4 leaves the bank's and the top's open on the frozen check; it gave the caps as 562, 1,260 and 464, where release 1.3's bases allow 553, 1,213 and 405; and the ECO's base table is written at round 1 from that round's own source, so a grade restarting at round 1 on the router's 1.06 GHz database would not count its two resizes.
      - moderate

@@ -250,6 +250,7 @@ Bump array, 0.943 ns         1.98%        2.04%        signoff-2
 Edge pins only, 0.980 ns     3.47%        3.75%        top-grid-1
 Release 1.3, bumps, 0.980    0.93%        0.97%        signoff-4
 Release 1.3, bumps, 0.943    0.95%        0.99%        signoff-4
+Release 1.4 grade, 0.909     0.97%        1.00%        signoff-5
 ===========================  ===========  ===========  ==============
 
 The first three rows are from before release 1.3, whose SRAM clocks are
@@ -355,8 +356,10 @@ typical and fast corners (``flow/views.tcl``). The top's GDS,
   With two corners in one session the fast view takes the slow corner's
   clock to output times, which hides hold misses at the level above.
 - The views are written from the level's function-mode constraints at
-  0.943 ns, with the port driving cells removed, since a driving cell at the
-  clock port is counted into every arc of the view.
+  0.943 ns (the 1.10 GHz grade's at 0.909 ns, into
+  ``build/LEVEL/eco909/views/``), with the port driving cells removed,
+  since a driving cell at the clock port is counted into every arc of the
+  view.
 - The Liberty view carries the level's clock tree delay, which the top's
   tree uses to reach the partition's pin early.
 
@@ -391,7 +394,9 @@ the same plain constraints at SS and at FF, since flat timing reads the
 partitions from their netlists and wires rather than from their views. In both
 revisions no port reads more slack in the view than in flat timing, and the
 view is up to 43.4 ps pessimistic, at the cluster inputs (signoff-3; release
-1.1 read at most 0.1 ps more in the view, signoff-2).
+1.1 read at most 0.1 ps more in the view, signoff-2). In release 1.4 every
+revision's view reads at most 0.6 ps more than flat timing at any port, and
+the grade's is up to 40.2 ps pessimistic (signoff-5).
 
 Port figures
 ~~~~~~~~~~~~

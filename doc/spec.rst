@@ -1172,8 +1172,9 @@ into less area than their outlines allow, and the three narrower fits that
 were tried made the top's routing fail where its wires cross into the east
 bank column (route-3). Release 1.3's bank, with its SRAM gates and feed
 buffers, is at 55.5% and within the band; the router is unchanged at 53.3%
-and still misses it (signoff-4). The
-scripts also hold the SLVT share of every
+and still misses it (signoff-4, signoff-5). The 1.10 GHz grade's hold
+buffers bring the router to 53.6% and the bank to 55.6%, both inside their
+bands (eco-3, signoff-5). The scripts also hold the SLVT share of every
 level's cells to at most 25%, and the top's channels to at most 10 um, with
 the two logic strips of the centre column, above and below the router,
 counted as logic regions rather than channels.
@@ -1191,39 +1192,43 @@ router and 99.1% and 99.0% in the top.
 Layout
 ~~~~~~
 
-Both revisions are built and judged from one clean checkout (signoff-4),
-each level on its own with its port budgets, setup at SS and hold at FF.
-Every level passes with the release bars, except the bank's and the top's
-ECO revisions, which pass every check but the frozen check, which cannot
-run on an ECO layout that equals its base (``signoff/pending``), and, at
-the top, the levels check, which follows the bank's open report.
+The three revisions are built and judged from one clean checkout
+(signoff-5), each level on its own with its port budgets, setup at SS and
+hold at FF. Every level passes with the release bars, except the bank's and
+the top's 1.06 GHz revisions, which pass every check but the frozen check,
+which cannot run on an ECO layout that equals its base (``signoff/pending``),
+and, at the top, the levels check, which follows the bank's open report.
+The grade's frozen check runs, since its rounds change every level.
 
-======  =====================  =====================  =======================
-Level   Base, 0.980 ns         ECO, 0.943 ns          Clock at the registers
-                                                      (SS, sign-off)
-======  =====================  =====================  =======================
-bank    +31.9 ps / +5.4 ps     +20.9 ps / +5.4 ps     mean 200 ps, port skew
-                                                      12 ps
-router  +32.4 ps / +6.4 ps     +14.6 ps / +6.4 ps     mean 208 ps, port skew
-                                                      11 ps
-top     +47.8 ps / +11.6 ps    +28.8 ps / +11.6 ps    mean 483 ps, port skew
-                                                      59 ps
-======  =====================  =====================  =======================
+======  ===================  ===================  ===================  =====================
+Level   Base, 0.980 ns       ECO, 0.943 ns        Grade, 0.909 ns      Clock at the registers
+                                                                       (SS, sign-off)
+======  ===================  ===================  ===================  =====================
+bank    +31.9 / +5.4 ps      +20.9 / +5.4 ps      +11.2 / +7.9 ps      mean 200 ps, port
+                                                                       skew 12 ps
+router  +32.4 / +6.4 ps      +14.6 / +6.4 ps      +16.9 / +8.0 ps      mean 208 ps, port
+                                                                       skew 11 ps
+top     +47.8 / +11.6 ps     +28.8 / +11.6 ps     +15.9 / +11.6 ps     mean 483 ps, port
+                                                                       skew 59 ps
+======  ===================  ===================  ===================  =====================
 
 Flat across the hierarchy in function mode, with the four bank placements
 each timed in place: +62.0 ps of setup at SS and +7.1 ps of hold at FF at
-0.980 ns, +30.1 ps and +7.1 ps at 0.943 ns, where the worst path lies
-inside the router. In shift mode, at 10 ns, setup is +1,407.3 ps at SS and
-+3,200.0 ps at FF, and hold is that of function mode. The mean clock
-arrivals at every partition's registers and the top's lie within 17.6 ps
-of each other at SS and 13.0 ps at FF. Static drop on the worst rail is
-0.45% in the bank and 0.33% in the router at 0.980 ns, 0.47% and 0.34% at
-0.943 ns, against each partition's 0.6%, and 0.97% at the top at 0.980 ns
-and 0.99% at 0.943 ns against its 2.4%, fed at the chip's bump array
-(power-2 gives the bank's rise and the top's fall). The timing ECO touched
-0 of the bank's 13,844 instances (cap 553), 2 of the router's 30,333 (cap
-1,213) and 0 of the top's 10,140 (cap 405); release 1.2's touched 50, 23
-and 300 (route-3, route-4).
+0.980 ns, +30.1 ps and +7.1 ps at 0.943 ns, and +10.2 ps and +8.6 ps at
+0.909 ns, where the worst setup path lies inside the router (``rank_q``).
+In shift mode, at 10 ns, setup is +1,407.3 ps at SS and +3,200.0 ps at FF
+(+1,410.1 and +3,202.0 ps in the grade), and hold is that of function
+mode. The mean clock arrivals at every partition's registers and the top's
+lie within 17.6 ps of each other at SS and 13.0 ps at FF in every
+revision. Static drop on the worst rail is 0.45% in the bank and 0.33% in
+the router at 0.980 ns, 0.47% and 0.34% at 0.943 ns, and 0.49% and
+0.36% at 0.909 ns, against each partition's 0.6%; at the top it is
+0.97% at 0.980 ns, 0.99% at 0.943 ns and 1.00% at 0.909 ns, against its
+2.4%, fed at the chip's bump array (power-2 gives the bank's rise and the
+top's fall). The 1.06 GHz ECO touched 0 of the bank's 13,844 instances
+(cap 553), 2 of the router's 30,333 (cap 1,213) and 0 of the top's 10,140
+(cap 405); release 1.2's touched 50, 23 and 300 (route-3, route-4). The
+grade's rounds bring the count since the base to 267, 578 and 158 (eco-3).
 
 Release 1.2 (signoff-3) read +34.2 / +8.0 ps in the bank, +29.9 / +7.0 ps
 in the router and +97.9 / +12.1 ps in the top at 0.980 ns. The top's worst
@@ -1236,7 +1241,8 @@ Power
 
 TT power of the exchange (four banks, the router and the top's own cells)
 from the power census on the signed-off build, checked against sign-off's
-own table (power-1 for release 1.2, power-2 for release 1.3). The SRAM
+own table (power-1 for release 1.2, power-2 for release 1.3, power-3 for
+the 1.10 GHz grade of release 1.4). The SRAM
 figures are estimates (*Memory clock gating*), and so are the figures with
 no traffic, which come from propagated activity and not from a simulation.
 
@@ -1248,8 +1254,16 @@ Workload, 0.980 ns      350.1 mW           176.6 mW           84.3 / 41.0 mW
 Workload, 0.943 ns      360.0 mW           180.5 mW           86.7 / 41.8 mW
 No traffic, 0.980 ns    334.7 mW           114.2 mW           82.6 / 27.4 mW
 No traffic, 0.943 ns    344.2 mW           115.0 mW           84.9 / 27.6 mW
+Workload, 0.909 ns      -                  183.3 mW (grade)   - / 42.4 mW
+No traffic, 0.909 ns    -                  115.8 mW (grade)   - / 27.7 mW
 ======================  =================  =================  ===================
 
 Of release 1.3's 176.6 mW, 47.0 mW are SRAM clock pins (219.6 mW in
 release 1.2), 88.0 mW the SRAM figures that sign-off adds for IR analysis,
-6.2 mW the SRAMs' leakage, and 35.2 mW the standard cells.
+6.2 mW the SRAMs' leakage, and 35.2 mW the standard cells. The grade
+draws 2.9 mW more than the 1.06 GHz revision at its faster clock: 51.0 mW
+on SRAM clock pins, 88.0 mW of SRAM figures added by sign-off, 6.2 mW of
+SRAM leakage, and 38.1 mW in the clock tree, the registers, the other
+cells and the SRAMs' other pins. Its threshold swaps raise the router's standard-cell
+leakage at TT from 16.31 to 17.40 uW in the workload (+6.7%), and the
+bank's and the top's by 0.7% and 0.6% (power-3).
