@@ -10,61 +10,63 @@ their groups by a tree reduction over the link. It is built in ASAP7 as a
 router partition, four placements of one bank partition (two lanes and 12
 SRAMs each) and a top, for 1.02 GHz and then 1.06 GHz by a timing ECO.
 
-**Status: release 1.3.** Both revisions were built and judged from one
-clean checkout (signoff-4): the base at 0.980 ns (1.02 GHz) and the timing
-ECO at 0.943 ns (1.06 GHz). Release 1.3 clocks each SRAM only in the
-cycles that access it, through a clock gate of its own, which halves the
-exchange's estimated power at TT in the sustained workload, from 350.1 mW
-to 176.6 mW (power-2). The bank, the router and the top end with SIGNOFF
-PASS under `--release` in the base, and so does the router's ECO revision.
-The bank's and the top's ECO revisions end SIGNOFF OPEN: the sign-off
-command's frozen check stops on an ECO layout that equals its base, and
-both rounds change nothing, since both bases meet 0.943 ns
-(`signoff/pending`, a `tool:` row each, with a comparison of the files and
-the grid check standing in); the top's levels check follows the bank's
-open report. Every other check of both passes.
-Flat timing, the top's model against flat timing and every own script but
-one pass: the router's utilization, 53.3%, stays outside the half-point
-band around 54%. What is still open is listed under *Known weaknesses*.
-The hand-off of both revisions is built by `make handoff`.
+**Status: release 1.4.** The three revisions were built and judged from
+one clean checkout (signoff-5): the base at 0.980 ns (1.02 GHz), the timing
+ECO at 0.943 ns (1.06 GHz) and, new in release 1.4, a 1.10 GHz speed grade
+at 0.909 ns, made by timing ECO rounds on the 1.06 GHz layouts with the RTL,
+floorplan, pins, grid and clock tree unchanged. The bank, the router and
+the top end with SIGNOFF PASS under `--release` in the base and in the
+grade, and so does the router's 1.06 GHz revision. The bank's
+and the top's 1.06 GHz revisions end SIGNOFF OPEN, as in release 1.3: the
+sign-off command's frozen check stops on an ECO layout that equals its
+base, and both rounds change nothing (`signoff/pending`, a `tool:` row
+each, with a comparison of the files and the grid check standing in); the
+top's levels check follows the bank's open report. Every other check of
+both passes. Flat timing, the top's model against flat timing and every own
+script pass in all three revisions, except the router's utilization in the
+base and the 1.06 GHz revision (53.3%, outside the half-point band around
+54%); the grade's router is at 53.6% and inside it. What is still open is
+listed under *Known weaknesses*. The hand-off of the three revisions is
+built by `make handoff`.
 
 ![Routed top: banks in the four corners, the router in the centre column](doc/images/top_route.png)
 
 ## Targets and results
 
 Figures are from the runs named in the last column, whose records are in
-`runs/`, from a clean checkout of the release commit (signoff-4). Setup is
+`runs/`, from a clean checkout of the release commit (signoff-5). Setup is
 timed at SS (0.63 V, 100 C) and hold at FF, on extracted parasitics. Paths
 through the SRAMs rest on their typical-only views, so they are estimates,
 and so is every power figure that includes the SRAMs. The shift mode runs
 every clock at 10 ns.
 
-| Target | Specification | Base, 0.980 ns | Timing ECO, 0.943 ns | Run |
-|---|---|---|---|---|
-| Throughput, eight clusters on eight lanes | 8 contributions a cycle | 8.000 | 8.000 | bench `workload` (signoff-4) |
-| Latency, last contribution to every reader | at most 16 cycles | 15 (14 from a cluster to a cluster) | 15 | bench `latency` (signoff-4) |
-| Setup and hold, bank | WNS at least 0 | +31.9 / +5.4 ps | +20.9 / +5.4 ps | signoff-4 |
-| Setup and hold, router | WNS at least 0 | +32.4 / +6.4 ps | +14.6 / +6.4 ps | signoff-4 |
-| Setup and hold, top | WNS at least 0 | +47.8 / +11.6 ps | +28.8 / +11.6 ps | signoff-4 |
-| Setup and hold, flat, function mode | WNS at least 0 | +62.0 / +7.1 ps | +30.1 / +7.1 ps | signoff-4 |
-| Setup and hold, flat, shift mode (10 ns) | WNS at least 0 | +1,407.3 / +7.1 ps | +1,407.3 / +7.1 ps | signoff-4 |
-| Worst port, flat setup in function mode | more than the 10.9 ps that a port's figure moves between reference registers (design review R20) | +62.0 ps | +43.0 ps | signoff-4 |
-| Top's model against flat timing | no port more than 5 ps better in the model | at most 0.6 ps better; up to 40.3 ps pessimistic | the same | `make top-flat-model-check` (signoff-4) |
-| Clock at port registers, flat | within 50 ps of the top's | 17.6 ps at SS, 13.0 ps at FF | the same | signoff-4 |
-| TT power, sustained workload | about 200 mW in the plan for release 1.3 | 176.6 mW (release 1.2: 350.1 mW) | 180.5 mW (360.0 mW) | power-2 |
-| TT power, no traffic (estimate) | - | 114.2 mW (334.7 mW) | 115.0 mW (344.2 mW) | power-2 |
-| IR drop, worst rail | 0.6% a partition, 2.4% top (3% in all) | bank 0.45%, router 0.33%, top 0.97% | bank 0.47%, router 0.34%, top 0.99% | signoff-4 |
-| Instances touched by the ECO | at most 4% of the routed base | - | bank 0 of 553, router 2 of 1,213, top 0 of 405 | route-4, signoff-4 |
-| SLVT share | at most 25% a level | at most 0.2% | at most 0.2% | `make signoff-vt-share` (signoff-4) |
-| Bank and router utilization | 56% and 54%, within 0.5 points | bank 55.5% met, **router 53.3% missed** | the same | `make signoff-utilization` (signoff-4), route-3 |
-| Top channels | at most 10 um | 8.64 and 9.72 um | the same | `make signoff-channels` (signoff-4) |
-| Die area | bank 14,000, router 10,500, top 76,000 um2 | 13,949, 10,460, 75,814 um2 | the same | signoff-4 |
-| Hold cells | recovery targets of census-2: bank 209, router 385, top 1,638 | bank 1,188, router 3,307, top 1,898: 426, 816 and 824 fewer than release 1.1 (**top missed**) | - | power-2, census-3 |
-| DRC and LVS | clean | no judged marker on the command's sample, LVS passes | the same | signoff-4 |
-| Scan shift through every chain | passes | bank 4, router 8, whole chip 9 chains | the same | signoff-4 |
-| Coverage | 90% lines and branches | bank and router 100%, top 99.1% / 99.0% | the same RTL | signoff-4 |
-| Mutants | 85% of 30 and 70% of 20 | bank 30/30, 20/20; router 30/30, 20/20; top 30/30, 19/20 | the same RTL | signoff-4, mutants-7 |
-| SRAM clock edges in the workload | one edge at each access and none without | all 80 ports of the 48 SRAMs | the same RTL | `make clock-edge-check` (signoff-4) |
+| Target | Specification | Base, 0.980 ns | Timing ECO, 0.943 ns | Grade, 0.909 ns | Run |
+|---|---|---|---|---|---|
+| Throughput, eight clusters on eight lanes | 8 contributions a cycle | 8.000 | 8.000 | 8.000 | bench `workload` (signoff-5) |
+| Latency, last contribution to every reader | at most 16 cycles | 15 (14 from a cluster to a cluster) | 15 | 15 | bench `latency` (signoff-5) |
+| Setup and hold, bank | WNS at least 0 | +31.9 / +5.4 ps | +20.9 / +5.4 ps | +11.2 / +7.9 ps | signoff-5 |
+| Setup and hold, router | WNS at least 0 | +32.4 / +6.4 ps | +14.6 / +6.4 ps | +16.9 / +8.0 ps | signoff-5 |
+| Setup and hold, top | WNS at least 0 | +47.8 / +11.6 ps | +28.8 / +11.6 ps | +15.9 / +11.6 ps | signoff-5 |
+| Setup and hold, flat, function mode | WNS at least 0 | +62.0 / +7.1 ps | +30.1 / +7.1 ps | +10.2 / +8.6 ps | signoff-5 |
+| Setup and hold, flat, shift mode (10 ns) | WNS at least 0 | +1,407.3 / +7.1 ps | +1,407.3 / +7.1 ps | +1,410.1 / +8.6 ps | signoff-5 |
+| Worst port, flat setup in function mode | more than the 10.9 ps that a port's figure moves between reference registers (design review R20) | +62.0 ps | +43.0 ps | +30.1 ps | signoff-5 |
+| Top's model against flat timing | no port more than 5 ps better in the model | at most 0.6 ps better; up to 40.3 ps pessimistic | the same | at most 0.6 ps better; up to 40.2 ps pessimistic | `make top-flat-model-check` (signoff-5) |
+| Clock at port registers, flat | within 50 ps of the top's | 17.6 ps at SS, 13.0 ps at FF | the same | the same | signoff-5 |
+| TT power, sustained workload | about 200 mW in the plan for release 1.3 | 176.6 mW | 180.5 mW | 183.3 mW | power-2, power-3 |
+| TT power, no traffic (estimate) | - | 114.2 mW | 115.0 mW | 115.8 mW | power-2, power-3 |
+| IR drop, worst rail | 0.6% a partition, 2.4% top (3% in all) | bank 0.45%, router 0.33%, top 0.97% | bank 0.47%, router 0.34%, top 0.99% | bank 0.49%, router 0.36%, top 1.00% | signoff-5 |
+| Instances touched since the base | at most 4% of the routed base | - | bank 0 of 553, router 2 of 1,213, top 0 of 405 | bank 267 of 553, router 578 of 1,213, top 158 of 405 | route-4, eco-3 |
+| SLVT share | at most 25% a level | at most 0.2% | at most 0.2% | at most 0.4% (router, 137 of 30,775) | `make signoff-vt-share` (signoff-5) |
+| Bank and router utilization | 56% and 54%, within 0.5 points | bank 55.5% met, **router 53.3% missed** | the same | bank 55.6%, router 53.6%, both met | `make signoff-utilization` (signoff-5), route-3 |
+| Port budgets outside the exchange | shares of the period | clusters 392 ps, link 490 ps | 377 ps, 472 ps | 364 ps, 455 ps | integration notes, *Clocks* |
+| Top channels | at most 10 um | 8.64 and 9.72 um | the same | the same | `make signoff-channels` (signoff-5) |
+| Die area | bank 14,000, router 10,500, top 76,000 um2 | 13,949, 10,460, 75,814 um2 | the same | the same | signoff-5 |
+| Hold cells | recovery targets of census-2: bank 209, router 385, top 1,638 | bank 1,188, router 3,307, top 1,898: 426, 816 and 824 fewer than release 1.1 (**top missed**) | - | - | power-2, census-3 |
+| DRC and LVS | clean | no judged marker on the command's sample, LVS passes | the same | the same | signoff-5 |
+| Scan shift through every chain | passes | bank 4, router 8, whole chip 9 chains | the same | the same | signoff-5 |
+| Coverage | 90% lines and branches | bank and router 100%, top 99.1% / 99.0% | the same RTL | the same RTL | signoff-5 |
+| Mutants | 85% of 30 and 70% of 20 | bank 30/30, 20/20; router 30/30, 20/20; top 30/30, 19/20 | the same RTL | the same RTL | signoff-5, mutants-7 |
+| SRAM clock edges in the workload | one edge at each access and none without | all 80 ports of the 48 SRAMs | the same RTL | the same RTL | `make clock-edge-check` (signoff-5) |
 
 The RTL is frozen at commit e6e1c70, which added the SRAM clock gates
 (release 1.2's freeze was 258988b): sizes, cell area, SRAM area and routed
@@ -73,6 +75,46 @@ an RTL change needs a reason from a sign-off report, a review or a failing
 test.
 
 ## Release notes
+
+### 1.4
+
+The design of release 1.4 is that of commit 5f4d325, which signoff-5
+built and signed off from a clean checkout with an empty build folder. It
+adds the 1.10 GHz speed grade (0.909 ns) as a third revision, made by
+timing ECO on the 1.06 GHz layouts; the RTL (freeze e6e1c70), the base and
+the 1.06 GHz revision are release 1.3's, and release 1.3 stays buildable
+from its commit, f481aef.
+
+- Rounds 2 and 3 of each level (`eco/LEVEL_2.tcl`, `eco/LEVEL_3.tcl`) go
+  on from the 1.06 GHz database: setup to 10 ps and SS hold in a session
+  of SS alone, then FF hold at the routed margins against the references
+  of an FF-only session with SS loaded, keeping 10 ps of setup counted
+  from SS's own reference (specification, *Speed grade at 1.10 GHz*;
+  design review R29 to R32; eco-3).
+- Each round counts every instance changed since the base over both ECOs'
+  rounds: 267 of 553 in the bank, 578 of 1,213 in the router, 158 of 405
+  at the top (eco-3). The router takes 78 more SLVT cells (0.45%).
+- Sign-off configurations `bank_fast`, `router_fast` and `top_fast`;
+  `make signoff` builds, signs off and checks all three revisions, and
+  `make handoff` delivers the grade's files beside the others.
+- `make eco-slack-census` counts a layout's ends under +10 ps by class
+  and slack bin, one corner a session, with the worst path of each class;
+  flat timing of the grade reads setup and hold at the ends that each
+  round reached.
+- The integration notes give every port group's budget by revision: the
+  grade needs cluster tiles closed to 364 ps and a link layer closed to
+  455 ps (design review R33).
+- The grade's hold buffers bring the router's utilization to 53.6%, inside
+  its band; the base and the 1.06 GHz revision stay at 53.3%.
+- The grade signs off with +11.2 / +7.9 ps (bank), +16.9 / +8.0 ps
+  (router) and +15.9 / +11.6 ps (top) of setup and hold, +10.2 / +8.6 ps
+  flat, and drops of 0.49%, 0.36% and 1.00% (signoff-5). It draws
+  183.3 mW at TT in the sustained workload, 2.9 mW more than the 1.06 GHz
+  revision, and its threshold swaps raise the router's standard-cell
+  leakage by 6.7% (power-3).
+- `make signoff` took 12,291 s for the three revisions (signoff-5);
+  `SIGNOFF_TOP_CORES` gives the tops' runs more cores than the
+  partitions'.
 
 ### 1.3
 
@@ -220,14 +262,15 @@ them (checks-2).
   (`make eco-grid-bank`, `make eco-grid-top`). The top's ECO revision is
   also open on its levels check, which stays open while the bank's ECO
   report is. Every other check of both revisions passes.
-- The router's utilization is 53.3%, outside the half-point band around
-  54%, since its cells route into less area than its outline allows. The
-  fits tried for release 1.2 made the top's routing fail (route-3); none
-  was tried for release 1.3. The bank's 55.5% is inside its band.
+- The router's utilization in the base and the 1.06 GHz revision is
+  53.3%, outside the half-point band around 54%, since its cells route into
+  less area than its outline allows. The fits tried for release 1.2 made
+  the top's routing fail (route-3); none was tried since. The bank's 55.5%
+  is inside its band, and in the grade both are (55.6% and 53.6%).
 - Power figures that include the SRAMs are estimates: the SRAM views give
   one figure for every clock edge whatever the SRAM does at it. The
   figures with no traffic come from propagated activity, not from a
-  simulation (power-2).
+  simulation (power-2, power-3).
 - The bank's SRAMs are clocked between 5.6 ps before and 24.5 ps after the
   registers' mean at FF; lane 0's late descriptor SRAMs take 68 of the
   bank's 85 hold cells at SRAM inputs, where release 1.2 had 43 (power-2).
@@ -235,11 +278,24 @@ them (checks-2).
   top has 1,898 hold cells against release 1.1's 2,722. Its input ends
   take 11 ps more margin than census-2 assumed, since flat timing reads
   them 10.58 ps worse (flat-2).
-- The timing ECO rounds read the constraints with both corners loaded and
-  before the parasitics, and repair hold against one reference for both.
+- The 1.06 GHz timing ECO rounds read the constraints with both corners
+  loaded and before the parasitics, and repair hold against one reference
+  for both. The grade's rounds do not: they repair as the base's flow does
+  (eco-3).
+- The grade's round 3 at the top keeps its setup margin above the
+  difference between the FF references' reading of the worst setup end
+  and round 2's session of SS alone (5.6 ps); an end whose reference moves
+  by more than the worst end's would not be covered. A session of SS alone
+  after the round reads +10.2 ps, and the top's sign-off +15.9 ps (signoff-5).
+- The flow's own timing reads the grade's worst port ends 3 to 6 ps worse
+  than sign-off does (eco-3), since each picks its own reference register
+  and extracts its own wires; the rounds aim at the flow's figures.
+- The grade needs cluster tiles closed to 364 ps and a link layer closed
+  to 455 ps at their ports (integration notes, *Clocks*); the exchange's
+  sign-off holds only its own side of each budget.
 - A port's flat figure moves with the register that a session picks for the
   budget, by up to 10.9 ps (eco-2). The worst flat port has +43.0 ps of
-  setup at 0.943 ns.
+  setup at 0.943 ns and +30.1 ps at 0.909 ns.
 - The loader's surviving mutant (106 or 107 by the draw) is proved
   equivalent only under the banks' answer rule, which is taken from the
   interface and not proved (mutants-7). It stays a listed survivor. No
@@ -249,6 +305,8 @@ them (checks-2).
 - DRC ran on the sign-off command's sample of windows (36 of 154 in the
   bank, 36 of 126 in the router, 157 of 782 in the top), not on the whole
   layout of each level.
+- The drop with the top fed at its edge pins alone was not run on release
+  1.3 or 1.4.
 - The typical SPEF of the hand-off is the flow's one extraction, since the
   kit has one RC rule set. Scan capture is not simulated; scan shift is.
 
@@ -272,7 +330,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. A level is signed off only when
 | `make signoff-flat REVISION=base`, `eco` or `fast` | flat timing across the hierarchy in both modes at SS and FF; for the grade, also at the ends that each of its rounds reached |
 | `make top-model-check REVISION=base`, `eco` or `fast`, `make top-flat-model-check REVISION=...` | the top's timing model against its own layout at SS, and against flat timing at SS and FF |
 | `make cell-census CENSUS_BUILD=DIR CENSUS_OUT=DIR`, `make hold-census ...` | the cells that synthesis did not make, by class, stage, area and TT power, and the hold cells that no one-corner check needs at the stated margins, of a signed-off build |
-| `make power-census CENSUS_BUILD=DIR CENSUS_OUT=DIR` | a signed-off build's TT power at every level and for the exchange, by part (SRAM clock and other pins, the SRAM figures that sign-off adds, clock tree, registers, other cells, leakage), in the sustained workload and with no traffic, checked against sign-off's own per-instance tables; the leakage of both revisions |
+| `make power-census CENSUS_BUILD=DIR CENSUS_OUT=DIR` | a signed-off build's TT power at every level and for the exchange, by part (SRAM clock and other pins, the SRAM figures that sign-off adds, clock tree, registers, other cells, leakage), in the sustained workload and with no traffic, checked against sign-off's own per-instance tables; the leakage of the three revisions |
 | `make flat-own-hold FLAT_SOURCE=DIR CENSUS_TABLES=DIR OUT=DIR` | each end's hold in flat timing against its level's own |
 | `make clock-edge-check`, `make clock-edge-fault` | every edge at every SRAM clock pin in the sustained workload against that port's accesses, and the same on a copy with the read gates held open, which must fail (both part of `make check`) |
 | `make tree-gate-fault` | the tree stage on a bank whose SRAM clock pins are on `clk` without gates, which must stop (part of `make check`) |
