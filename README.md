@@ -112,6 +112,9 @@ from its commit, f481aef.
   183.3 mW at TT in the sustained workload, 2.9 mW more than the 1.06 GHz
   revision, and its threshold swaps raise the router's standard-cell
   leakage by 6.7% (power-3).
+- The grade's routed top is drawn in
+  [doc/images/top_fast_route.png](doc/images/top_fast_route.png)
+  (`make fast-top-picture`).
 - `make signoff` took 12,291 s for the three revisions (signoff-5);
   `SIGNOFF_TOP_CORES` gives the tops' runs more cores than the
   partitions'.
