@@ -125,4 +125,6 @@ Landing checks
 1,458 s, beside the grade's sign-off runs. The commits after it up to the
 release commit change the sign-off record (``runs/signoff.csv``) and
 documents, and the commits after the release commit change only
-documents and run records.
+documents and run records. ``.ci/run`` passed again on a clean clone of
+f363073 (run records and documents after the release) with an empty HOME
+in 730 s, run alone.
