@@ -82,11 +82,14 @@ pins and their order are frozen with the outline for the timing ECO.
 Clocks
 ------
 
-``clk`` is the core clock: 0.980 ns in the base layout and 0.943 ns after
-the timing ECO. ``pclk`` is the APB clock, 10 ns. The two are asynchronous,
-and the macro's own crossings are the only paths between them. In scan
-shift both run at 10 ns. The macro was timed with 25 ps of setup and 8 ps of
-hold uncertainty on each clock and 5% on-chip variation.
+``clk`` is the core clock: 0.980 ns in the base layout, 0.943 ns after the
+timing ECO and 0.909 ns in the 1.10 GHz speed grade. ``pclk`` is the APB
+clock, 10 ns. The two are asynchronous, and the macro's own crossings are
+the only paths between them. In function mode ``clk`` must run more than
+four times as fast as ``pclk`` for the APB crossing (*Pyroxene-NRX
+specification*, *Clock domain crossing*); the rated clocks give 10.2 to
+11.0 times. In scan shift both run at 10 ns. The macro was timed with 25 ps
+of setup and 8 ps of hold uncertainty on each clock and 5% on-chip variation.
 
 The ``clk`` tree has a designed root: ``clk_root``, a BUFx12f beside the
 ``clk`` pin, drives ``clk_centre``, a BUFx12f in the logic strip above the
@@ -160,7 +163,8 @@ of its own. ``rst_n`` reaches two synchronizers, one near the west pins and
 one in the link adapter beside the link pins, which may assert and release a
 cycle apart. ``rst_n`` must be held low for at least four ``clk`` edges.
 From power-up every output is undefined until ``rst_n`` has been low for
-four ``clk`` edges after ``clk`` starts.
+four ``clk`` edges after ``clk`` starts. ``presetn`` is held low for at least
+four ``pclk`` edges, and from power-up for four edges after ``pclk`` starts.
 
 A core reset clears every pipeline, queue, credit counter and core
 register, and then sweeps every partial and descriptor to the unconfigured
@@ -177,7 +181,8 @@ Ready and valid fall    at a ``clk`` edge two or three edges after ``rst_n``
 Synchronized release    two ``clk`` edges later
 Sweep ends              258 cycles after the synchronized release, in every
                         bank
-Ready outputs rise      two edges after the sweep ends
+Ready outputs rise      ``link_in_ready`` two edges after the sweep ends,
+                        every ``clusterN_in_ready`` three
 ======================  =====================================================
 
 A word that a port transfers between the fall of ``rst_n`` and the fall of
@@ -221,7 +226,9 @@ of the specification named with each gives the reason.
    credits without waiting for their own contributions to be accepted
    (*Pyroxene-NRX interface*, *Output transfers*).
 #. No contribution is sent to a group while the loader loads that group
-   (*Pyroxene-NRX interface*, *Output transfers*).
+   (*Pyroxene-NRX interface*, *Output transfers*). A contribution sent
+   before the ``LOAD`` can meet it, with the outcomes given under *Ordering
+   and outcomes* in the interface.
 
 Power
 -----

@@ -117,20 +117,26 @@ Integration rules:
   ``s`` has been pulsed on every chip of the system. The chip-link layer or
   the system software provides this barrier, and holds the clusters before
   they send, not words already sent.
-- No contribution is sent to a group while the loader loads that group.
+- No contribution is sent to a group while the loader loads that group. A
+  contribution sent before the ``LOAD`` can meet it, with the outcomes given
+  under *Ordering and outcomes*.
 - A core reset of the exchange also resets the receive buffers and the credit
   logic of every cluster output and of the chip-link layer's receiver for
   each class, and no credit is returned for a word that it discards.
 - ``rst_n`` is held low for at least four ``clk`` edges, and from power-up
   for four edges after ``clk`` starts, before which every output is
   undefined.
+- ``presetn`` is held low for at least four ``pclk`` edges, and from
+  power-up for four edges after ``pclk`` starts.
 
 Step and status
 ~~~~~~~~~~~~~~~
 
 ``step_done`` is 1 for one cycle when the number of groups that completed
 with step tag ``step_tag`` since the last pulse for that tag reaches
-``STEP_GROUPS``. ``status_irq`` is the OR of the bits of ``IRQ_STATUS`` that
+``STEP_GROUPS``. ``step_done`` is sampled high five edges after the word
+that completes the step is queued (edge 15 of the table under *Latency* in
+the specification). ``status_irq`` is the OR of the bits of ``IRQ_STATUS`` that
 are set in ``IRQ_ENABLE``. Both are 0 during a core reset.
 
 Ordering and outcomes
@@ -153,7 +159,13 @@ Ordering and outcomes
   the order in which they enter that group's lane pipeline, which is free.
   A contribution that enters first merges into the old partial and is then
   overwritten by the load; one that enters later merges into the loaded
-  partial.
+  partial. A contribution can also enter between the ``LOAD``'s descriptor
+  write and its partial write. It then merges into the old partial, and a
+  completion is resolved with the loaded descriptor and queued for its
+  readers.
+- A final word and a ``LOAD`` of its group take effect in the order in which
+  they reach the lane, which is free. The word goes to the old readers or to
+  the loaded ones.
 - Two completions of one keeper group in consecutive cycles resolve in order:
   the second uses the last value written by the first.
 
@@ -164,11 +176,14 @@ The APB slave has no wait states for the two APB registers and waits for the
 crossing on every other address. Every access completes with ``apb_pready``
 1 for one cycle. Core registers are accessed through the crossing: an
 access to one other than ``CMD`` ends at most six ``pclk`` cycles into its
-access phase (four at most edges), and a loader command takes as long as the
-bank takes to execute it. An access to a core register while the core is in
-reset completes at once with ``apb_pslverr`` 1 and no effect. An access to
-an address that is not listed completes with ``apb_pslverr`` 1 and reads 0.
-Fields not listed read 0 and ignore writes.
+access phase (five wait states at most). A loader operation waits while its
+lane is held, so a command can last as long as an output's credits are held.
+An access to a core register while the core is in reset completes at once
+with ``apb_pslverr`` 1 and no effect. An access to an address that is not
+listed completes with ``apb_pslverr`` 1 and reads 0. Fields not listed read
+0 and ignore writes. A write to a read-only register completes without
+``apb_pslverr`` and has no effect, and a read of ``CMD`` returns 0 without
+``apb_pslverr``.
 
 ======  ===============  ======  ====  =======================================
 Offset  Name             Access  Side  Fields
@@ -246,9 +261,10 @@ forward credits of each class for each lane, and the bank pulses
 ``fwdK_credit[c]`` each time an entry of class ``c`` leaves its lane input
 buffer. The bank starts with 2 return credits of class up and 3 of class
 down for each lane, and the router pulses ``retK_credit[c]`` each time
-an entry of class ``c`` leaves its return buffer. The ready outputs are 0 while
-``rst_n`` or ``port_enable`` is 0; ``out_valid`` outputs are 0 while
-``rst_n`` is 0.
+an entry of class ``c`` leaves its return buffer. The ready and ``out_valid``
+outputs fall at the first edge at which the router samples ``rst_n`` at 0
+and stay 0 while it is 0; the ready outputs follow ``port_enable`` two edges
+later, in both directions.
 
 Bank partition ports
 --------------------

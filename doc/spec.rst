@@ -92,7 +92,10 @@ Descriptor word (64 bits, bits 63 to 40 are zero):
 =====  ============  ================================================
 Bits   Field         Meaning
 =====  ============  ================================================
-3:0    ``expected``  drivers of the group on this chip, 0 disables it
+3:0    ``expected``  drivers of the group on this chip, 0 disables
+                     it; a chip that reads a group but drives none of
+                     it declares one driver and sends an empty
+                     contribution in every step
 4      ``root``      this chip is the root of the group's tree
 13:5   ``mask``      readers: bits 0 to 7 clusters 0 to 7, bit 8 link
 15:14  ``type``      net type (table below)
@@ -139,11 +142,15 @@ for each of the four step tags. When the count for tag ``s`` reaches
 ``STEP_GROUPS`` it pulses ``step_done`` for one cycle with ``step_tag = s``
 and starts that tag's count again; completions beyond ``STEP_GROUPS`` in the
 same cycle count towards the next pulse. If two tags reach their counts in
-one cycle they are pulsed in consecutive cycles, lower tag first. A write of
-``STEP_GROUPS`` starts all four counts again. With ``STEP_GROUPS`` at 0 no
-pulse is given and the counts wrap at 8,192. With fewer than eight groups a
-step, a second pulse of one tag in one cycle is lost, so a step must have at
-least eight groups when several lanes complete it at once.
+one cycle they are pulsed in consecutive cycles, lower tag first. Two tags
+reach their counts together only when the step barrier is broken, and a tag
+that reaches its count again while its pulse waits is then pulsed once. A
+write of ``STEP_GROUPS`` starts all four counts again; a completion that
+meets the write counts before the restart or after it, which is free. With
+``STEP_GROUPS`` at 0 no pulse is given and the counts wrap at 8,192. With
+fewer than eight groups a step, a second pulse of one tag in one cycle is
+lost, so a step must have at least eight groups when several lanes complete
+it at once.
 
 A final word that arrives for a group whose descriptor has ``expected`` 0 or
 ``root`` 1 is dropped and counted as an unexpected final word.
@@ -335,8 +342,9 @@ buffer is written in pipeline order, so an older completion's write is
 replaced and a younger one takes the loaded word by the bypass. A read
 returns the youngest copy. Ops that meet on one entry take effect in the
 order in which they enter the lane pipeline. A lane takes one loader
-operation at a time; partial operations are answered four edges after the
-transfer and descriptor operations six.
+operation at a time, and none while a full return path holds it. The bank
+answers a partial operation four edges, and a descriptor operation six
+edges, after the lane takes it.
 
 Router, return side
 ~~~~~~~~~~~~~~~~~~~
@@ -420,7 +428,8 @@ release at a clock edge, and ``rst_n`` must be held low for at least four
 ``clk`` edges. The synchronizer has no asynchronous clear, so from power-up
 its own state can release the core for an edge or two before ``rst_n`` has
 been sampled: the outputs are undefined until ``rst_n`` has been held low
-for four edges after the clock starts.
+for four edges after the clock starts. ``presetn`` is held low for at least
+four ``pclk`` edges, and from power-up for four edges after ``pclk`` starts.
 
 A core reset alone clears every pipeline, queue, credit counter and core
 register, and then sweeps every partial and every descriptor to zero, which
@@ -436,7 +445,8 @@ is taken by logic that is not yet in reset, and the reset then discards it
 with everything else inside the exchange. The ready outputs stay low until
 every bank has finished its sweep. The sweep ends 258 cycles after the
 synchronized reset releases (two edges of the bank's local reset pipeline
-and 256 of sweep), and the ready outputs rise two edges after that.
+and 256 of sweep), and ``link_in_ready`` rises two edges after that and
+every ``clusterN_in_ready`` three.
 
 A core reset clears the exchange's output credit counters to their reset
 counts, so the receivers on the other side of each output must start empty
@@ -464,7 +474,9 @@ they are. A command already latched by the core completes, and the first APB
 access after the reset waits until the crossing is idle (design review R6).
 The APB slave leaves reset two ``pclk`` edges after ``presetn`` rises, so an
 access whose setup phase falls in the first cycle after the release is taken
-from ``apb_psel`` alone and completes with one wait state.
+from ``apb_psel`` alone and completes with one wait state. For two ``pclk``
+edges after ``presetn`` falls, the slave can still end an access that the
+reset cut, with ``apb_pready`` 1 and its read data.
 
 Clock domain crossing
 ---------------------
@@ -485,9 +497,14 @@ low, rise, and take the old command's acknowledge. With busy, an
 acknowledge that belongs to a command from before an APB reset can never
 complete a later access. After its own reset the core side reports itself in
 reset until it has seen the request low, and the APB side ends an access
-that is waiting then with ``apb_pslverr``. The crossing relies on ``clk``
-being much faster than ``pclk`` (94 times here), so that a request held for
-one ``pclk`` cycle spans at least two ``clk`` edges. Every signal that crosses is either a two-flop
+that is waiting then with ``apb_pslverr``. The crossing needs ``clk`` to run
+more than four times as fast as ``pclk`` in function mode (10.2 to 11.0
+times at the rated clocks). The core sets busy at the third ``clk`` edge
+after the request rises, or the fourth after a metastable first stage, and
+when an APB reset clears a request one ``pclk`` cycle after it rose, the
+check before the next request reads busy as it was then; below that ratio
+the next access could take the old command's acknowledge (design review
+R6). Every signal that crosses is either a two-flop
 synchronizer (``nrx_sync``) or held stable while the synchronized control
 that qualifies it is asserted. The core's reset state is synchronized into
 ``pclk`` for ``apb_pslverr`` and the APB status register.
