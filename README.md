@@ -277,7 +277,8 @@ them (checks-2).
   their place `make signoff` compares the files and runs the grid check
   (`make eco-grid-bank`, `make eco-grid-top`). The top's ECO revision is
   also open on its levels check, which stays open while the bank's ECO
-  report is. Every other check of both revisions passes.
+  report is. Every other check of both revisions passes. Sign-off 1.6d
+  stops the same way (frozen-1).
 - The router's utilization in the base and the 1.06 GHz revision is
   53.3%, outside the half-point band around 54%, since its cells route into
   less area than its outline allows. The fits tried for release 1.2 made
