@@ -169,5 +169,5 @@ Function runs:
      - ``make signoff`` and ``make handoff`` from a clean checkout of release 1.4, three revisions
      - every level SIGNOFF PASS with ``--release`` in the base and the grade and the router's 1.06 GHz revision; the bank's and the top's 1.06 GHz revisions OPEN on their frozen ``tool:`` rows (and the top's levels check); 47 of 51 steps pass in 12,291 s, the router's utilization fails in the base and the 1.06 GHz revision; grade +11.2 / +7.9, +16.9 / +8.0, +15.9 / +11.6 ps; 117 hand-off files
    * - frozen-1
-     - the bank's and the top's 1.06 GHz frozen checks on sign-off 1.6d, on layouts rebuilt from commit aaddd51; the grid check that stands in for them
+     - the bank's and the top's 1.06 GHz frozen checks on sign-off 1.6d, on layouts rebuilt from commit c874d1e; the grid check that stands in for them
      - both still stop with "frozen.start is the final layout itself", so both ``tool:`` rows stand; the grid check passes and finds both ECO layouts equal to their bases

@@ -4,7 +4,8 @@ frozen-1: the frozen checks' tool rows tried again
 The bank's and the top's 1.06 GHz revisions stay open on one ``tool:`` row
 each in ``signoff/pending``: the sign-off command's frozen check stops when
 the ECO layout equals its base. Both rows were tried again on sign-off
-1.6d, on layouts built from commit aaddd51 in an empty build folder::
+1.6d, on layouts built from commit c874d1e (whose design files
+are those of aaddd51) in an empty build folder::
 
     ln -s /var/cache/nrx-build build
     make -j2 step-layout-eco-top                  # base and 1.06 GHz layouts, 03:33 to 03:53
