@@ -87,9 +87,11 @@ timing ECO and 0.909 ns in the 1.10 GHz speed grade. ``pclk`` is the APB
 clock, 10 ns. The two are asynchronous, and the macro's own crossings are
 the only paths between them. In function mode ``clk`` must run more than
 four times as fast as ``pclk`` for the APB crossing (*Pyroxene-NRX
-specification*, *Clock domain crossing*); the rated clocks give 10.2 to
-11.0 times. In scan shift both run at 10 ns. The macro was timed with 25 ps
-of setup and 8 ps of hold uncertainty on each clock and 5% on-chip variation.
+specification*, *Clock domain crossing*); the rated clocks give 10.2 to 11.0
+times. A core register access can take one more wait state when ``clk`` runs
+less than 6.5 times as fast (*Pyroxene-NRX interface*, *Registers*). In scan
+shift both run at 10 ns. The macro was timed with 25 ps of setup and 8 ps of
+hold uncertainty on each clock and 5% on-chip variation.
 
 The ``clk`` tree has a designed root: ``clk_root``, a BUFx12f beside the
 ``clk`` pin, drives ``clk_centre``, a BUFx12f in the logic strip above the
@@ -175,10 +177,13 @@ state. In the sequence below the ready and valid outputs are
 Event                   Time
 ======================  =====================================================
 ``rst_n`` falls         any time
-Ready and valid fall    at a ``clk`` edge two or three edges after ``rst_n``
-                        falls, never inside a setup window
+Ready and valid fall    at the second ``clk`` edge after ``rst_n`` falls at
+                        the link port and the third at the cluster ports,
+                        or one edge later after a metastable first
+                        synchronizer stage; never inside a setup window
 ``rst_n`` rises         at least four ``clk`` edges after it fell
-Synchronized release    two ``clk`` edges later
+Synchronized release    two ``clk`` edges later, or three after a
+                        metastable first stage
 Sweep ends              258 cycles after the synchronized release, in every
                         bank
 Ready outputs rise      ``link_in_ready`` two edges after the sweep ends,
@@ -188,13 +193,15 @@ Ready outputs rise      ``link_in_ready`` two edges after the sweep ends,
 A word that a port transfers between the fall of ``rst_n`` and the fall of
 ready is discarded with everything else. After a core reset the descriptors
 must be loaded again, and ``CORE_STATUS`` bit 0 reads 1 once every bank
-has swept. An APB access to a core register during a core reset
-completes at once with ``apb_pslverr``, and ``APB_STATUS`` bit 0 tells
-software that the core is in reset.
+has swept. While the core's reset shows on the APB side, an APB access to a
+core register completes at once with ``apb_pslverr``, and ``APB_STATUS``
+bit 0 tells software that the core is in reset (*Pyroxene-NRX
+specification*, *Reset*).
 
-An APB reset alone leaves core traffic and the core registers as they are.
-The APB slave leaves reset two ``pclk`` edges after ``presetn`` rises, and a
-loader command already taken by the core completes.
+An APB reset alone leaves core traffic and the core registers as they are. A
+loader command already taken by the core completes. When the APB slave takes
+accesses again, and how long the first access can take, is given in
+*Pyroxene-NRX specification*, *Reset*.
 
 Integration rules
 -----------------

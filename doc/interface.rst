@@ -79,14 +79,17 @@ Input transfers
 ``clk`` at which ``valid`` and ``ready`` are both 1. ``ready`` comes from a
 register, so it does not depend on ``valid`` in the same cycle, and the port
 may raise ``valid`` at any time and drop it without a transfer. ``ready``
-falls at a ``clk`` edge two or three edges after ``rst_n`` falls, and stays 0
-through the core reset and the sweep that follows it (256 cycles). A word
-transferred before ``ready`` falls is discarded by the reset.
+falls at the third ``clk`` edge after ``rst_n`` falls, or the fourth after a
+metastable first synchronizer stage, and stays 0 through the core reset and
+the sweep that follows it (256 cycles). A word transferred before ``ready``
+falls is discarded by the reset.
 
 ``link_in`` is valid/ready with one ready bit per class: a word of class
 ``c`` (bit 62) is transferred at an edge where ``link_in_valid`` and
 ``link_in_ready[c]`` are both 1. A word of one class never waits for the
-other class's ready bit.
+other class's ready bit. Both ready bits fall at the second ``clk`` edge
+after ``rst_n`` falls, or the third after a metastable first synchronizer
+stage, and stay 0 through the core reset and the sweep.
 
 Output transfers
 ~~~~~~~~~~~~~~~~
@@ -97,12 +100,13 @@ link. It sends a word (``out_valid`` 1 for one cycle, the word on
 ``out_data``) only while it holds a credit of that port and class, and the
 count falls by one. Each pulse of ``clusterN_out_credit`` (1 for one cycle)
 or of ``link_out_credit[c]`` returns one credit. A port must never return
-more credits than it has been sent words. The exchange does not check
-this, and a count that such a port drives past its reset value wraps, so
-the output's behaviour is then undefined. ``out_valid`` falls at a ``clk``
-edge two or three edges after ``rst_n`` falls and is 0 through the core
-reset, and ``out_data`` is then unspecified. A core reset sets every credit
-count back to its reset value.
+more credits than it has been sent words. The exchange does not check this,
+and a count that such a port drives past its reset value wraps, so the
+output's behaviour is then undefined. ``clusterN_out_valid`` falls at the
+third ``clk`` edge after ``rst_n`` falls and ``link_out_valid`` at the
+second, or one edge later after a metastable first synchronizer stage, and
+each is 0 through the core reset, with ``out_data`` then unspecified. A core
+reset sets every credit count back to its reset value.
 
 Integration rules:
 
@@ -175,15 +179,20 @@ Registers
 The APB slave has no wait states for the two APB registers and waits for the
 crossing on every other address. Every access completes with ``apb_pready``
 1 for one cycle. Core registers are accessed through the crossing: an
-access to one other than ``CMD`` ends at most six ``pclk`` cycles into its
-access phase (five wait states at most). A loader operation waits while its
-lane is held, so a command can last as long as an output's credits are held.
-An access to a core register while the core is in reset completes at once
-with ``apb_pslverr`` 1 and no effect. An access to an address that is not
-listed completes with ``apb_pslverr`` 1 and reads 0. Fields not listed read
-0 and ignore writes. A write to a read-only register completes without
-``apb_pslverr`` and has no effect, and a read of ``CMD`` returns 0 without
-``apb_pslverr``.
+access to one other than ``CMD`` ends at most five ``pclk`` cycles into its
+access phase (four wait states) while ``clk`` runs at least 6.5 times as
+fast as ``pclk``, as the rated clocks do, and at most six (five wait states)
+at any slower ``clk`` that the crossing allows (specification, *Clock domain
+crossing*). The first access after an APB reset can end later than these
+bounds, and one to an APB register can then have wait states (specification,
+*Reset*). A loader operation waits while its lane is held, so a command can
+last as long as an output's credits are held. An access to a core register
+while the core's reset shows on the APB side completes at once with
+``apb_pslverr`` 1 and no effect (specification, *Reset*). An access to an
+address that is not listed completes with ``apb_pslverr`` 1 and reads 0.
+Fields not listed read 0 and ignore writes. A write to a read-only register
+completes without ``apb_pslverr`` and has no effect, and a read of ``CMD``
+returns 0 without ``apb_pslverr``.
 
 ======  ===============  ======  ====  =======================================
 Offset  Name             Access  Side  Fields

@@ -438,15 +438,17 @@ transfer while the logic behind it is in reset or sweeping. The ready and
 ``out_valid`` outputs are gated by a register, the router's local reset or
 the link adapter's pin synchronizer, and the registers behind the gate are
 reset from it one edge later. A port therefore sees ready and ``out_valid``
-fall at a clock edge, two or three edges after ``rst_n`` falls, and never
-within a setup window (design review R7 and R18). A word that the port
-transfers in the edges between the fall of ``rst_n`` and the fall of ready
-is taken by logic that is not yet in reset, and the reset then discards it
-with everything else inside the exchange. The ready outputs stay low until
-every bank has finished its sweep. The sweep ends 258 cycles after the
-synchronized reset releases (two edges of the bank's local reset pipeline
-and 256 of sweep), and ``link_in_ready`` rises two edges after that and
-every ``clusterN_in_ready`` three.
+fall at a clock edge, at the second edge after ``rst_n`` falls at the link
+port and the third at the cluster ports, or one edge later after a
+metastable first synchronizer stage, and never within a setup window (design
+review R7 and R18). A word that the port transfers in the edges between the
+fall of ``rst_n`` and the fall of ready is taken by logic that is not yet in
+reset, and the reset then discards it with everything else inside the
+exchange. The ready outputs stay low until every bank has finished its
+sweep. The sweep ends 258 cycles after the synchronized reset releases (two
+edges of the bank's local reset pipeline and 256 of sweep), and
+``link_in_ready`` rises two edges after that and every ``clusterN_in_ready``
+three.
 
 A core reset clears the exchange's output credit counters to their reset
 counts, so the receivers on the other side of each output must start empty
@@ -455,10 +457,15 @@ and the chip-link layer's receive buffers and credit logic with it, and no
 credit is returned for a word that such a reset discards. A receiver that
 kept its words would return credits for them after the counters were
 cleared, and the exchange would then overrun it (design review R19).
-Descriptors must be loaded again after a core reset. APB accesses to core registers during a core reset complete at
-once with ``apb_pslverr``, and so do those in the few ``pclk`` cycles after
-it that the reset state takes to cross; the ID and APB status registers stay
-readable.
+Descriptors must be loaded again after a core reset. The core's reset state
+reaches the APB side through a ``clk`` edge and a two-stage synchronizer in
+``pclk``: it shows there from the third or fourth ``pclk`` edge after the
+core's synchronized reset asserts until the second or third after it
+releases. A core reset whose synchronized form lasts less than one ``pclk``
+cycle may not show at all. While it shows, an access to a core register
+completes at once with ``apb_pslverr`` (interface, *Registers*), and an
+access that the crossing holds when it begins to show ends with
+``apb_pslverr``; the ID and APB status registers stay readable.
 
 Each partition releases its logic through a short pipeline of its own from
 the top's synchronized reset (one stage in the router, two in each bank).
@@ -471,12 +478,22 @@ kept apart by synthesis.
 
 An APB reset alone leaves core traffic running and the core registers as
 they are. A command already latched by the core completes, and the first APB
-access after the reset waits until the crossing is idle (design review R6).
-The APB slave leaves reset two ``pclk`` edges after ``presetn`` rises, so an
-access whose setup phase falls in the first cycle after the release is taken
-from ``apb_psel`` alone and completes with one wait state. For two ``pclk``
-edges after ``presetn`` falls, the slave can still end an access that the
-reset cut, with ``apb_pready`` 1 and its read data.
+access after the reset waits until the crossing is idle (design review R6):
+after a loader command that the core had latched, until that command has
+completed. An access to any other register that the reset cut has left the
+crossing idle by the time the slave takes its next access, since ``presetn``
+is held low for four edges. The APB slave takes accesses from the third
+``pclk`` edge after ``presetn`` rises, or from the fourth when ``presetn``
+rises inside the setup window of an edge and the synchronizer's first stage
+goes metastable. An access whose setup phase ends before that edge is taken
+there from ``apb_psel`` alone, and it ends as many ``pclk`` cycles later
+than the bounds in the interface's *Registers* as its setup phase ended
+before that edge: two when the setup phase is the cycle in which ``presetn``
+rises and one when it is the cycle after, or one more after a metastable
+first stage. At an APB register such an access has that many wait states.
+For two ``pclk`` edges after ``presetn`` falls, or three after a metastable
+first stage, the slave can still end an access that the reset cut, with
+``apb_pready`` 1 and its read data.
 
 Clock domain crossing
 ---------------------
@@ -504,10 +521,23 @@ after the request rises, or the fourth after a metastable first stage, and
 when an APB reset clears a request one ``pclk`` cycle after it rose, the
 check before the next request reads busy as it was then; below that ratio
 the next access could take the old command's acknowledge (design review
-R6). Every signal that crosses is either a two-flop
-synchronizer (``nrx_sync``) or held stable while the synchronized control
-that qualifies it is asserted. The core's reset state is synchronized into
-``pclk`` for ``apb_pslverr`` and the APB status register.
+R6). A core register access other than ``CMD`` raises the request at the
+end of the first cycle of its access phase. The acknowledge then reaches the
+APB side's first synchronizer stage within five ``clk`` periods (the
+request's synchronizer, with a metastable first stage, and four core edges)
+and the two paths' delays, which the constraints hold to one ``clk`` period
+of the revision each, 0.98 ns at most. At the 10 ns ``pclk`` that sum fits
+in one ``pclk`` period when ``clk`` runs at least 6.5 times as fast as
+``pclk``, which gives the bound of the interface's *Registers* at the rated
+clocks, and in two at any ratio above four, which gives the bound at slower
+clocks. The acknowledge and busy of the access before it fall within three
+``clk`` periods and the same delays after its request falls, which at a
+ratio above four is before the next access checks them, so an access that
+follows another at once has the same bound. Every signal that crosses is
+either a two-flop synchronizer (``nrx_sync``) or held stable while the
+synchronized control that qualifies it is asserted. The core's reset state
+is synchronized into ``pclk`` for ``apb_pslverr`` and the APB status
+register.
 
 Test
 ----

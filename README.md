@@ -76,19 +76,6 @@ test.
 
 ## Release notes
 
-### Documents after 1.4
-
-The specification, the interface and the integration notes now state what
-the design of release 1.4 does at the ports in cases they left open or
-gave wrongly: when each ready output rises after a core reset (every
-`clusterN_in_ready` one edge after `link_in_ready`), the time of
-`step_done` and the pulses that a broken step barrier loses, the
-outcomes of loader races and how long a loader command can last, the APB
-slave's answers to read-only writes and `CMD` reads and around an APB
-reset, the minimum `presetn`, the clock ratio that the crossing needs
-(`clk` more than four times `pclk`), and how a chip that only reads a
-group declares it. No design file changed.
-
 ### 1.4
 
 The design of release 1.4 is that of commit 5f4d325, which signoff-5
