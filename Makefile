@@ -55,12 +55,12 @@ check-parts: mutants-top mutants-router mutants-bank landing-flow coverage bench
 
 # the bank through placement, held to its floorplan, scan and landing
 # checks, its chains shifted and its placed netlist proved equal to the RTL;
-# the top's RTL in four states and its SRAM clock edges in the workload;
-# the proof of the top's surviving mutant; each own check also on its bad
-# input
+# the top's RTL in four states, its SRAM clock edges in the workload and
+# its APB access bounds; the proof of the top's surviving mutant; each own
+# check also on its bad input
 landing-flow: bank-gate gate-check-faults tree-gate-fault floorplan-check equiv-bank-place \
     scan-shift-bank fourstate-check clock-edge-check check-faults-own clock-edge-fault tb-faults \
-    signoff-faults-own mutant-proof-top mutant-proof-top-fault
+    signoff-faults-own mutant-proof-top mutant-proof-top-fault crossing-check crossing-fault
 
 # The fault runs of the gate check write the bank's gate log and reports in
 # its layout folder, as the good run does, so they come after it.

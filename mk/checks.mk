@@ -1,7 +1,8 @@
 # the project's own simulation checks: a scan shift through every stitched
 # chain of the placed netlists, a four-state run of the top in which no
-# control output is unknown after reset, and the clock edges at every SRAM
-# pin of the top in the testbench's workload
+# control output is unknown after reset, the clock edges at every SRAM
+# pin of the top in the testbench's workload, and the APB access bounds at
+# clock ratios down to the crossing's least
 
 PYTHON ?= /usr/bin/python3
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
@@ -17,7 +18,7 @@ top_rtl := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("des
 # seconds since $$start, for the summary line of a run
 elapsed = $$(( $$(date +%s) - start ))
 
-.PHONY: scan-shift fourstate-check check-faults-own clock-edge-check clock-edge-fault
+.PHONY: scan-shift fourstate-check check-faults-own clock-edge-check clock-edge-fault crossing-check crossing-fault
 
 # scan shift
 
@@ -192,3 +193,61 @@ check-faults-own: $(FAULT_PATCH) $(RESET_FAULT_PATCH) tests/fourstate/xcheck_tb.
 	@grep -m 1 'nrx_bank.sv' $(FAULT_DIR)/reset/xcheck.log || \
 	  { echo "FAIL the run with $(RESET_FAULT_PATCH) did not stop at the bank's reset assertion"; tail -5 $(FAULT_DIR)/reset/xcheck.log; exit 1; }
 	@echo "reset assertion fails as it should with $(RESET_FAULT_PATCH)"
+
+# APB access bounds
+
+# The top alone with idle ports, at the grade's and the base's clk, near
+# the ratio below which an access can take one more cycle, and near the
+# least ratio. The bad inputs are a clk slower than the crossing allows, a
+# slave that takes an access one edge after psel rises, and one more stage
+# on the APB reset.
+CROSSING_DIR := $(CHECKS_DIR)/crossing
+CROSSING_PERIODS := 0.909 0.98 1.53 2.1 2.49
+CROSSING_FAULT_PERIOD := 3.5
+CROSSING_FAULT_PATCHES := tests/cases/apb_start_after_psel.patch tests/cases/apb_reset_extra_stage.patch
+crossing_fault_message_slow_clk := took [0-9]* cycles, bound
+crossing_fault_message_apb_start_after_psel := ID read [0-9a-f]* in 2 cycles
+crossing_fault_message_apb_reset_extra_stage := presetn rises: DATA_LO access took 8 cycles, bound 7
+
+# $(call crossing_run,FILE_LIST,PERIOD,LOG): one run, its summary printed;
+# exits as the run does
+crossing_run = start=$$(date +%s); \
+  $(call simulate,$(1),crossing_tb,,+period_ns=$(2)) > $(3) 2>&1; code=$$?; \
+  grep -E '^clk |^longest|^CROSSING' $(3); \
+  echo "clk $(2) ns: crossing run in $(elapsed) s, exit code $$code"; \
+  [ $$code -eq 0 ] && grep -q '^CROSSING PASS' $(3)
+
+# $(call crossing_expect_fail,FILE_LIST,PERIOD,LOG,WHAT,MESSAGE)
+crossing_expect_fail = if { $(call crossing_run,$(1),$(2),$(3)); } > $(3).summary 2>&1; then \
+    cat $(3).summary; echo "FAIL crossing check passed with $(4)"; exit 1; fi; \
+  grep -q '^CROSSING FAIL' $(3) && grep -q '$(5)' $(3) || \
+    { echo "FAIL crossing run with $(4) failed for another reason"; tail -5 $(3); exit 1; }; \
+  grep -m 2 '$(5)' $(3); \
+  echo "crossing check fails as it should with $(4)"
+
+$(CROSSING_DIR)/files.f: tests/crossing/crossing_tb.sv $(top_rtl) $(sram_models)
+	@mkdir -p $(@D)
+	@printf '%s\n' tests/crossing/crossing_tb.sv $(top_rtl) $(sram_models) $(clock_gate_model) > $@
+
+$(CROSSING_DIR)/passed: $(CROSSING_DIR)/files.f
+	@rm -f $@
+	@$(foreach period,$(CROSSING_PERIODS),{ $(call crossing_run,$<,$(period),$(@D)/run_$(period).log); } || \
+	  { grep -m 10 '^ERROR' $(@D)/run_$(period).log; \
+	    echo "FAIL crossing check at $(period) ns, see $(@D)/run_$(period).log"; exit 1; };)
+	@touch $@
+
+crossing-check: $(CROSSING_DIR)/passed
+
+crossing-fault: $(CROSSING_DIR)/files.f $(CROSSING_FAULT_PATCHES)
+	@rm -rf $(CROSSING_DIR)/fault
+	@mkdir -p $(CROSSING_DIR)/fault
+	@$(call crossing_expect_fail,$<,$(CROSSING_FAULT_PERIOD),$(CROSSING_DIR)/fault/slow_clk.log,clk at \
+	  $(CROSSING_FAULT_PERIOD) ns,$(crossing_fault_message_slow_clk))
+	@$(foreach patch,$(CROSSING_FAULT_PATCHES),mkdir -p $(CROSSING_DIR)/fault/$(basename $(notdir $(patch))) && \
+	  cp -r rtl $(CROSSING_DIR)/fault/$(basename $(notdir $(patch)))/ && \
+	  patch -s -p1 -d $(CROSSING_DIR)/fault/$(basename $(notdir $(patch))) < $(patch) && \
+	  printf '%s\n' tests/crossing/crossing_tb.sv \
+	    $(addprefix $(CROSSING_DIR)/fault/$(basename $(notdir $(patch)))/,$(top_rtl)) $(sram_models) $(clock_gate_model) \
+	    > $(CROSSING_DIR)/fault/$(basename $(notdir $(patch)))/files.f && \
+	  { $(call crossing_expect_fail,$(CROSSING_DIR)/fault/$(basename $(notdir $(patch)))/files.f,0.98,$(CROSSING_DIR)/fault/$(basename \
+	    $(notdir $(patch))).log,$(patch),$(crossing_fault_message_$(basename $(notdir $(patch))))); } || exit 1;)
