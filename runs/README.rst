@@ -171,3 +171,6 @@ Function runs:
    * - frozen-1
      - the bank's and the top's 1.06 GHz frozen checks on sign-off 1.6d, on layouts rebuilt from commit c874d1e; the grid check that stands in for them
      - both still stop with "frozen.start is the final layout itself", so both ``tool:`` rows stand; the grid check passes and finds both ECO layouts equal to their bases
+   * - crossing-1
+     - ``make crossing-check`` and ``make crossing-fault``: every APB access of the top timed at ``clk`` of 0.909 to 2.49 ns, and the testbench at six periods
+     - longest access 5 cycles at 0.909 to 1.53 ns and 6 at 2.1 and 2.49 ns, 1 or 2 more after an APB reset as the specification gives; fails on its three bad inputs; the testbench's ``apb_reset`` fails at 2.1 ns and slower, where a cut ``LOAD`` delays the next access past its own bound

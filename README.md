@@ -313,6 +313,18 @@ them (checks-2).
   1.3 or 1.4.
 - The typical SPEF of the hand-off is the flow's one extraction, since the
   kit has one RC rule set. Scan capture is not simulated; scan shift is.
+- The APB access bounds are simulated with no metastability and no delay
+  on the crossing's paths. The extra edge of a metastable first stage and
+  the margin of the 6.5 ratio rest on the derivation in the
+  specification's *Clock domain crossing* (crossing-1). The first access
+  after an APB reset that cut a loader command is not bounded.
+- The testbench, which the sign-off command's lock check holds equal to its
+  reference copy, allows six wait states on a core register access while
+  its comment says six cycles, and it runs at the rated clocks only;
+  `make crossing-check` holds the interface's bounds in its place. Run at
+  2.1 ns and slower, its `apb_reset` run fails: the first access after a
+  reset that cut a `LOAD` waits for the command, which the specification
+  allows, beyond the testbench's six wait states (crossing-1).
 
 ## Using the repository
 
@@ -324,7 +336,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. A level is signed off only when
 
 | Command | What it does |
 |---|---|
-| `make check` | the landing checks, and the project's test command: the reference model's tests, the bank through placement with its floorplan, scan and landing checks and the equivalence of its placed netlist, the four-state check, the clock edges at every SRAM pin in the workload, the proof of the loader's surviving mutant, each own check on its bad input, and the testbench, coverage and mutants at every level through `signoff`, and the early constraint checks of every level, side by side (`CHECK_JOBS`); its time on a clean clone is in signoff-5 |
+| `make check` | the landing checks, and the project's test command: the reference model's tests, the bank through placement with its floorplan, scan and landing checks and the equivalence of its placed netlist, the four-state check, the clock edges at every SRAM pin in the workload, the APB access bounds, the proof of the loader's surviving mutant, each own check on its bad input, and the testbench, coverage and mutants at every level through `signoff`, and the early constraint checks of every level, side by side (`CHECK_JOBS`); its time on a clean clone is in signoff-5 |
 | `make signoff` | the three revisions from a clean checkout: every level to GDS with the top's hold ECO, the 1.06 GHz timing ECO and the 1.10 GHz grade of every level, their views, the sign-off command on each (with `--release` where nothing is pending), then flat timing, the top's model against flat timing, utilization, SLVT share, channels, scan shift, the ECO's grid check, the four-state script and the SRAM clock edge check; steps go side by side (`SIGNOFF_JOBS`), and it ends with a summary of every step |
 | `make handoff` | the chip team's files of the three revisions in `build/handoff/` with a manifest (after `make signoff`) |
 | `make LEVEL-final`, `make top-eco`, `make LEVEL-views` | one level through its layout stages, the top's hold ECO, a level's views (LEF, Liberty at each corner, netlist, SPEF, SDC) in `build/LEVEL/views/` |
@@ -337,6 +349,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. A level is signed off only when
 | `make power-census CENSUS_BUILD=DIR CENSUS_OUT=DIR` | a signed-off build's TT power at every level and for the exchange, by part (SRAM clock and other pins, the SRAM figures that sign-off adds, clock tree, registers, other cells, leakage), in the sustained workload and with no traffic, checked against sign-off's own per-instance tables; the leakage of the three revisions |
 | `make flat-own-hold FLAT_SOURCE=DIR CENSUS_TABLES=DIR OUT=DIR` | each end's hold in flat timing against its level's own |
 | `make clock-edge-check`, `make clock-edge-fault` | every edge at every SRAM clock pin in the sustained workload against that port's accesses, and the same on a copy with the read gates held open, which must fail (both part of `make check`) |
+| `make crossing-check`, `make crossing-fault` | every APB access of the top timed against the interface's bounds at five `clk` periods from 0.909 to 2.49 ns, and the same with a `clk` below the crossing's ratio and two broken slaves, which must fail (both part of `make check`, crossing-1) |
 | `make tree-gate-fault` | the tree stage on a bank whose SRAM clock pins are on `clk` without gates, which must stop (part of `make check`) |
 | `make mutant-proof-top` | the proof that the loader's surviving mutant changes no output of the loader (part of `make check`) |
 | `make LEVEL-route-picture`, `make eco-top-picture`, `make fast-top-picture` | the routed layout pictures in `doc/images/` |
