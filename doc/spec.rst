@@ -477,23 +477,23 @@ the ports stay disabled until the sweep ends. Both synchronizers must be
 kept apart by synthesis.
 
 An APB reset alone leaves core traffic running and the core registers as
-they are. A command already latched by the core completes, and the first APB
-access after the reset waits until the crossing is idle (design review R6):
-after a loader command that the core had latched, until that command has
-completed. An access to any other register that the reset cut has left the
-crossing idle by the time the slave takes its next access, since ``presetn``
-is held low for four edges. The APB slave takes accesses from the third
-``pclk`` edge after ``presetn`` rises, or from the fourth when ``presetn``
-rises inside the setup window of an edge and the synchronizer's first stage
-goes metastable. An access whose setup phase ends before that edge is taken
-there from ``apb_psel`` alone, and it ends as many ``pclk`` cycles later
-than the bounds in the interface's *Registers* as its setup phase ended
-before that edge: two when the setup phase is the cycle in which ``presetn``
-rises and one when it is the cycle after, or one more after a metastable
-first stage. At an APB register such an access has that many wait states.
-For two ``pclk`` edges after ``presetn`` falls, or three after a metastable
-first stage, the slave can still end an access that the reset cut, with
-``apb_pready`` 1 and its read data.
+they are. A command already latched by the core completes, and the first
+access to a core register after the reset waits until the crossing is idle
+(design review R6): after a loader command that the core had latched, until
+that command has completed. An access to any other register that the reset
+cut has left the crossing idle by the time the slave takes its next access,
+since ``presetn`` is held low for four edges. The APB slave takes accesses
+from the third ``pclk`` edge after ``presetn`` rises, or from the fourth
+when ``presetn`` rises inside the setup window of an edge and the
+synchronizer's first stage goes metastable. An access whose setup phase ends
+before that edge is taken there from ``apb_psel`` alone, and it ends as many
+``pclk`` cycles later than the bounds in the interface's *Registers* as its
+setup phase ended before that edge: two when the setup phase is the cycle in
+which ``presetn`` rises and one when it is the cycle after, or one more
+after a metastable first stage. At an APB register such an access has that
+many wait states. For two ``pclk`` edges after ``presetn`` falls, or three
+after a metastable first stage, the slave can still end an access that the
+reset cut, with ``apb_pready`` 1 and its read data.
 
 Clock domain crossing
 ---------------------
