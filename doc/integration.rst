@@ -192,11 +192,15 @@ Ready outputs rise      ``link_in_ready`` two edges after the sweep ends,
 
 A word that a port transfers between the fall of ``rst_n`` and the fall of
 ready is discarded with everything else. After a core reset the descriptors
-must be loaded again, and ``CORE_STATUS`` bit 0 reads 1 once every bank
-has swept. While the core's reset shows on the APB side, an APB access to a
-core register completes at once with ``apb_pslverr``, and ``APB_STATUS``
-bit 0 tells software that the core is in reset (*Pyroxene-NRX
-specification*, *Reset*).
+must be loaded again, and ``CORE_STATUS`` bit 0 reads 1 once every bank has
+swept. While the core's reset shows on the APB side, an APB access to a core
+register completes at once with ``apb_pslverr``, and ``APB_STATUS`` bit 0
+tells software that the core is in reset (*Pyroxene-NRX specification*,
+*Reset*, which also gives how long the reset shows when it meets an access
+held in the crossing). Hold ``rst_n`` low for at least four ``pclk`` cycles
+wherever software takes an access that ends with ``apb_pslverr`` to have had
+no effect: after a shorter core reset, the command of such an access can
+still be executed (same section).
 
 An APB reset alone leaves core traffic and the core registers as they are. A
 loader command already taken by the core completes. When the APB slave takes

@@ -178,17 +178,20 @@ Registers
 
 The APB slave has no wait states for the two APB registers and waits for the
 crossing on every other address. Every access completes with ``apb_pready``
-1 for one cycle. Core registers are accessed through the crossing: an
-access to one other than ``CMD`` ends at most five ``pclk`` cycles into its
-access phase (four wait states) while ``clk`` runs at least 6.5 times as
-fast as ``pclk``, as the rated clocks do, and at most six (five wait states)
-at any slower ``clk`` that the crossing allows (specification, *Clock domain
+1 for one cycle. Core registers are accessed through the crossing: an access
+to one other than ``CMD`` ends at most five ``pclk`` cycles into its access
+phase (four wait states) while ``clk`` runs at least 6.5 times as fast as
+``pclk``, as the rated clocks do, and at most six (five wait states) at any
+slower ``clk`` that the crossing allows (specification, *Clock domain
 crossing*). The first access after an APB reset can end later than these
 bounds, and one to an APB register can then have wait states (specification,
 *Reset*). A loader operation waits while its lane is held, so a command can
 last as long as an output's credits are held. An access to a core register
 while the core's reset shows on the APB side completes at once with
-``apb_pslverr`` 1 and no effect (specification, *Reset*). An access to an
+``apb_pslverr`` 1 and no effect (specification, *Reset*). One that the
+crossing holds when the core's reset begins to show ends with
+``apb_pslverr`` 1, and after a core reset shorter than three ``pclk`` cycles
+its command can still be executed (specification, *Reset*). An access to an
 address that is not listed completes with ``apb_pslverr`` 1 and reads 0.
 Fields not listed read 0 and ignore writes. A write to a read-only register
 completes without ``apb_pslverr`` and has no effect, and a read of ``CMD``

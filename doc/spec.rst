@@ -461,11 +461,52 @@ Descriptors must be loaded again after a core reset. The core's reset state
 reaches the APB side through a ``clk`` edge and a two-stage synchronizer in
 ``pclk``: it shows there from the third or fourth ``pclk`` edge after the
 core's synchronized reset asserts until the second or third after it
-releases. A core reset whose synchronized form lasts less than one ``pclk``
-cycle may not show at all. While it shows, an access to a core register
-completes at once with ``apb_pslverr`` (interface, *Registers*), and an
-access that the crossing holds when it begins to show ends with
-``apb_pslverr``; the ID and APB status registers stay readable.
+releases. The later edge comes when the synchronizer's first stage takes the
+changed state one edge late, because the state changes after the earlier
+edge or within its setup window and the stage goes metastable; the edge
+after that comes a ``pclk`` period later, when the state has long settled,
+so a metastable stage adds no further edge. The reset can show for longer
+when it meets a core register access that the crossing holds. If the
+access's request reaches the core's synchronizer before the last ``clk``
+edge ahead of the release edge, the core reports itself in reset until it
+has seen that request low (*Clock domain crossing*), and the APB side lowers
+the request only when the access ends. The reset then shows until the second
+or third ``pclk`` edge after it releases or until the first ``pclk`` edge
+after that access ends, whichever is later. The APB side lowers the request
+at the edge before the access ends; the core sees it low within three
+``clk`` periods, a metastable first stage included, and a path delay, and
+clears its flag at the next edge, which reaches the APB side's first stage
+within a path delay. Those four ``clk`` periods and two path delays of at
+most 0.98 ns fit in one ``pclk`` period when ``clk`` runs at least 6.5 times
+as fast as ``pclk``, so the first stage takes the flag at the edge at which
+the access ends, and in two at any ratio above four, so at a slower ``clk``
+the reset can show until the second edge after the access ends. A core reset
+whose synchronized form lasts less than one ``pclk`` cycle may not show at
+all, unless it meets in this way an access whose acknowledge has not yet
+reached the APB side, which can then end only when the reset shows. While
+the reset shows, an access to a core register completes at once with
+``apb_pslverr`` (interface, *Registers*), so one whose setup phase follows
+the held access at once is refused, and an access that the crossing holds
+when it begins to show ends with ``apb_pslverr``; the ID and APB status
+registers stay readable.
+
+A request that reaches the core's synchronizer later than that, in the last
+``clk`` period before the release or after the release, is taken after the
+reset as a new command and executed. If the reset shows on the APB side
+before that access's acknowledge comes back, the access still ends with
+``apb_pslverr``, although its command has taken effect. This needs a core
+reset whose synchronized form lasts less than three ``pclk`` cycles. The
+slave raises no request from the edge at which the reset first shows on the
+APB side. When that is the fourth ``pclk`` edge after the core's
+synchronized reset asserts, the first came at most one ``clk`` period and a
+path delay after the assertion, so the third comes at most two ``pclk``
+periods later. A request raised at the third reaches the core's
+synchronizer within a path delay, and the release must come less than one
+``clk`` period after that: at most two ``pclk`` periods, two ``clk``
+periods and two path delays after the assertion, about 27 ns at the least
+ratio. When ``rst_n`` is held low for at least four ``pclk`` cycles, no
+command of an access that ends with ``apb_pslverr`` is executed after the
+reset.
 
 Each partition releases its logic through a short pipeline of its own from
 the top's synchronized reset (one stage in the router, two in each bank).
@@ -513,8 +554,10 @@ before it raises the acknowledge, the next request would see the acknowledge
 low, rise, and take the old command's acknowledge. With busy, an
 acknowledge that belongs to a command from before an APB reset can never
 complete a later access. After its own reset the core side reports itself in
-reset until it has seen the request low, and the APB side ends an access
-that is waiting then with ``apb_pslverr``. The crossing needs ``clk`` to run
+reset until it has seen the request low, so that a request left high from
+before the reset is never taken as a command; how long the reset then shows
+on the APB side, and which request is taken after it, is stated in *Reset*.
+The crossing needs ``clk`` to run
 more than four times as fast as ``pclk`` in function mode (10.2 to 11.0
 times at the rated clocks). The core sets busy at the third ``clk`` edge
 after the request rises, or the fourth after a metastable first stage, and
