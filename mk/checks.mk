@@ -198,22 +198,26 @@ check-faults-own: $(FAULT_PATCH) $(RESET_FAULT_PATCH) tests/fourstate/xcheck_tb.
 
 # The top alone with idle ports, at the grade's and the base's clk, near
 # the ratio below which an access can take one more cycle, and near the
-# least ratio. The bad inputs are a clk slower than the crossing allows, a
-# slave that takes an access one edge after psel rises, and one more stage
-# on the APB reset.
+# least ratio, with a core reset that meets a write held in the crossing.
+# The bad inputs are a clk slower than the crossing allows, a slave that
+# takes an access one edge after psel rises, one more stage on the APB
+# reset, and a core side that clears its reset flag without seeing the
+# request low.
 CROSSING_DIR := $(CHECKS_DIR)/crossing
 CROSSING_PERIODS := 0.909 0.98 1.53 2.1 2.49
 CROSSING_FAULT_PERIOD := 3.5
-CROSSING_FAULT_PATCHES := tests/cases/apb_start_after_psel.patch tests/cases/apb_reset_extra_stage.patch
+CROSSING_FAULT_PATCHES := tests/cases/apb_start_after_psel.patch tests/cases/apb_reset_extra_stage.patch \
+  tests/cases/cdc_reset_flag_ignores_request.patch
 crossing_fault_message_slow_clk := took [0-9]* cycles, bound
 crossing_fault_message_apb_start_after_psel := ID read [0-9a-f]* in 2 cycles
 crossing_fault_message_apb_reset_extra_stage := presetn rises: DATA_LO access took 8 cycles, bound 7
+crossing_fault_message_cdc_reset_flag_ignores_request := APB_STATUS read 0 at edge 1 after the write ended.*the reset still shows
 
 # $(call crossing_run,FILE_LIST,PERIOD,LOG): one run, its summary printed;
 # exits as the run does
 crossing_run = start=$$(date +%s); \
   $(call simulate,$(1),crossing_tb,,+period_ns=$(2)) > $(3) 2>&1; code=$$?; \
-  grep -E '^clk |^longest|^CROSSING' $(3); \
+  grep -E '^clk |^longest|^held|^CROSSING' $(3); \
   echo "clk $(2) ns: crossing run in $(elapsed) s, exit code $$code"; \
   [ $$code -eq 0 ] && grep -q '^CROSSING PASS' $(3)
 

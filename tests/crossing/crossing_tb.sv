@@ -243,6 +243,112 @@ module crossing_tb;
       shadow = '0;
   endtask
 
+
+  // pclk edges so far, to count the edges between events
+  int pclk_edges = 0;
+  always @(posedge pclk) pclk_edges++;
+
+  localparam logic [11:0] REG_APB_STATUS = 12'h004;
+  localparam real SHORT_RESET_NS = 2.5 * PCLK_NS;
+
+  int held_window_seen = 0;
+  int held_second_edge = 0;
+  int held_second_edge_set = 0;
+  int effect_after_pslverr = 0;
+  real effect_longest_ns = 0.0;
+  real effect_shortest_ns = 1.0e9;
+
+  // A write of DATA_LO raises its request at the end of the first cycle of
+  // its access phase. rst_n falls u ns before that edge and is held for
+  // hold clk edges, so the core's synchronized reset lasts hold clk
+  // periods. A read of APB_STATUS then starts gap cycles after the write
+  // ends, and DATA_LO is read once the reset has swept: the reset cleared
+  // it, so it holds the written word only if the write took effect after
+  // the reset.
+  task automatic held_access_reset(real u, int hold, int gap);
+    int cycles;
+    logic [31:0] rdata;
+    logic [31:0] wdata;
+    logic [31:0] status;
+    bit slverr;
+    bit status_slverr;
+    bit request_first;
+    int late_end;
+    int n_assert;
+    int n_release;
+    int n_end;
+    int x;
+    realtime t_request;
+    realtime t_assert;
+    realtime t_release;
+    string kind;
+    wdata = $urandom | 32'h1;
+    fork
+      begin
+        idle(5);
+        access(REG_DATA_LO, 1'b1, wdata, cycles, rdata, slverr);
+        n_end = pclk_edges;
+        if (gap > 0)
+          idle(gap);
+        x = pclk_edges + 1;
+        access(REG_APB_STATUS, 1'b0, '0, cycles, status, status_slverr);
+      end
+      begin
+        // the access starts just after the fifth edge from here; its setup
+        // phase ends at the sixth and the request rises at the seventh
+        t_request = $realtime - 0.1 + 7 * PCLK_NS;
+        #(t_request - $realtime - u);
+        rst_n = 1'b0;
+        repeat (2) @(posedge clk);
+        n_assert = pclk_edges;
+        t_assert = $realtime;
+        repeat (hold - 2) @(posedge clk);
+        #(period_ns / 3.0);
+        rst_n = 1'b1;
+        repeat (2) @(posedge clk);
+        n_release = pclk_edges;
+        t_release = $realtime;
+      end
+    join
+    idle(3);
+    // The request reaches the core's synchronizer at once in this
+    // simulation. The core holds its reset flag for it when its first stage
+    // takes it at an edge before the release edge.
+    request_first = t_request < t_release - period_ns;
+    late_end = bound_cycles() == 5 ? 1 : 2;
+    kind = $sformatf("core reset of %0d clk edges %0.2f ns before a held write's request, status read %0d cycles after",
+                     hold, u, gap);
+    if (x >= n_assert + 4 && (x <= n_release + 2 || request_first && x <= n_end + 1) && status[0] !== 1'b1)
+      fail($sformatf("%s: APB_STATUS read %0d at edge %0d after the write ended, %0d after the release; the reset still shows",
+                     kind, status[0], x - n_end, x - n_release));
+    if ((x <= n_assert + 2 || x >= n_release + 4 && (!request_first || x >= n_end + late_end + 1)) && status[0] !== 1'b0)
+      fail($sformatf("%s: APB_STATUS read %0d at edge %0d after the write ended, %0d after the release; the reset no longer shows",
+                     kind, status[0], x - n_end, x - n_release));
+    if (request_first && x == n_end + 1 && n_end + 1 > n_release + 2)
+      held_window_seen++;
+    if (request_first && x == n_end + 2 && x >= n_release + 4) begin
+      held_second_edge++;
+      if (status[0] === 1'b1)
+        held_second_edge_set++;
+    end
+    idle(40);
+    access(REG_DATA_LO, 1'b0, '0, cycles, rdata, status_slverr);
+    if (status_slverr || rdata !== 32'h0 && rdata !== wdata)
+      fail($sformatf("%s: DATA_LO read %08h (pslverr %0b) after the reset", kind, rdata, status_slverr));
+    else if (slverr && rdata === wdata) begin
+      effect_after_pslverr++;
+      if (t_release - t_assert > effect_longest_ns)
+        effect_longest_ns = t_release - t_assert;
+      if (t_release - t_assert < effect_shortest_ns)
+        effect_shortest_ns = t_release - t_assert;
+      if (request_first || t_release - t_assert >= SHORT_RESET_NS)
+        fail($sformatf("%s: the write ended with pslverr and took effect after a reset of %0.2f ns", kind,
+                       t_release - t_assert));
+    end
+    idle(3);
+    shadow = '0;
+  endtask
+
   initial begin
     int cycles;
     logic [31:0] rdata;
@@ -306,6 +412,24 @@ module crossing_tb;
         idle(40 + j);
       end
     end
+
+    // a core reset that meets a write held in the crossing
+    begin
+      int holds[7] = '{4, 6, 8, 12, 16, 20, 24};
+      foreach (holds[h])
+        for (int k = 0; k < 30; k++)
+          held_access_reset(-5.0 + k * 1.3 + h * 0.37, holds[h], k % 3);
+    end
+    if (held_window_seen == 0)
+      fail("no status read fell in the window that a held write adds");
+    $display("held write: %0d status reads in the window that it adds", held_window_seen);
+    $display("held write: %0d of %0d status reads at the second edge after it ended read 1", held_second_edge_set,
+             held_second_edge);
+    if (effect_after_pslverr > 0)
+      $display("held write: %0d ended with pslverr and took effect, synchronized reset %0.2f to %0.2f ns",
+               effect_after_pslverr, effect_shortest_ns, effect_longest_ns);
+    else
+      $display("held write: none ended with pslverr and took effect");
 
     foreach (longest[kind])
       $display("longest %s: %0d cycles", kind, longest[kind]);
