@@ -174,3 +174,6 @@ Function runs:
    * - crossing-1
      - ``make crossing-check`` and ``make crossing-fault``: every APB access of the top timed at ``clk`` of 0.909 to 2.49 ns, and the testbench at six periods
      - longest access 5 cycles at 0.909 to 1.53 ns and 6 at 2.1 and 2.49 ns, 1 or 2 more after an APB reset as the specification gives; fails on its three bad inputs; the testbench's ``apb_reset`` fails at 2.1 ns and slower, where a cut ``LOAD`` delays the next access past its own bound
+   * - crossing-2
+     - ``make crossing-check`` and ``make crossing-fault`` with a core reset of 4 to 24 ``clk`` edges meeting a write held in the crossing, at ``clk`` of 0.909 to 2.49 ns
+     - ``APB_STATUS`` reads 1 until the first ``pclk`` edge after a held write ends and 0 at the second in every run (21 to 34 reads in the added edge per ``clk``); 23 to 34 writes per ``clk`` end with ``apb_pslverr`` and take effect, after synchronized resets of 3.64 to 19.92 ns; fails on the core side that clears its flag at the release

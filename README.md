@@ -316,8 +316,20 @@ them (checks-2).
 - The APB access bounds are simulated with no metastability and no delay
   on the crossing's paths. The extra edge of a metastable first stage and
   the margin of the 6.5 ratio rest on the derivation in the
-  specification's *Clock domain crossing* (crossing-1). The first access
-  after an APB reset that cut a loader command is not bounded.
+  specification's *Clock domain crossing* (crossing-1). So does the second
+  `pclk` edge after a held access ends, to which the core's reset can show
+  at a `clk` slower than 6.5 times `pclk`, and the 27 ns bound on a core
+  reset that lets a command run after its access ends with `apb_pslverr`
+  (specification, *Reset*; crossing-2). The first access after an APB
+  reset that cut a loader command is not bounded.
+- A core reset whose synchronized form lasts less than three `pclk` cycles
+  can let a core register access end with `apb_pslverr` although its
+  command is executed after the reset: a request that reaches the core in
+  the last `clk` period before the release, or after it, is taken as a new
+  command, while the reset still shows on the APB side. `make
+  crossing-check` sees it with resets of 3.6 to 19.9 ns (crossing-2). The
+  specification states it and the integration notes ask for `rst_n` low
+  for at least four `pclk` cycles; the design is unchanged.
 - The testbench, which the sign-off command's lock check holds equal to its
   reference copy, allows six wait states on a core register access while
   its comment says six cycles, and it runs at the rated clocks only;
@@ -349,7 +361,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. A level is signed off only when
 | `make power-census CENSUS_BUILD=DIR CENSUS_OUT=DIR` | a signed-off build's TT power at every level and for the exchange, by part (SRAM clock and other pins, the SRAM figures that sign-off adds, clock tree, registers, other cells, leakage), in the sustained workload and with no traffic, checked against sign-off's own per-instance tables; the leakage of the three revisions |
 | `make flat-own-hold FLAT_SOURCE=DIR CENSUS_TABLES=DIR OUT=DIR` | each end's hold in flat timing against its level's own |
 | `make clock-edge-check`, `make clock-edge-fault` | every edge at every SRAM clock pin in the sustained workload against that port's accesses, and the same on a copy with the read gates held open, which must fail (both part of `make check`) |
-| `make crossing-check`, `make crossing-fault` | every APB access of the top timed against the interface's bounds at five `clk` periods from 0.909 to 2.49 ns, and the same with a `clk` below the crossing's ratio and two broken slaves, which must fail (both part of `make check`, crossing-1) |
+| `make crossing-check`, `make crossing-fault` | every APB access of the top timed against the interface's bounds at five `clk` periods from 0.909 to 2.49 ns, and the core's reset state on the APB side, also when a short core reset meets a write held in the crossing; the same with a `clk` below the crossing's ratio, two broken slaves and a core side that ignores the held request, which must fail (both part of `make check`, crossing-1, crossing-2) |
 | `make tree-gate-fault` | the tree stage on a bank whose SRAM clock pins are on `clk` without gates, which must stop (part of `make check`) |
 | `make mutant-proof-top` | the proof that the loader's surviving mutant changes no output of the loader (part of `make check`) |
 | `make LEVEL-route-picture`, `make eco-top-picture`, `make fast-top-picture` | the routed layout pictures in `doc/images/` |
