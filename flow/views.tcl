@@ -72,6 +72,9 @@ if {$corner eq "slow"} {
   # obstruction (some 7,000 markers on the router's north and south edges).
   # They are clipped to the outline, so a wire reaches the pin from outside,
   # and the router keeps its spacing from the obstruction's edge as from metal.
+  # The metal that the layout draws past the outline (the supply rails on the
+  # outline's rows, and the via stacks and straps on them) is added to the
+  # obstructions afterwards from the GDS, by scripts/abstract_overhang.py.
   set die [[ord::get_db_block] getDieArea]
   set width [expr {double([$die dx]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
   set height [expr {double([$die dy]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]

@@ -73,7 +73,7 @@ build/$(1)/$(4)/final.odb: $(2)/final.odb
 build/$(1)/$(4)/final.def build/$(1)/$(4)/final.v build/$(1)/$(4)/final.gds build/$(1)/$(4)/final.spef: \
     build/$(1)/$(4)/final.odb ;
 
-build/$(1)/$(4)/views/views.hash: $(3) flow/views.tcl constraints/$(1).sdc
+build/$(1)/$(4)/views/views.hash: $(3) flow/views.tcl scripts/abstract_overhang.py constraints/$(1).sdc
 	$$(hash_stamp)
 
 build/$(1)/$(4)/views/stamp: build/$(1)/$(4)/views/views.hash build/$(1)/$(4)/final.odb
@@ -86,6 +86,7 @@ build/$(1)/$(4)/views/stamp: build/$(1)/$(4)/views/views.hash build/$(1)/$(4)/fi
 	    FLOW_BLOCK_LEFS="$(foreach block,$($(1)_BLOCKS),build/$(block)/$(4)/views/$($(block)_TOP).lef)" \
 	    $$(PNR) -exit flow/views.tcl > $$(@D)/views_$$$$corner.log 2>&1 || { tail -20 $$(@D)/views_$$$$corner.log; exit 1; }; \
 	done
+	$(PYTHON) scripts/abstract_overhang.py --gds build/$(1)/$(4)/final.gds --top $($(1)_TOP) --lef $$(@D)/$($(1)_TOP).lef
 	@touch $$@
 
 eco-grid-$(1)$(if $(filter eco909,$(4)),-fast): build/$(1)/$(4)/final.def scripts/check_grid_frozen.py

@@ -257,7 +257,7 @@ tree-gate-fault: build/bank/layout/place.odb
 define layout_views
 $(1)_SIGNED ?= $$($(1)_LAYOUT)
 
-build/$(1)/views/views.hash: $$($(1)_SIGNED)/final.hash flow/views.tcl $$($(1)_SDC)
+build/$(1)/views/views.hash: $$($(1)_SIGNED)/final.hash flow/views.tcl scripts/abstract_overhang.py $$($(1)_SDC)
 	$$(hash_stamp)
 
 build/$(1)/views/stamp: build/$(1)/views/views.hash $$($(1)_SIGNED)/final.odb
@@ -268,6 +268,7 @@ build/$(1)/views/stamp: build/$(1)/views/views.hash $$($(1)_SIGNED)/final.odb
 	    FLOW_BLOCK_LEFS="$(foreach block,$($(1)_BLOCKS),build/$(block)/views/$($(block)_TOP).lef)" \
 	    $$(PNR) -exit flow/views.tcl > $$(@D)/views_$$$$corner.log 2>&1 || { tail -20 $$(@D)/views_$$$$corner.log; exit 1; }; \
 	done
+	$(PYTHON) scripts/abstract_overhang.py --gds $$($(1)_SIGNED)/final.gds --top $($(1)_TOP) --lef $$(@D)/$($(1)_TOP).lef
 	@touch $$@
 
 .PHONY: $(1)-views
