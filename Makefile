@@ -27,6 +27,7 @@ all: check
 -include mk/tb_faults.mk
 -include mk/mutants.mk
 -include mk/census.mk
+-include mk/metal_gaps.mk
 
 # $(call logged,NAME,COMMAND): the command's output goes to its own log, and
 # one line with its verdict and time to make's output
@@ -60,7 +61,7 @@ check-parts: mutants-top mutants-router mutants-bank landing-flow coverage bench
 # check also on its bad input
 landing-flow: bank-gate gate-check-faults tree-gate-fault floorplan-check equiv-bank-place \
     scan-shift-bank fourstate-check clock-edge-check check-faults-own clock-edge-fault tb-faults \
-    signoff-faults-own mutant-proof-top mutant-proof-top-fault crossing-check crossing-fault
+    signoff-faults-own mutant-proof-top mutant-proof-top-fault crossing-check crossing-fault metal-gaps-fault
 
 # The fault runs of the gate check write the bank's gate log and reports in
 # its layout folder, as the good run does, so they come after it.

@@ -52,9 +52,10 @@ release_flag = $(if $(shell grep -s '^$(1):' signoff/pending),,--release)
 
 SIGNOFF_ORDER := $(foreach rev,base eco fast,layout-$(rev)-bank layout-$(rev)-router layout-$(rev)-top \
   signoff-$(rev)-bank signoff-$(rev)-router signoff-$(rev)-top flat-$(rev) model-flat-$(rev) utilization-$(rev) slvt-share-$(rev) \
-  channels-$(rev) scan-shift-$(rev)-bank scan-shift-$(rev)-router scan-shift-$(rev)-top) \
+  channels-$(rev) scan-shift-$(rev)-bank scan-shift-$(rev)-router scan-shift-$(rev)-top \
+  metal-gaps-$(rev)-bank metal-gaps-$(rev)-router metal-gaps-$(rev)-top) \
   grid-frozen-bank grid-frozen-router grid-frozen-top grid-frozen-bank-fast grid-frozen-router-fast grid-frozen-top-fast \
-  eco-faults fourstate clock-edges
+  eco-faults metal-gaps-fault fourstate clock-edges
 
 .PHONY: signoff signoff-steps signoff-flat signoff-utilization signoff-vt-share signoff-channels signoff-faults-own
 
@@ -117,6 +118,8 @@ step-scan-shift-$(1)-bank step-scan-shift-$(1)-router: step-scan-shift-$(1)-%: s
 	@$$(call step,scan-shift-$(1)-$$*,$(MAKE) --no-print-directory scan-shift-$$* SCAN_STAGE=$$(call $(1)_scan_stage))
 step-scan-shift-$(1)-top: step-layout-$(1)-top
 	@$$(call step,scan-shift-$(1)-top,$(MAKE) --no-print-directory scan-shift-top SCAN_STAGE=$$(call $(1)_scan_stage))
+step-metal-gaps-$(1)-bank step-metal-gaps-$(1)-router step-metal-gaps-$(1)-top: step-metal-gaps-$(1)-%: step-layout-$(1)-%
+	@$$(call step,metal-gaps-$(1)-$$*,$(MAKE) --no-print-directory metal-gaps-$(1)-$$*)
 endef
 base_scan_stage := final
 eco_scan_stage := eco943
@@ -133,6 +136,9 @@ step-grid-frozen-bank-fast step-grid-frozen-router-fast step-grid-frozen-top-fas
 # the round exceeds
 step-eco-faults: step-layout-eco-top
 	@$(call step,eco-faults,$(MAKE) --no-print-directory eco-grid-fault eco-cap-fault)
+# the metal gap check on its bad and good drawings
+step-metal-gaps-fault:
+	@$(call step,metal-gaps-fault,$(MAKE) --no-print-directory metal-gaps-fault)
 step-fourstate:
 	@$(call step,fourstate,$(MAKE) --no-print-directory fourstate-check)
 step-clock-edges:
