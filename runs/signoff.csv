@@ -137,20 +137,20 @@ top,bench_latency_cycles,15
 top,bench_random_lane_rate,5.478
 top,bench_steady_end_ns,23325
 top,bench_steady_start_ns,13352.5
-top,cell_area_um2,1454.47
+top,cell_area_um2,1445.83
 top,core_area_um2,75813.7
 top,die_area_um2,75813.7
 top,excepted_endpoints,5627
 top,exceptions,15
-top,hold_slack_ns,0.011565
+top,hold_slack_ns,0.011125
 top,max_delays_ns,15.98
 top,multicycles,3
 top,period_ns,0.98
 top,power_mw,176.574
-top,setup_slack_ns,0.047771
+top,setup_slack_ns,0.07678
 top,synth_cells,4586
 top,timed_endpoints,12069
-top,wire_length_um,219536
+top,wire_length_um,218433
 top_eco,bench_contributions_per_cycle,8
 top_eco,bench_keeper_rate,0.515
 top_eco,bench_keeper_spread_rate,0.601
@@ -160,20 +160,20 @@ top_eco,bench_latency_cycles,15
 top_eco,bench_random_lane_rate,5.478
 top_eco,bench_steady_end_ns,23325
 top_eco,bench_steady_start_ns,13352.5
-top_eco,cell_area_um2,1454.47
+top_eco,cell_area_um2,1445.83
 top_eco,core_area_um2,75813.7
 top_eco,die_area_um2,75813.7
 top_eco,excepted_endpoints,5627
 top_eco,exceptions,15
-top_eco,hold_slack_ns,0.011565
+top_eco,hold_slack_ns,0.011125
 top_eco,max_delays_ns,15.943
 top_eco,multicycles,3
 top_eco,period_ns,0.943
 top_eco,power_mw,180.454
-top_eco,setup_slack_ns,0.028771
+top_eco,setup_slack_ns,0.051806
 top_eco,synth_cells,4586
 top_eco,timed_endpoints,12069
-top_eco,wire_length_um,219536
+top_eco,wire_length_um,218433
 top_fast,bench_contributions_per_cycle,8
 top_fast,bench_keeper_rate,0.515
 top_fast,bench_keeper_spread_rate,0.601
@@ -183,17 +183,17 @@ top_fast,bench_latency_cycles,15
 top_fast,bench_random_lane_rate,5.478
 top_fast,bench_steady_end_ns,23325
 top_fast,bench_steady_start_ns,13352.5
-top_fast,cell_area_um2,1462.74
+top_fast,cell_area_um2,1454.15
 top_fast,core_area_um2,75813.7
 top_fast,die_area_um2,75813.7
 top_fast,excepted_endpoints,5627
 top_fast,exceptions,15
-top_fast,hold_slack_ns,0.011565
+top_fast,hold_slack_ns,0.011376
 top_fast,max_delays_ns,15.909
 top_fast,multicycles,3
 top_fast,period_ns,0.909
 top_fast,power_mw,183.316
-top_fast,setup_slack_ns,0.015944
+top_fast,setup_slack_ns,0.030362
 top_fast,synth_cells,4586
 top_fast,timed_endpoints,12069
-top_fast,wire_length_um,219629
+top_fast,wire_length_um,218581
