@@ -177,3 +177,9 @@ Function runs:
    * - crossing-2
      - ``make crossing-check`` and ``make crossing-fault`` with a core reset of 4 to 24 ``clk`` edges meeting a write held in the crossing, at ``clk`` of 0.909 to 2.49 ns
      - ``APB_STATUS`` reads 1 until the first ``pclk`` edge after a held write ends and 0 at the second in every run (21 to 34 reads in the added edge per ``clk``); 23 to 34 writes per ``clk`` end with ``apb_pslverr`` and take effect, after synchronized resets of 3.64 to 19.92 ns; fails on the core side that clears its flag at the release
+   * - gaps-1
+     - every metal gap of every level's final GDS against the layer's least spacing (``scripts/metal_gaps.py``), on the layouts of 70b0c50 and again after the partitions' abstracts gained the metal drawn past their outlines and the tops were routed again
+     - before: two M3 gaps of 14.0 nm in each top, at (139.401, 197.664) and (198.801, 25.896) um, wire end caps against the router's VSS via pads, which reach 17 nm past its outline; none in the partitions; after: none at any level; flow top +79.1 / +12.5 ps at 0.980 ns (+51.0 / +11.9 before); fails on its drawn bad layout
+   * - signoff-6
+     - ``make signoff`` from a clean checkout of 55870fa, three revisions, with the tops' rows of ``runs/signoff.csv`` recorded first (8cb5a9c)
+     - the same verdicts as signoff-5: every level SIGNOFF PASS with ``--release`` but the bank's and the top's 1.06 GHz revisions, OPEN on their frozen ``tool:`` rows (and the top's levels check); 57 of 61 steps pass in 11,254 s, the router's utilization fails in the base and the 1.06 GHz revision; top +76.8 / +11.1, +51.8 / +11.1, +30.4 / +11.4 ps; every metal gap step passes; no hand-off built
