@@ -269,6 +269,9 @@ Edge pins only, 0.980 ns     3.47%        3.75%        top-grid-1
 Release 1.3, bumps, 0.980    0.93%        0.97%        signoff-4
 Release 1.3, bumps, 0.943    0.95%        0.99%        signoff-4
 Release 1.4 grade, 0.909     0.97%        1.00%        signoff-5
+Since 1.4, bumps, 0.980      0.93%        0.97%        signoff-6
+Since 1.4, bumps, 0.943      0.95%        0.99%        signoff-6
+Since 1.4 grade, 0.909       0.97%        1.00%        signoff-6
 ===========================  ===========  ===========  ==============
 
 The first three rows are from before release 1.3, whose SRAM clocks are
@@ -367,9 +370,19 @@ signed-off layout, the constraints and a Liberty view for each of the slow,
 typical and fast corners (``flow/views.tcl``). The top's GDS,
 ``build/top/eco/final.gds``, holds the partitions' layouts.
 
-- The abstract's obstructions are clipped to the outline. Bloated past it,
-  they shut in every edge pin, and the top's detailed routing shorted each
-  wire into a pin (top-route-1).
+- The abstract's obstructions cover the outline on every layer that the
+  level uses, clipped to it: bloated past it, they shut in every edge pin,
+  and the top's detailed routing shorted each wire into a pin
+  (top-route-1). Past the outline the abstract obstructs the metal that
+  the layout draws there, each piece as drawn, merged on each layer
+  (``scripts/abstract_overhang.py``): the M1 and M2 rails on the first and
+  last rows, 9 nm past the north and south edges, the V1 and V2 cuts on
+  them, and the via stacks from those rails to the M5 straps with the
+  straps' ends, 17 nm on M3, 12 nm on M4 and 23 nm on M5. The top's own
+  abstract carries the same for the banks and rows on the die's north and
+  south edges, so a neighbour abutting the top must keep its metal clear
+  of them. Without this the top's router kept its spacing from the
+  outline and put two M3 wire ends 14 nm from the router's pads (gaps-1).
 - Each Liberty view is written in a session with that one corner loaded.
   With two corners in one session the fast view takes the slow corner's
   clock to output times, which hides hold misses at the level above.
@@ -414,7 +427,9 @@ revisions no port reads more slack in the view than in flat timing, and the
 view is up to 43.4 ps pessimistic, at the cluster inputs (signoff-3; release
 1.1 read at most 0.1 ps more in the view, signoff-2). In release 1.4 every
 revision's view reads at most 0.6 ps more than flat timing at any port, and
-the grade's is up to 40.2 ps pessimistic (signoff-5).
+the grade's is up to 40.2 ps pessimistic (signoff-5); with the tops routed
+again since (signoff-6) every revision's view reads at most 0.2 ps more,
+and up to 38.7 ps less.
 
 Port figures
 ~~~~~~~~~~~~

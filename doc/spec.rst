@@ -729,11 +729,14 @@ Level   Instances of the routed base  Cap (4%)
 ======  ============================  ========
 bank    13,844                        553
 router  30,333                        1,213
-top     10,140                        405
+top     10,233                        409
 ======  ============================  ========
 
-These are release 1.3's bases (route-4); release 1.2's were 13,728, 30,330
-and 10,576. Each round repairs setup at SS to 10 ps by sizes, threshold
+The bank's and the router's are release 1.3's bases (route-4), and the
+top's is the base routed on the partitions' abstracts with their metal
+past the outline (gaps-1, signoff-6), where release 1.3's and 1.4's had
+10,140 instances and a cap of 405; release 1.2's were 13,728, 30,330 and
+10,576. Each round repairs setup at SS to 10 ps by sizes, threshold
 swaps and buffers alone, and hold misses at FF, so a base that meets
 0.943 ns with room keeps its layout: in release 1.3 the bank's and the
 top's rounds change nothing, and the router's resizes 2 cells (route-4).
@@ -820,7 +823,7 @@ Rounds
 The grade's rounds continue from each level's 1.06 GHz database, are
 numbered after its round 1, and count every instance changed since the base
 against the base's table, over the rounds of both ECOs (design review R32):
-553 in the bank, 1,213 in the router and 405 in the top. Each is a script
+553 in the bank, 1,213 in the router and 409 in the top. Each is a script
 on the routed database that ends routed, filled and extracted, and the
 partitions go first, since the top is repaired on their grade views.
 
@@ -832,10 +835,12 @@ partitions go first, since the top is repaired on their grade views.
   at the routed margins of *Hold repair* (4 ps at every end, 7 ps more at
   the router's input ends, 11 ps more at the top's input ends and outputs;
   design review R29 and R31). A buffer goes in only where setup keeps 10 ps
-  at SS. At the top the FF references read the ports' setup at SS 5.6 ps
-  later than SS's own reference does, so the top's round keeps that much
-  more: its first try, with 10 ps counted from the FF references, left
-  +5.5 ps at the link inputs in a session of SS alone.
+  at SS. Where the FF references read the ports' setup at SS later than
+  SS's own reference does, the top's round keeps that much more: on
+  release 1.4's top they read it 5.6 ps later, and a first try with 10 ps
+  counted from the FF references left +5.5 ps at the link inputs in a
+  session of SS alone; on the top routed again since (signoff-6) both
+  read the same, and the round keeps 10.0 ps.
 
 Each round reports setup and hold with the corners it loads, the instances
 added, removed, resized and moved against the cap, and the SLVT share; a
@@ -849,15 +854,18 @@ bank    +7.7 to +10.3 ps          241 buffers,              267 (553)           
         1 buffer, 1 resize        24 resized
 router  -7.5 to +10.2 ps          441 buffers,              578 (1,213)         0.45%
         82 resized, 1 buffer      52 resized
-top     +5.7 to +10.2 ps          112 buffers,              158 (405)           0%
-        7 resized, 1 buffer       38 resized
+top     +8.1 to +20.7 ps          107 buffers,              143 (409)           0.01%
+        1 resized                 35 resized
 ======  ========================  ========================  ==================  =====
 
-Timed one corner at a time after round 3, the bank reads +10.2 ps at SS,
-the router +10.2 ps and the top +10.2 ps, and +9.3, +8.6 and +11.9 ps of
-hold at FF. Flat timing of the grade reads +10.2 ps of setup at SS and
-+8.6 ps of hold at FF in function mode (eco-3); the sign-off figures are
-under *Measured figures*.
+Timed one corner at a time after round 3, the bank reads +10.2 ps at SS
+and the router +10.2 ps, and +9.3 and +8.6 ps of hold at FF (eco-3). The
+top's row is that of the top routed again on the partitions' new
+abstracts (gaps-1): its rounds' own summaries read +20.7 ps at SS and
++12.5 ps of hold at FF after round 3, where release 1.4's top read
++10.2 and +11.9 ps one corner at a time (eco-3). Flat timing of the grade
+reads +10.2 ps of setup at SS and +8.6 ps of hold at FF in function mode
+(eco-3, signoff-6); the sign-off figures are under *Measured figures*.
 
 The grade asks more of the exchange's neighbours: its port budgets leave
 364 ps outside a cluster port and 455 ps on the link, where the 1.06 GHz
@@ -1283,8 +1291,8 @@ Layout
 ~~~~~~
 
 The three revisions are built and judged from one clean checkout
-(signoff-5), each level on its own with its port budgets, setup at SS and
-hold at FF. Every level passes with the release bars, except the bank's and
+(signoff-6; signoff-5 for release 1.4, whose partitions are the same), each
+level on its own with its port budgets, setup at SS and hold at FF. Every level passes with the release bars, except the bank's and
 the top's 1.06 GHz revisions, which pass every check but the frozen check,
 which cannot run on an ECO layout that equals its base (``signoff/pending``),
 and, at the top, the levels check, which follows the bank's open report.
@@ -1298,33 +1306,37 @@ bank    +31.9 / +5.4 ps      +20.9 / +5.4 ps      +11.2 / +7.9 ps      mean 200 
                                                                        skew 12 ps
 router  +32.4 / +6.4 ps      +14.6 / +6.4 ps      +16.9 / +8.0 ps      mean 208 ps, port
                                                                        skew 11 ps
-top     +47.8 / +11.6 ps     +28.8 / +11.6 ps     +15.9 / +11.6 ps     mean 483 ps, port
-                                                                       skew 59 ps
+top     +76.8 / +11.1 ps     +51.8 / +11.1 ps     +30.4 / +11.4 ps     mean 417 ps, port
+                                                                       skew 23 ps
 ======  ===================  ===================  ===================  =====================
 
 Flat across the hierarchy in function mode, with the four bank placements
-each timed in place: +62.0 ps of setup at SS and +7.1 ps of hold at FF at
+each timed in place: +67.1 ps of setup at SS and +7.1 ps of hold at FF at
 0.980 ns, +30.1 ps and +7.1 ps at 0.943 ns, and +10.2 ps and +8.6 ps at
 0.909 ns, where the worst setup path lies inside the router (``rank_q``).
-In shift mode, at 10 ns, setup is +1,407.3 ps at SS and +3,200.0 ps at FF
-(+1,410.1 and +3,202.0 ps in the grade), and hold is that of function
+In shift mode, at 10 ns, setup is +1,715.3 ps at SS and +3,363.9 ps at FF
+(+1,715.7 and +3,364.0 ps in the grade), and hold is that of function
 mode. The mean clock arrivals at every partition's registers and the top's
-lie within 17.6 ps of each other at SS and 13.0 ps at FF in every
-revision. Static drop on the worst rail is 0.45% in the bank and 0.33% in
+lie within 6.0 ps of each other at SS and 2.7 ps at FF (5.9 and 2.7 ps in
+the grade; 17.6 and 13.0 ps on release 1.4's tops). Static drop on the
+worst rail is 0.45% in the bank and 0.33% in
 the router at 0.980 ns, 0.47% and 0.34% at 0.943 ns, and 0.49% and
 0.36% at 0.909 ns, against each partition's 0.6%; at the top it is
 0.97% at 0.980 ns, 0.99% at 0.943 ns and 1.00% at 0.909 ns, against its
 2.4%, fed at the chip's bump array (power-2 gives the bank's rise and the
 top's fall). The 1.06 GHz ECO touched 0 of the bank's 13,844 instances
-(cap 553), 2 of the router's 30,333 (cap 1,213) and 0 of the top's 10,140
-(cap 405); release 1.2's touched 50, 23 and 300 (route-3, route-4). The
-grade's rounds bring the count since the base to 267, 578 and 158 (eco-3).
+(cap 553), 2 of the router's 30,333 (cap 1,213) and 0 of the top's 10,233
+(cap 409); release 1.2's touched 50, 23 and 300 (route-3, route-4). The
+grade's rounds bring the count since the base to 267, 578 (eco-3) and 143
+(signoff-6; 158 of 405 on release 1.4's top).
 
 Release 1.2 (signoff-3) read +34.2 / +8.0 ps in the bank, +29.9 / +7.0 ps
-in the router and +97.9 / +12.1 ps in the top at 0.980 ns. The top's worst
-setup path now runs from the link input ``link_in_data[30]`` to the link
-adapter's head register against that port's budget, and flat timing reads
-the same end at +62.0 ps.
+in the router and +97.9 / +12.1 ps in the top at 0.980 ns, and release 1.4
+(signoff-5) +47.8 / +11.6 ps in the top. The top's worst setup path at
+0.980 ns now runs from the link input ``link_in_data[62]`` to the enable of
+the link adapter's class-1 skid clock gate against that port's budget,
+and flat timing reads the same end at +80.1 ps; at 0.943 and 0.909 ns it
+lies inside the step counter (``u_step_counter.left``).
 
 Power
 ~~~~~
@@ -1357,3 +1369,8 @@ SRAM leakage, and 38.1 mW in the clock tree, the registers, the other
 cells and the SRAMs' other pins. Its threshold swaps raise the router's standard-cell
 leakage at TT from 16.31 to 17.40 uW in the workload (+6.7%), and the
 bank's and the top's by 0.7% and 0.6% (power-3).
+
+On the tops routed again since release 1.4 (signoff-6) the top's sign-off
+report gives 176.4, 180.3 and 183.1 mW in the workload at 0.980, 0.943
+and 0.909 ns, 0.2 mW under release 1.4's; the power census was not run on
+them, so the table and the figures with no traffic are release 1.4's.

@@ -29,12 +29,25 @@ base and the 1.06 GHz revision (53.3%, outside the half-point band around
 listed under *Known weaknesses*. The hand-off of the three revisions is
 built by `make handoff`.
 
+**Since release 1.4** the tops of all three revisions are new. Release
+1.4's tops held two M3 wire ends 14 nm from the router's supply via pads,
+under the kit's 18 nm, which the sign-off command's sampled DRC passed:
+the partitions' abstracts stopped at their outlines, while their rails and
+via stacks reach up to 23 nm past them (gaps-1). The abstracts now
+obstruct that metal, the tops were routed again on them, and `make
+metal-gaps` holds every metal gap on the whole die of every level to its
+layer's least spacing. signoff-6 built and signed off the three revisions
+from a clean checkout of commit 55870fa with the same verdicts as
+signoff-5; the partitions' layouts are release 1.4's.
+
 ![Routed top: banks in the four corners, the router in the centre column](doc/images/top_route.png)
 
 ## Targets and results
 
 Figures are from the runs named in the last column, whose records are in
-`runs/`, from a clean checkout of the release commit (signoff-5). Setup is
+`runs/`: signoff-6 is a clean checkout of commit 55870fa, after release
+1.4, and signoff-5 one of the release commit, whose partitions are the
+same. Setup is
 timed at SS (0.63 V, 100 C) and hold at FF, on extracted parasitics. Paths
 through the SRAMs rest on their typical-only views, so they are estimates,
 and so is every power figure that includes the SRAMs. The shift mode runs
@@ -46,27 +59,27 @@ every clock at 10 ns.
 | Latency, last contribution to every reader | at most 16 cycles | 15 (14 from a cluster to a cluster) | 15 | 15 | bench `latency` (signoff-5) |
 | Setup and hold, bank | WNS at least 0 | +31.9 / +5.4 ps | +20.9 / +5.4 ps | +11.2 / +7.9 ps | signoff-5 |
 | Setup and hold, router | WNS at least 0 | +32.4 / +6.4 ps | +14.6 / +6.4 ps | +16.9 / +8.0 ps | signoff-5 |
-| Setup and hold, top | WNS at least 0 | +47.8 / +11.6 ps | +28.8 / +11.6 ps | +15.9 / +11.6 ps | signoff-5 |
-| Setup and hold, flat, function mode | WNS at least 0 | +62.0 / +7.1 ps | +30.1 / +7.1 ps | +10.2 / +8.6 ps | signoff-5 |
-| Setup and hold, flat, shift mode (10 ns) | WNS at least 0 | +1,407.3 / +7.1 ps | +1,407.3 / +7.1 ps | +1,410.1 / +8.6 ps | signoff-5 |
-| Worst port, flat setup in function mode | more than the 10.9 ps that a port's figure moves between reference registers (design review R20) | +62.0 ps | +43.0 ps | +30.1 ps | signoff-5 |
-| Top's model against flat timing | no port more than 5 ps better in the model | at most 0.6 ps better; up to 40.3 ps pessimistic | the same | at most 0.6 ps better; up to 40.2 ps pessimistic | `make top-flat-model-check` (signoff-5) |
-| Clock at port registers, flat | within 50 ps of the top's | 17.6 ps at SS, 13.0 ps at FF | the same | the same | signoff-5 |
-| TT power, sustained workload | about 200 mW in the plan for release 1.3 | 176.6 mW | 180.5 mW | 183.3 mW | power-2, power-3 |
-| TT power, no traffic (estimate) | - | 114.2 mW | 115.0 mW | 115.8 mW | power-2, power-3 |
-| IR drop, worst rail | 0.6% a partition, 2.4% top (3% in all) | bank 0.45%, router 0.33%, top 0.97% | bank 0.47%, router 0.34%, top 0.99% | bank 0.49%, router 0.36%, top 1.00% | signoff-5 |
-| Instances touched since the base | at most 4% of the routed base | - | bank 0 of 553, router 2 of 1,213, top 0 of 405 | bank 267 of 553, router 578 of 1,213, top 158 of 405 | route-4, eco-3 |
-| SLVT share | at most 25% a level | at most 0.2% | at most 0.2% | at most 0.4% (router, 137 of 30,775) | `make signoff-vt-share` (signoff-5) |
-| Bank and router utilization | 56% and 54%, within 0.5 points | bank 55.5% met, **router 53.3% missed** | the same | bank 55.6%, router 53.6%, both met | `make signoff-utilization` (signoff-5), route-3 |
+| Setup and hold, top | WNS at least 0 | +76.8 / +11.1 ps | +51.8 / +11.1 ps | +30.4 / +11.4 ps | signoff-6 |
+| Setup and hold, flat, function mode | WNS at least 0 | +67.1 / +7.1 ps | +30.1 / +7.1 ps | +10.2 / +8.6 ps | signoff-6 |
+| Setup and hold, flat, shift mode (10 ns) | WNS at least 0 | +1,715.3 / +7.1 ps | +1,715.3 / +7.1 ps | +1,715.7 / +8.6 ps | signoff-6 |
+| Worst port, flat setup in function mode | more than the 10.9 ps that a port's figure moves between reference registers (design review R20) | +80.1 ps | +61.1 ps | +44.6 ps | signoff-6 |
+| Top's model against flat timing | no port more than 5 ps better in the model | at most 0.2 ps better; up to 38.7 ps pessimistic | the same | the same | `make top-flat-model-check` (signoff-6) |
+| Clock at port registers, flat | within 50 ps of the top's | 6.0 ps at SS, 2.7 ps at FF | the same | 5.9 ps at SS, 2.7 ps at FF | signoff-6 |
+| TT power, sustained workload | about 200 mW in the plan for release 1.3 | 176.4 mW | 180.3 mW | 183.1 mW | signoff-6 (the top's report) |
+| TT power, no traffic (estimate) | - | 114.2 mW | 115.0 mW | 115.8 mW | power-2, power-3 (release 1.4's tops) |
+| IR drop, worst rail | 0.6% a partition, 2.4% top (3% in all) | bank 0.45%, router 0.33%, top 0.97% | bank 0.47%, router 0.34%, top 0.99% | bank 0.49%, router 0.36%, top 1.00% | signoff-6 |
+| Instances touched since the base | at most 4% of the routed base | - | bank 0 of 553, router 2 of 1,213, top 0 of 409 | bank 267 of 553, router 578 of 1,213, top 143 of 409 | route-4, eco-3, signoff-6 (top) |
+| SLVT share | at most 25% a level | at most 0.2% | at most 0.2% | at most 0.4% (router, 137 of 30,775) | `make signoff-vt-share` (signoff-6) |
+| Bank and router utilization | 56% and 54%, within 0.5 points | bank 55.5% met, **router 53.3% missed** | the same | bank 55.6%, router 53.6%, both met | `make signoff-utilization` (signoff-6), route-3 |
 | Port budgets outside the exchange | shares of the period | clusters 392 ps, link 490 ps | 377 ps, 472 ps | 364 ps, 455 ps | integration notes, *Clocks* |
-| Top channels | at most 10 um | 8.64 and 9.72 um | the same | the same | `make signoff-channels` (signoff-5) |
-| Die area | bank 14,000, router 10,500, top 76,000 um2 | 13,949, 10,460, 75,814 um2 | the same | the same | signoff-5 |
-| Hold cells | recovery targets of census-2: bank 209, router 385, top 1,638 | bank 1,188, router 3,307, top 1,898: 426, 816 and 824 fewer than release 1.1 (**top missed**) | - | - | power-2, census-3 |
-| DRC and LVS | clean | no judged marker on the command's sample, LVS passes | the same | the same | signoff-5 |
-| Scan shift through every chain | passes | bank 4, router 8, whole chip 9 chains | the same | the same | signoff-5 |
-| Coverage | 90% lines and branches | bank and router 100%, top 99.1% / 99.0% | the same RTL | the same RTL | signoff-5 |
-| Mutants | 85% of 30 and 70% of 20 | bank 30/30, 20/20; router 30/30, 20/20; top 30/30, 19/20 | the same RTL | the same RTL | signoff-5, mutants-7 |
-| SRAM clock edges in the workload | one edge at each access and none without | all 80 ports of the 48 SRAMs | the same RTL | the same RTL | `make clock-edge-check` (signoff-5) |
+| Top channels | at most 10 um | 8.64 and 9.72 um | the same | the same | `make signoff-channels` (signoff-6) |
+| Die area | bank 14,000, router 10,500, top 76,000 um2 | 13,949, 10,460, 75,814 um2 | the same | the same | signoff-6 |
+| Hold cells | recovery targets of census-2: bank 209, router 385, top 1,638 | bank 1,188, router 3,307, top 2,086: 426, 816 and 636 fewer than release 1.1 (**top missed**) | - | - | signoff-6 (cell census), census-3 |
+| DRC and LVS | clean | no judged marker on the command's sample, no metal gap under the layer's least spacing on the whole die, LVS passes | the same | the same | signoff-6, gaps-1 |
+| Scan shift through every chain | passes | bank 4, router 8, whole chip 9 chains | the same | the same | signoff-6 |
+| Coverage | 90% lines and branches | bank and router 100%, top 99.1% / 99.0% | the same RTL | the same RTL | signoff-6 |
+| Mutants | 85% of 30 and 70% of 20 | bank 30/30, 20/20; router 30/30, 20/20; top 30/30, 19/20 | the same RTL | the same RTL | signoff-6, mutants-7 |
+| SRAM clock edges in the workload | one edge at each access and none without | all 80 ports of the 48 SRAMs | the same RTL | the same RTL | `make clock-edge-check` (signoff-6) |
 
 The RTL is frozen at commit e6e1c70, which added the SRAM clock gates
 (release 1.2's freeze was 258988b): sizes, cell area, SRAM area and routed
@@ -75,6 +88,33 @@ an RTL change needs a reason from a sign-off report, a review or a failing
 test.
 
 ## Release notes
+
+### Since 1.4
+
+Not a release: main after release 1.4, signed off by signoff-6 from a
+clean checkout of commit 55870fa. The RTL, the partitions' layouts and
+every limit are release 1.4's.
+
+- The views step adds to each abstract the metal and vias that the layout
+  draws past its outline, from the level's GDS
+  (`scripts/abstract_overhang.py`): the rails of the first and last rows
+  and the via stacks and strap ends on them, 9 to 23 nm past the north and
+  south edges. The bank's abstract gains 3,500 rectangles, the router's
+  3,628 and the top's own 11,568 (integration notes, *Timing models*).
+- The tops of the three revisions were routed again on the partitions'
+  new abstracts, which moves two M3 wire ends from 14 nm off the router's
+  pads to the kit's spacing (gaps-1). They sign off with +76.8 / +11.1 ps
+  (base), +51.8 / +11.1 ps (1.06 GHz) and +30.4 / +11.4 ps (grade) of
+  setup and hold, against release 1.4's +47.8, +28.8 and +15.9 ps of
+  setup; flat timing reads +67.1 / +7.1, +30.1 / +7.1 and +10.2 / +8.6 ps
+  (signoff-6). The top has 2,086 hold cells, 188 more than in release 1.4.
+- `make metal-gaps` measures every gap between metal shapes (M1 to M6 in
+  the partitions, M1 to M9 in the top) on the whole die of every level and
+  revision against the layer's least spacing, and `make signoff` runs it; `make metal-gaps-fault` shows it
+  failing on a drawn layout with the same kind of gap. The row
+  `*:metal_gaps` in `signoff/pending` says why it stands in for the
+  sign-off command's DRC there.
+- `make signoff` took 11,254 s for the three revisions (signoff-6).
 
 ### 1.4
 
@@ -274,23 +314,26 @@ them (checks-2).
 - Power figures that include the SRAMs are estimates: the SRAM views give
   one figure for every clock edge whatever the SRAM does at it. The
   figures with no traffic come from propagated activity, not from a
-  simulation (power-2, power-3).
+  simulation (power-2, power-3), and were not taken again on signoff-6's
+  tops, whose own cells draw 1.7 mW of the 176.4 mW.
 - The bank's SRAMs are clocked between 5.6 ps before and 24.5 ps after the
   registers' mean at FF; lane 0's late descriptor SRAMs take 68 of the
   bank's 85 hold cells at SRAM inputs, where release 1.2 had 43 (power-2).
 - The top's recovery target (1,638 hold cells, census-2) is missed: the
-  top has 1,898 hold cells against release 1.1's 2,722. Its input ends
-  take 11 ps more margin than census-2 assumed, since flat timing reads
-  them 10.58 ps worse (flat-2).
+  top has 2,086 hold cells against release 1.1's 2,722 (signoff-6's cell
+  census; release 1.4 had 1,898). Its input ends take 11 ps more margin
+  than census-2 assumed, since flat timing reads them 10.58 ps worse
+  (flat-2).
 - The 1.06 GHz timing ECO rounds read the constraints with both corners
   loaded and before the parasitics, and repair hold against one reference
   for both. The grade's rounds do not: they repair as the base's flow does
   (eco-3).
 - The grade's round 3 at the top keeps its setup margin above the
   difference between the FF references' reading of the worst setup end
-  and round 2's session of SS alone (5.6 ps); an end whose reference moves
-  by more than the worst end's would not be covered. A session of SS alone
-  after the round reads +10.2 ps, and the top's sign-off +15.9 ps (signoff-5).
+  and round 2's session of SS alone (0.0 ps on signoff-6's layouts, 5.6 ps
+  on release 1.4's); an end whose reference moves by more than the worst
+  end's would not be covered. The round's own summary reads +20.7 ps after
+  it, and the top's sign-off +30.4 ps (signoff-6).
 - The flow's own timing reads the grade's worst port ends 3 to 6 ps worse
   than sign-off does (eco-3), since each picks its own reference register
   and extracts its own wires; the rounds aim at the flow's figures.
@@ -298,19 +341,25 @@ them (checks-2).
   to 455 ps at their ports (integration notes, *Clocks*); the exchange's
   sign-off holds only its own side of each budget.
 - A port's flat figure moves with the register that a session picks for the
-  budget, by up to 10.9 ps (eco-2). The worst flat port has +43.0 ps of
-  setup at 0.943 ns and +30.1 ps at 0.909 ns.
+  budget, by up to 10.9 ps (eco-2). The worst flat port has +61.1 ps of
+  setup at 0.943 ns and +44.6 ps at 0.909 ns (signoff-6).
 - The loader's surviving mutant (106 or 107 by the draw) is proved
   equivalent only under the banks' answer rule, which is taken from the
   interface and not proved (mutants-7). It stays a listed survivor. No
   mutant was drawn whose only effect is on an SRAM gate's enable; such a
   mutant changes power and not function, and the clock edge check, not the
   testbench, would see it.
-- DRC ran on the sign-off command's sample of windows (36 of 154 in the
-  bank, 36 of 126 in the router, 157 of 782 in the top), not on the whole
-  layout of each level.
+- The sign-off command's DRC runs the kit's deck on a sample of windows
+  (36 of 154 in the bank, 36 of 126 in the router, 157 of 782 in the top),
+  and the deck's M1.S.1 to M3.S.1 leave out every spacing marker that
+  touches an edge of 36 nm or less: release 1.4's tops passed it with two
+  M3 wire ends 14 nm from the router's pads (gaps-1). The row
+  `*:metal_gaps` in `signoff/pending` says so; `make metal-gaps` stands in
+  on the whole die of every level, but only against each layer's least
+  spacing. The kit's wider spacings at short edges (25 to 31 nm on M1 to
+  M3) and its other rules are judged on the sampled windows alone.
 - The drop with the top fed at its edge pins alone was not run on release
-  1.3 or 1.4.
+  1.3 or 1.4, nor on signoff-6's tops.
 - The typical SPEF of the hand-off is the flow's one extraction, since the
   kit has one RC rule set. Scan capture is not simulated; scan shift is.
 - The APB access bounds are simulated with no metastability and no delay
@@ -348,8 +397,8 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. A level is signed off only when
 
 | Command | What it does |
 |---|---|
-| `make check` | the landing checks, and the project's test command: the reference model's tests, the bank through placement with its floorplan, scan and landing checks and the equivalence of its placed netlist, the four-state check, the clock edges at every SRAM pin in the workload, the APB access bounds, the proof of the loader's surviving mutant, each own check on its bad input, and the testbench, coverage and mutants at every level through `signoff`, and the early constraint checks of every level, side by side (`CHECK_JOBS`); its time on a clean clone is in signoff-5 |
-| `make signoff` | the three revisions from a clean checkout: every level to GDS with the top's hold ECO, the 1.06 GHz timing ECO and the 1.10 GHz grade of every level, their views, the sign-off command on each (with `--release` where nothing is pending), then flat timing, the top's model against flat timing, utilization, SLVT share, channels, scan shift, the ECO's grid check, the four-state script and the SRAM clock edge check; steps go side by side (`SIGNOFF_JOBS`), and it ends with a summary of every step |
+| `make check` | the landing checks, and the project's test command: the reference model's tests, the bank through placement with its floorplan, scan and landing checks and the equivalence of its placed netlist, the four-state check, the clock edges at every SRAM pin in the workload, the APB access bounds, the proof of the loader's surviving mutant, each own check on its bad input (the metal gap check on a drawn layout among them), and the testbench, coverage and mutants at every level through `signoff`, and the early constraint checks of every level, side by side (`CHECK_JOBS`); its time on a clean clone is in signoff-5 |
+| `make signoff` | the three revisions from a clean checkout: every level to GDS with the top's hold ECO, the 1.06 GHz timing ECO and the 1.10 GHz grade of every level, their views, the sign-off command on each (with `--release` where nothing is pending), then flat timing, the top's model against flat timing, utilization, SLVT share, channels, scan shift, the ECO's grid check, the metal gap check on the final GDS of every level, the four-state script and the SRAM clock edge check; steps go side by side (`SIGNOFF_JOBS`), and it ends with a summary of every step |
 | `make handoff` | the chip team's files of the three revisions in `build/handoff/` with a manifest (after `make signoff`) |
 | `make LEVEL-final`, `make top-eco`, `make LEVEL-views` | one level through its layout stages, the top's hold ECO, a level's views (LEF, Liberty at each corner, netlist, SPEF, SDC) in `build/LEVEL/views/` |
 | `make eco-LEVEL`, `make eco-LEVEL-views` | a level's 1.06 GHz timing ECO round (`eco/LEVEL_1.tcl`) and its views in `build/LEVEL/eco943/` |
@@ -362,6 +411,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. A level is signed off only when
 | `make flat-own-hold FLAT_SOURCE=DIR CENSUS_TABLES=DIR OUT=DIR` | each end's hold in flat timing against its level's own |
 | `make clock-edge-check`, `make clock-edge-fault` | every edge at every SRAM clock pin in the sustained workload against that port's accesses, and the same on a copy with the read gates held open, which must fail (both part of `make check`) |
 | `make crossing-check`, `make crossing-fault` | every APB access of the top timed against the interface's bounds at five `clk` periods from 0.909 to 2.49 ns, and the core's reset state on the APB side, also when a short core reset meets a write held in the crossing; the same with a `clk` below the crossing's ratio, two broken slaves and a core side that ignores the held request, which must fail (both part of `make check`, crossing-1, crossing-2) |
+| `make metal-gaps`, `make metal-gaps-fault` | every gap between two shapes of one metal layer (M1 to M6 in the partitions, M1 to M9 in the top) on the whole die of each level's final GDS in each revision, against the layer's least spacing (`scripts/metal_gaps.py`, reports in `build/checks/metal_gaps/`); the same on a drawn layout with a wire end 14 nm from an M3 pad and one 20 nm from an M5 strap end, which must fail (part of `make check`, gaps-1) |
 | `make tree-gate-fault` | the tree stage on a bank whose SRAM clock pins are on `clk` without gates, which must stop (part of `make check`) |
 | `make mutant-proof-top` | the proof that the loader's surviving mutant changes no output of the loader (part of `make check`) |
 | `make LEVEL-route-picture`, `make eco-top-picture`, `make fast-top-picture` | the routed layout pictures in `doc/images/` |
