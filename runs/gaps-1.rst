@@ -109,3 +109,12 @@ What the check does not do: it holds every gap to the layer's least
 spacing only. The kit's wider spacings at short edges (M1 to M3 S.2 to
 S.5, 25 to 31 nm) and its other rules are judged by the sign-off command's
 deck alone, on its sampled windows.
+
+The sign-off command's DRC with another draw of windows, on the new base
+top from signoff-6's clone (commit 8cb5a9c, layouts of 55870fa)::
+
+    signoff run signoff/top.toml --only drc --seed 1 --out /var/cache/nrx-logs/drc1-top -j 4
+    PASS  drc          3 of 3 items passed, 4524 s
+            note: the deck ran on 157 of the die's 782 windows; --seed draws others
+
+It was not run on the 1.06 GHz and grade tops, nor on release 1.4's.
